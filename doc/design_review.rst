@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and worked concrete cases through it. Eight faults were found (R1 to R8) and the plan was fixed for each. A second reading of the plan found three more cases (S1 to S3), which were settled in the specification and the design. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bound exponent 0, plane 0 with (0,0) = 62.5, (1,0) = 0, (0,1) = -134,217,664 and (1,1) = -2^27. At (1,1) x = -2^31, the code is -2 and the reconstruction -2^31 - 8 wraps to +2^31 - 8 in the row flops and the SRAM.
+     - high
+     - The fixed-point range is symmetric, +-(2^31 - 1), so -2^31 is an outlier. Above 2^30 every value is a multiple of 128, so every reconstruction fits 32 bits.
+     - bench run ``test=extremes`` (the R1 sequence), and the model's tests of the range edges
+   * - R2
+     - Lane chunk ends not aligned, the source alternating beats: a four-beat FIFO runs dry behind a stalled lane, and a beat for a lane without a job stops the input for good.
+     - high
+     - Twelve-beat lane FIFOs, beats for no lane or an idle lane dropped and counted, and the rule that the source interleaves lanes in runs of at most eight beats.
+     - bench runs ``test=workload`` (goals on ``values_per_kcycle`` and ``chunk_stall_cycles``) and ``test=drops``
+   * - R3
+     - Power-up, then a 24-block job: chunk 0 counts on top of unknown SRAM contents. A 12-block job leaves counts and its code to the next job. The kit's SRAM model ORs writes, so a zero write clears nothing.
+     - high
+     - 32 zero writes after every core reset and at every job end, the fixed code loaded into both tables at job start, codes past a job's end dropped, and an SRAM model of our own.
+     - bench run ``test=jobs`` (a 12-block job followed by a 24-block job), and the gate-level runs from random SRAM contents
+   * - R4
+     - The builder overwrites a code table while back-pressure keeps the encoder in the chunk that uses it.
+     - high
+     - A table is written only after the encoder has left the last chunk that uses it, and a finished code waits in the builder, one per lane.
+     - bench run ``test=backpressure`` (long output stalls across chunk ends)
+   * - R5
+     - ``rst_n`` held low while software reads a core register: ``reg_ack`` never rises. A register reset while a lane captures the crossing's data delivers a bound that was never written.
+     - medium
+     - The core reset is synchronized into ``reg_clk`` and the register block answers core registers itself during it. The handshake is four-phase and its data flops have no reset.
+     - bench runs ``test=core_reset`` and ``test=reg_reset`` (each reset alone in mid-traffic, an access in the first cycle after it ends)
+   * - R6
+     - 14,000 sinks from the south-centre pin to the far corners: 480 ps of insertion at SS with RVT and 391 ps with LVT on the kit's default clock RC.
+     - medium
+     - SLVT clock buffers and gates, counted in the SLVT share, and the clock routed on M5 to M7 only.
+     - the insertion-delay script on every routed run (from the first routed layout on)
+   * - R7
+     - The named storage alone is about 10,300 flops, and at 14,500 flops the first outline is at 59%, not 53%.
+     - medium
+     - The estimate is 16,000 flops with the twelve-beat FIFOs, replaced by the first synthesis, which sizes the outline.
+     - the first synthesis's cell and area count in ``runs/``, and the utilization check on the placed design
+   * - R8
+     - "Straps low in the stack" contradicts power on M8 and M9 only, and a single-cut stack from M9 to an SRAM's M4 stripe drops 13 mV, over 2% of 0.63 V.
+     - low
+     - Power only on the M1/M2 rails and the M8/M9 mesh, with via stacks of at least four cuts.
+     - the layer check on the placed design in CI, and the sign-off IR-drop check on routed runs (from the first routed layout on)
+   * - S1
+     - A job that ends at its last input beat lets software start the next job while up to 48 values of the last one are still in the FIFO, so they are converted with the new bound and encoded with the fixed code. A job that ends at its last output beat lets surplus beats stay in the FIFO and open the next job. A repeated start would reload the code tables mid-chunk.
+     - high
+     - A job stays active until its last output beat has been taken and its histogram cleared. Beats beyond the block count are dropped and counted, and a start on an active lane is ignored.
+     - bench run ``test=drops``
+   * - S2
+     - Counts of 10,882, 10,943 and 10,943 in three bins give three weights of 10,944 after the unit weights merge, so two valid Huffman codes exist (lengths 2, 2, 2 or 1, 2, 3). The length limit and the packing bit order were also open.
+     - high
+     - The specification fixes every step: sort by weight then symbol, two queues with the leaf taken on equal weights, the depth limit by moving leaves between depths, lengths handed out in sorted order, canonical codewords, LSB-first packing with codewords sent from their MSB, and zero padding.
+     - bench run ``test=jobs`` (a chunk with exactly these counts and a skewed chunk deeper than 15), and the model's tests
+   * - S3
+     - A core reset of eight cycles ends before the register block sees it, so a START request raised just before the reset is executed after it although the write should be discarded. A pulse shorter than a ``reg_clk`` period can be missed altogether.
+     - medium
+     - The core's internal reset is stretched to at least 32 core cycles and synchronized into ``reg_clk``, and the register reset to four ``reg_clk`` cycles. The register block starts no crossing until the core's acknowledge is low.
+     - bench run ``test=core_reset`` (a short ``rst_n`` pulse during a START write)

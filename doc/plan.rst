@@ -1,0 +1,140 @@
+Pershore-FPC design plan
+========================
+
+Pershore-FPC is the error-bounded floating-point compressor of the storage offload processor, built as an ASAP7 hard macro that closes at 800 MHz at SS, 0.63 V, 100 C with 5% OCV. The chip carries two copies, one per host port. Each copy takes blocks of 16 x 16 x 16 FP32 values on one AXI4-Stream port and sends bit-packed packets out on another, with every value within a per-job bound 2^k of its input. The ports, registers and stream format are specified in the Pershore-FPC interface note, and this plan covers how the block is built.
+
+The block is one flat level, ``pershore_fpc``. At about 50,000 placed cells and four SRAMs it fits one flat run of the flow and of sign-off. The lanes share the code builder and the output arbiter over wide buses, so a partition per lane would put boundary budgets on the paths that are already tight.
+
+Data path
+---------
+
+The lane count is the parameter ``LANES`` (2). Every lane runs the same pipeline on one value a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Work
+   * - Input
+     - ``fpc_axis_in``
+     - input register with registered ready, TDEST decode, drop rule, push of the beat into its lane FIFO
+   * - Lane FIFO
+     - ``fpc_lane_fifo``
+     - twelve beats, one value out a cycle in raster order
+   * - Control
+     - ``fpc_lane``
+     - job state, value position, pop decision, chunk-end wait, job end
+   * - Convert
+     - ``fpc_fp2fix``
+     - FP32 to 32-bit fixed point with LSB 2^k / 16, round to nearest even, special and range flags
+   * - Predict
+     - ``fpc_predictor``
+     - neighbour fetch, the six-term partial sum ``P`` and ``D = X - P``
+   * - Quantize
+     - ``fpc_quantizer``
+     - the one-cycle recursion: residual, code, outlier decision, reconstruction
+   * - Count
+     - ``fpc_histogram``
+     - read-modify-write of the 64-bin histogram, copy and clear at each chunk end
+   * - Encode
+     - ``fpc_encoder``
+     - two code tables, 64-to-1 lookup of codeword and length
+   * - Pack
+     - ``fpc_packer``
+     - codewords, outliers and the length header packed into 128-bit words
+   * - Build
+     - ``fpc_code_builder``
+     - shared: the length-limited canonical Huffman code of each lane's chunk
+   * - Output
+     - ``fpc_axis_out``
+     - round robin over the lanes' packer FIFOs onto the output
+   * - Registers
+     - ``fpc_regs``
+     - the register port in the ``reg_clk`` domain and the crossings into the core
+
+Wrappers hold every cell that is not plain logic: ``fpc_plane_ram``, ``fpc_hist_ram``, ``fpc_clock_gate``, ``fpc_sync`` and ``fpc_reset_sync``.
+
+Flow control
+~~~~~~~~~~~~
+
+The lane pipeline never stalls once a value has left the FIFO. Every stage advances every cycle with a valid bit, and the lane controller decides in one place whether to take the next value. It takes one when the job has values left, the FIFO holds one, the packer can absorb everything already in flight, no chunk end is pending, and, at the start of a chunk that uses a built code, that code is in its table. Back-pressure from the output therefore never reaches the recursion, and the recursion stage has no enable in its feedback path.
+
+Prediction and the recursion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``a`` the west neighbour, the prediction is ``pred = a + P`` with ``P = N + T - NW - WT - NT + NWT``. Every term but ``a`` is known at least 15 values ahead, so ``P`` and ``D = X - P`` are formed in earlier stages. The recursion stage computes ``r = D - a``, the code ``q``, the outlier decision and the reconstruction, and feeds the reconstruction straight back as the next ``a``. Its reconstruction is ``X - e``, where ``e = r - 16 q`` lies in [-8, 8] and depends only on the low four bits and the sign of ``r``, so the candidates for the upper bits of the reconstruction are prepared a stage earlier. This stage is fixed at one cycle by the format and is the first path to close.
+
+Neighbour storage per lane:
+
+- The current plane's previous row (16 values) and the value before it are held in flops.
+- The previous plane is held in the 128 x 64 single-port plane SRAM, two values a word. A word is read for the pair (x, x + 1) before the new pair of the current plane is written over it, so the port alternates reads and writes and is busy every cycle at full rate.
+- The previous plane's previous row (NT and NWT) is a second 16-value row in flops, loaded from the SRAM reads of the row before, because the SRAM is overwritten in place.
+- Plane 0 of each block takes zeros for every previous-plane term, so the SRAM never needs clearing.
+
+Histogram and code
+~~~~~~~~~~~~~~~~~~
+
+A chunk is eight blocks of one lane, 32,768 values. The 64 symbols (codes -31 to +31 and the escape) are counted in the lane's 32 x 46 two-port SRAM, two 23-bit bins a word. Counting is a read-modify-write every cycle, with a bypass from the write stage for back-to-back hits on one word. The kit's model of this SRAM ORs its write data and ignores the mask, so ``fpc_hist_ram`` is simulated with a model of our own.
+
+At the end of each chunk the lane copies its 32 words into its snapshot bank in the builder and writes zeros, in at most 47 stall cycles including the pipeline's latency. The same clear follows every core reset and the last chunk of every job, so no count survives from power-up or from an earlier job. When the code built from a chunk would never be used (the job ends within two chunks) the copy is skipped and only the clear is done.
+
+The builder takes each bin as its count plus one, so every symbol gets a codeword. It sorts the weights, builds the Huffman tree with leaf-first ties, limits the depth to 15 by moving leaves between depths, hands the lengths out in sorted order and assigns canonical codewords, exactly as the interface note gives. One sequential engine serves all lanes in turn. The code built from chunk n encodes chunk n + 2, and chunks 0 and 1 of a job use the fixed six-bit code, which each table holds as a flag set at job start. A table is written only after the encoder has left the last chunk that uses it, so a finished code waits in the builder, one per lane, while the output holds the lane back. The builder's cycle budget is a small fraction of a chunk, so a lane never waits for a code in steady state.
+
+Jobs, framing and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A job is a run of blocks on one lane under one bound, started by a register write that samples the bound and the block count. The job stays active until its last output beat has been taken and its histogram cleared. A start on an active lane is ignored, and input beats beyond the block count are dropped and counted, like beats for an idle lane or for no lane. A lane that cannot take a beat holds ``s_axis_tready`` low for all lanes, so each FIFO holds twelve beats, enough for the other lane to run through a 47-cycle chunk stall when the source interleaves the lanes in runs of at most eight beats.
+
+Each block leaves as one packet with TDEST set to its lane and TLAST on its last beat. The first packet of each chunk starts with the 64 code lengths, so a decoder needs no builder of its own.
+
+Throughput
+~~~~~~~~~~
+
+Each lane takes one value a cycle except during its chunk-end stall. With two lanes that is 2 x 32,768 / (32,768 + 47) values a cycle, 1.598 Gvalues/s at 800 MHz. The worst case on the output is an outlier every cycle on every lane, 2 x 47 bits, which fits the 128-bit output.
+
+The testbench's workload run measures ``values_per_kcycle`` (the sum over the lanes of values taken per cycle from each lane's first taken beat to its last, times 1000) with three chunks a lane, the lanes started half a chunk apart, the source interleaving in runs of eight beats and the output always ready, and ``chunk_stall_cycles`` from the lanes' ``STALL`` registers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - 37.5 ps (3%)
+     - 10 ps
+   * - ``reg_clk``
+     - 5 ns, asynchronous to ``clk``
+     - 10 ns
+     - 150 ps (3%)
+     - 10 ps
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis and both clocks run at 100 MHz. ``test_mode`` enables every clock gate and routes the reset pins past their synchronizers. The 16 scan chains are 15 in the core domain and one in the register domain, so no chain changes clock, and synchronizer flops stay out of the chains.
+
+The register domain reaches the core through four-phase request and acknowledge handshakes on two-flop synchronizers, with the request's address and data held stable until the acknowledge and the read data held the same way back. These data flops have no reset, so a reset of one side can end a handshake early but never delivers a value that was not written. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, 1.25 ns.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Each passes a reset synchronizer in its own domain, and the logic behind it resets synchronously, since ASAP7 scan flops have no asynchronous reset. The core's internal reset is stretched to at least 32 core cycles (40 ns), longer than the register block takes to see it through its own synchronizer (at most three ``reg_clk`` cycles, 15 ns) and to withdraw an open request, so a request raised just before a short core reset is never executed after it. The register domain's reset is stretched to four ``reg_clk`` cycles, and the register block starts no crossing until the core's acknowledge of the last one is low. No port accepts a transfer while the logic behind it is in reset.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, long side east-west, sized for 53% utilization at the start of placement from the synthesized cell and SRAM area. Data flows west to east: the input stream enters on the west edge, the output leaves on the east edge, and the register port, the clocks, the resets and the test pins sit on the south edge, east of lane 1's SRAMs.
+
+Lane 0 takes the north half and lane 1 the south half, as mirror images about the east-west centre line, each in the order FIFO, convert, predict, quantize, count, encode, pack. Each lane's plane SRAM (16.72 x 21.6 um) stands against its half's outer edge about a third of the way in, next to the predictor, and its histogram SRAM (6.08 x 16.8 um) against the same edge east of it, near the builder. Both have their pins on the west edge, facing the logic that drives them, and lane 1's are mirrored about the x axis (MX) so that the pins stay west. Every SRAM has a placement halo with room for hold buffers at its pins. The code builder sits at the centre between the lanes' histogram SRAMs, the output arbiter at the east centre, and the register block at the south near its pins.
+
+Clock and power
+---------------
+
+``clk`` enters at the south centre. The tree is routed on M5 to M7 only, with its upper levels on M6 and M7, from a trunk up the centre line. Clock buffers and clock gates are SLVT and count against the SLVT share. The insertion delay to every flop and SRAM clock pin must stay at or under 350 ps at SS, since both neighbours balance against it. The SRAM clock pins hang on the register tree. Clock gates sit per lane, per code table and in the builder, and are the only cells between the trunk and the leaves other than buffers. ``reg_clk`` feeds only the register block.
+
+Signals use M1 to M7. Power uses only the M1 and M2 rails and a mesh on M8 and M9, where the supply pins are. The rails and the SRAMs' M4 supply stripes are reached by via stacks of at least four cuts under the M9 straps, since a single-cut stack from M9 to M4 is about 46 ohm and would drop more than 2% at a plane SRAM's current. Static IR drop must stay within 2% of the supply on each rail, with 5 mW for each plane SRAM and 2 mW for each histogram SRAM at 800 MHz (both estimates).
+
+LVT is used without restriction. SLVT is held to 32% of cells for the chip's leakage budget, so it goes only on the clock tree, the recursion, the lookups and the code swap.
