@@ -1,0 +1,94 @@
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+export FLOW_SETTINGS := flow/settings.tcl
+export THREADS
+export SDC := constraints/func.sdc
+export SHIFT_SDC := constraints/shift.sdc
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check ci picture eqcheck clean FORCE
+all: timing check
+
+include tools/flow.mk
+
+# CONTENT STAMPS
+# A stage reruns when the content of its script, the shared flow files or the constraints
+# changes, not when a file is only touched.
+COMMON := flow/load.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC)
+$(BUILD)/stamps/synth.sha: INPUTS = $(SYNTHESIS_SCRIPT) flow/settings.tcl $(SDC) $(RTL_FILES)
+$(BUILD)/stamps/%.sha: INPUTS = flow/$*.tcl $(COMMON)
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# STAGES
+# $(call stage,script,input checkpoint,output checkpoint,more variables)
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(4) $(if $(2),STAGE_IN=$(2)) $(if $(3),STAGE_OUT=$(3)) REPORTS=$(BUILD)/reports \
+	    $(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 || { tail -20 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+$(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	RTL_FILES="$(RTL_FILES)" NETLIST=$@ STAGES=$(BUILD)/synth_stages REPORTS=$(BUILD)/reports \
+	    $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan.sha $(BUILD)/synth.v
+	$(call stage,floorplan,,$@,NETLIST=$(BUILD)/synth.v)
+
+$(BUILD)/2_taps.odb: $(BUILD)/stamps/taps.sha $(BUILD)/1_floorplan.odb
+	$(call stage,taps,$(BUILD)/1_floorplan.odb,$@)
+
+$(BUILD)/3_power.odb: $(BUILD)/stamps/power.sha $(BUILD)/2_taps.odb
+	$(call stage,power,$(BUILD)/2_taps.odb,$@)
+
+$(BUILD)/4_scan_swap.odb: $(BUILD)/stamps/scan_swap.sha $(BUILD)/3_power.odb
+	$(call stage,scan_swap,$(BUILD)/3_power.odb,$@)
+
+$(BUILD)/5_global_place.odb: $(BUILD)/stamps/global_place.sha $(BUILD)/4_scan_swap.odb
+	$(call stage,global_place,$(BUILD)/4_scan_swap.odb,$@)
+
+$(BUILD)/6_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha $(BUILD)/5_global_place.odb
+	$(call stage,scan_stitch,$(BUILD)/5_global_place.odb,$@)
+
+$(BUILD)/7_detail_place.odb: $(BUILD)/stamps/detail_place.sha $(BUILD)/6_scan_stitch.odb
+	$(call stage,detail_place,$(BUILD)/6_scan_stitch.odb,$@)
+
+$(BUILD)/reports/placed_func_summary.txt: $(BUILD)/stamps/timing.sha $(BUILD)/7_detail_place.odb
+	$(call stage,timing,$(BUILD)/7_detail_place.odb,,MODE=func)
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+taps: $(BUILD)/2_taps.odb
+power: $(BUILD)/3_power.odb
+scan_swap: $(BUILD)/4_scan_swap.odb
+global_place: $(BUILD)/6_scan_stitch.odb
+scan_stitch: $(BUILD)/6_scan_stitch.odb
+detail_place: $(BUILD)/7_detail_place.odb
+timing: $(BUILD)/reports/placed_func_summary.txt
+
+# CHECKS
+check: $(BUILD)/7_detail_place.odb scripts/check_placed.py
+	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) \
+	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/7_detail_place.def
+
+ci: global_place
+	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) \
+	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/6_scan_stitch.def
+
+# PICTURE
+$(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/7_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+picture: $(BUILD)/placed.png
+
+clean:
+	rm -rf $(BUILD)
