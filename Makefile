@@ -65,6 +65,9 @@ $(BUILD)/7_detail_place.odb: $(BUILD)/stamps/detail_place.sha $(BUILD)/6_scan_st
 $(BUILD)/reports/placed_func_summary.txt: $(BUILD)/stamps/timing.sha $(BUILD)/7_detail_place.odb
 	$(call stage,timing,$(BUILD)/7_detail_place.odb,,MODE=func)
 
+$(BUILD)/reports/placed_shift_summary.txt: $(BUILD)/stamps/timing.sha $(BUILD)/7_detail_place.odb
+	$(call stage,timing,$(BUILD)/7_detail_place.odb,,MODE=shift SDC=$(SHIFT_SDC))
+
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
 taps: $(BUILD)/2_taps.odb
@@ -73,7 +76,7 @@ scan_swap: $(BUILD)/4_scan_swap.odb
 global_place: $(BUILD)/6_scan_stitch.odb
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 detail_place: $(BUILD)/7_detail_place.odb
-timing: $(BUILD)/reports/placed_func_summary.txt
+timing: $(BUILD)/reports/placed_func_summary.txt $(BUILD)/reports/placed_shift_summary.txt
 
 # CHECKS
 check: $(BUILD)/7_detail_place.odb scripts/check_placed.py
@@ -82,7 +85,7 @@ check: $(BUILD)/7_detail_place.odb scripts/check_placed.py
 
 ci: global_place
 	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) \
-	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/6_scan_stitch.def
+	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/6_scan_stitch.def --global-only
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl

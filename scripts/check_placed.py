@@ -121,7 +121,7 @@ def lane_of(name):
     return int(match.group(1)) if match else None
 
 
-def check_floorplan(checker, settings, start, placed, cells):
+def check_floorplan(checker, settings, start, placed, cells, legalized):
     margin = float(settings["die_margin"])
     die = placed["die"]
     core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
@@ -172,7 +172,7 @@ def check_floorplan(checker, settings, start, placed, cells):
 
     inside = 0
     for name, item in placed["components"].items():
-        if name in macros or item["at"] is None:
+        if not legalized or name in macros or item["at"] is None:
             continue
         size = cells[item["cell"]]["size"]
         x, y = item["at"]
@@ -284,6 +284,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start", required=True, help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
+    parser.add_argument("--global-only", action="store_true", help="the placed DEF is not legalized yet, so cells in halos are not judged")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -293,7 +294,7 @@ def main():
     placed = read_def(arguments.placed)
 
     checker = Checker()
-    check_floorplan(checker, settings, start, placed, cells)
+    check_floorplan(checker, settings, start, placed, cells, not arguments.global_only)
     check_chains(checker, settings, placed, cells)
     print(f"{checker.passes} passed, {len(checker.failures)} failed")
     return 1 if checker.failures else 0
