@@ -1,0 +1,585 @@
+// Shared builder of the length-limited canonical Huffman codes of the lanes.
+module fpc_code_builder #(
+  parameter int LANES = 2
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_mode,
+  input  logic [LANES-1:0]    snap_we,
+  input  logic [LANES*5-1:0]  snap_addr,
+  input  logic [LANES*46-1:0] snap_data,
+  input  logic [LANES-1:0]    snap_done,
+  input  logic [LANES-1:0]    bank_free,
+  output logic [LANES-1:0]    bank_we,
+  output logic [5:0]          bank_addr,
+  output logic [3:0]          bank_len,
+  output logic [14:0]         bank_code,
+  output logic [LANES-1:0]    bank_done
+);
+
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  typedef enum logic [3:0] {
+    BUILD_IDLE,
+    BUILD_LOAD,
+    BUILD_SORT,
+    BUILD_TREE_START,
+    BUILD_TREE_PICK_FIRST,
+    BUILD_TREE_REFILL_FIRST,
+    BUILD_TREE_PICK_SECOND,
+    BUILD_TREE_REFILL_SECOND,
+    BUILD_DEPTH_POINTER,
+    BUILD_DEPTH_WRITE,
+    BUILD_COUNT,
+    BUILD_LIMIT_CHECK,
+    BUILD_LIMIT_UPDATE,
+    BUILD_ASSIGN_LOAD,
+    BUILD_ASSIGN,
+    BUILD_DONE
+  } build_state_t;
+
+  typedef enum logic [2:0] {
+    DELIVER_IDLE,
+    DELIVER_BASE,
+    DELIVER_SEND,
+    DELIVER_DRAIN,
+    DELIVER_FINISH
+  } deliver_state_t;
+
+  build_state_t         build_state;
+  deliver_state_t       deliver_state;
+  logic [LANE_BITS-1:0] work_lane;
+  logic [LANE_BITS-1:0] last_lane;
+  logic [LANE_BITS-1:0] deliver_lane;
+  logic [LANES-1:0]     snapshot_pending;
+  logic [LANES-1:0]     code_valid;
+
+  // STORAGE ON THE GATED CLOCK
+  logic [15:0] snapshot [LANES][64];    // count + 1 per symbol
+  logic [15:0] weight [64];             // weights, parent pointers, depths, then counts per length
+  logic [5:0]  symbol [64];
+  logic [3:0]  code_length [LANES][64];
+  logic [6:0]  length_count [LANES][15];
+  logic [14:0] next_code [15];
+
+  logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = (build_state != BUILD_IDLE) | (deliver_state != DELIVER_IDLE) | (|snap_we);
+
+  fpc_clock_gate u_builder_cg (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_mode(test_mode),
+    .gated_clk(gated_clk)
+  );
+
+  // SNAPSHOT BANKS
+  // The weight is taken here as the count plus one. A chunk holds at most 32,768 values, so every weight and every node sum fits 16 bits.
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (snap_we[lane]) begin
+        snapshot[lane][{snap_addr[lane*5 +: 5], 1'b0}] <= snap_data[lane*46 +: 16] + 16'd1;
+        snapshot[lane][{snap_addr[lane*5 +: 5], 1'b1}] <= snap_data[lane*46 + 23 +: 16] + 16'd1;
+      end
+    end
+  end
+
+  // LANE SELECTION
+  logic [LANES-1:0]     build_candidate;
+  logic                 build_start;
+  logic [LANE_BITS-1:0] build_pick;
+
+  assign build_candidate = snapshot_pending & ~code_valid;
+
+  always_comb begin
+    build_start = 1'b0;
+    build_pick = '0;
+    for (int offset = LANES; offset >= 1; offset--) begin
+      if (build_candidate[(int'(last_lane) + offset) % LANES]) begin
+        build_start = 1'b1;
+        build_pick = LANE_BITS'((int'(last_lane) + offset) % LANES);
+      end
+    end
+  end
+
+  // WORK ARRAY PORTS
+  logic [5:0]  read_address;
+  logic [15:0] read_data;
+  logic        write_enable;
+  logic [5:0]  write_address;
+  logic [15:0] write_data;
+
+  assign read_data = weight[read_address];
+
+  // SORT NETWORK
+  // Odd-even transposition on the weights only, from symbol order, so equal weights keep symbol order.
+  logic [5:0]  sort_round;
+  logic [62:0] sort_greater;
+  logic [62:0] sort_swap;
+
+  always_comb begin
+    for (int i = 0; i < 63; i++) begin
+      sort_greater[i] = weight[i] > weight[i + 1];
+      sort_swap[i] = sort_greater[i] & ((i % 2) == int'(sort_round[0]));
+    end
+  end
+
+  // TREE
+  logic [5:0]  root_index;
+  logic [6:0]  leaf_index;
+  logic [5:0]  node_index;
+  logic [15:0] root_weight;
+  logic [15:0] leaf_weight;
+  logic [15:0] tree_sum;
+  logic        popped_internal;
+  logic        take_internal;
+  logic [15:0] picked_weight;
+
+  assign take_internal = (root_index < node_index) & (leaf_index[6] | (root_weight < leaf_weight));
+  assign picked_weight = take_internal ? root_weight : leaf_weight;
+
+  // DEPTHS AND COUNTS PER LENGTH
+  logic [5:0] depth_pointer;
+  logic [5:0] scan_index;
+  logic       scan_live;
+  logic [6:0] scan_depth;
+  logic [7:0] available;
+  logic [6:0] used;
+  logic [5:0] max_depth;
+  logic       scan_match;
+  logic [7:0] leaves_here;
+
+  assign scan_match = scan_live & (read_data[6:0] == scan_depth);
+  assign leaves_here = available - {1'b0, used};
+
+  // LENGTH LIMIT
+  logic [5:0]  limit_depth;
+  logic [1:0]  limit_step;
+  logic [5:0]  deepest;
+  logic [5:0]  update_depth;
+  logic [15:0] update_delta;
+  logic [63:0] count_nonzero;
+  logic [5:0]  deepest_below;
+
+  always_comb begin
+    deepest_below = '0;
+    for (int d = 0; d < 64; d++) begin
+      count_nonzero[d] = |weight[63 - d][6:0];
+      if (count_nonzero[d] && (d + 2 <= int'(limit_depth))) begin
+        deepest_below = 6'(d);
+      end
+    end
+  end
+
+  always_comb begin
+    case (limit_step)
+      2'd0: begin
+        update_depth = limit_depth;
+        update_delta = 16'hfffe;
+      end
+      2'd1: begin
+        update_depth = limit_depth - 6'd1;
+        update_delta = 16'd1;
+      end
+      2'd2: begin
+        update_depth = deepest + 6'd1;
+        update_delta = 16'd2;
+      end
+      default: begin
+        update_depth = deepest;
+        update_delta = 16'hffff;
+      end
+    endcase
+  end
+
+  // LENGTH ASSIGNMENT
+  logic [5:0] assign_position;
+  logic [3:0] assign_length;
+  logic [6:0] assign_remaining;
+  logic [5:0] assign_symbol;
+
+  assign assign_symbol = symbol[assign_position];
+
+  // READ AND WRITE SELECT
+  always_comb begin
+    read_address = '0;
+    write_enable = 1'b0;
+    write_address = '0;
+    write_data = '0;
+    case (build_state)
+      BUILD_TREE_START: begin
+        read_address = leaf_index[5:0];
+      end
+      BUILD_TREE_PICK_FIRST,
+      BUILD_TREE_PICK_SECOND: begin
+        write_enable = take_internal;
+        write_address = root_index;
+        write_data = {10'd0, node_index};
+      end
+      BUILD_TREE_REFILL_FIRST: begin
+        read_address = popped_internal ? root_index : leaf_index[5:0];
+      end
+      BUILD_TREE_REFILL_SECOND: begin
+        read_address = popped_internal ? root_index : leaf_index[5:0];
+        write_enable = 1'b1;
+        write_address = node_index;
+        write_data = (node_index == 6'd62) ? 16'd0 : tree_sum;
+      end
+      BUILD_DEPTH_POINTER: begin
+        read_address = node_index;
+      end
+      BUILD_DEPTH_WRITE: begin
+        read_address = depth_pointer;
+        write_enable = 1'b1;
+        write_address = node_index;
+        write_data = read_data + 16'd1;
+      end
+      BUILD_COUNT: begin
+        read_address = scan_index;
+        write_enable = !scan_match;
+        write_address = ~scan_depth[5:0];
+        write_data = {8'd0, leaves_here};
+      end
+      BUILD_LIMIT_CHECK: begin
+        read_address = ~limit_depth;
+      end
+      BUILD_LIMIT_UPDATE: begin
+        read_address = ~update_depth;
+        write_enable = 1'b1;
+        write_address = ~update_depth;
+        write_data = read_data + update_delta;
+      end
+      BUILD_ASSIGN_LOAD: begin
+        read_address = ~{2'b00, assign_length};
+      end
+      default: begin
+        read_address = '0;
+      end
+    endcase
+  end
+
+  // WORK ARRAY
+  always_ff @(posedge gated_clk) begin
+    for (int i = 0; i < 64; i++) begin
+      if (build_state == BUILD_LOAD) begin
+        weight[i] <= snapshot[work_lane][i];
+        symbol[i] <= 6'(i);
+      end else if (build_state == BUILD_SORT) begin
+        if (i < 63 && sort_swap[i]) begin
+          weight[i] <= weight[i + 1];
+          symbol[i] <= symbol[i + 1];
+        end else if (i > 0 && sort_swap[i - 1]) begin
+          weight[i] <= weight[i - 1];
+          symbol[i] <= symbol[i - 1];
+        end
+      end else if (write_enable && write_address == 6'(i)) begin
+        weight[i] <= write_data;
+      end
+    end
+  end
+
+  // FINISHED CODE STORE
+  always_ff @(posedge gated_clk) begin
+    if (build_state == BUILD_ASSIGN_LOAD) begin
+      length_count[work_lane][assign_length - 4'd1] <= read_data[6:0];
+    end
+    if (build_state == BUILD_ASSIGN && assign_remaining != 7'd0) begin
+      code_length[work_lane][assign_symbol] <= assign_length;
+    end
+  end
+
+  // BUILD SEQUENCE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      build_state <= BUILD_IDLE;
+      work_lane <= '0;
+      last_lane <= LANE_BITS'(LANES - 1);
+    end else begin
+      case (build_state)
+        BUILD_IDLE: begin
+          if (build_start) begin
+            work_lane <= build_pick;
+            last_lane <= build_pick;
+            build_state <= BUILD_LOAD;
+          end
+        end
+
+        BUILD_LOAD: begin
+          sort_round <= '0;
+          build_state <= BUILD_SORT;
+        end
+
+        BUILD_SORT: begin
+          sort_round <= sort_round + 6'd1;
+          if (sort_round == 6'd63) begin
+            root_index <= '0;
+            leaf_index <= '0;
+            node_index <= '0;
+            build_state <= BUILD_TREE_START;
+          end
+        end
+
+        BUILD_TREE_START: begin
+          leaf_weight <= read_data;
+          build_state <= BUILD_TREE_PICK_FIRST;
+        end
+
+        BUILD_TREE_PICK_FIRST: begin
+          tree_sum <= picked_weight;
+          popped_internal <= take_internal;
+          if (take_internal) begin
+            root_index <= root_index + 6'd1;
+          end else begin
+            leaf_index <= leaf_index + 7'd1;
+          end
+          build_state <= BUILD_TREE_REFILL_FIRST;
+        end
+
+        BUILD_TREE_REFILL_FIRST: begin
+          if (popped_internal) begin
+            root_weight <= read_data;
+          end else begin
+            leaf_weight <= read_data;
+          end
+          build_state <= BUILD_TREE_PICK_SECOND;
+        end
+
+        BUILD_TREE_PICK_SECOND: begin
+          tree_sum <= tree_sum + picked_weight;
+          popped_internal <= take_internal;
+          if (take_internal) begin
+            root_index <= root_index + 6'd1;
+          end else begin
+            leaf_index <= leaf_index + 7'd1;
+          end
+          build_state <= BUILD_TREE_REFILL_SECOND;
+        end
+
+        // The new node can be the head of the internal queue, which the read port cannot see yet.
+        BUILD_TREE_REFILL_SECOND: begin
+          if (popped_internal) begin
+            root_weight <= read_data;
+          end else begin
+            leaf_weight <= read_data;
+          end
+          if (root_index == node_index) begin
+            root_weight <= tree_sum;
+          end
+          node_index <= node_index + 6'd1;
+          build_state <= BUILD_TREE_PICK_FIRST;
+          if (node_index == 6'd62) begin
+            node_index <= 6'd61;
+            build_state <= BUILD_DEPTH_POINTER;
+          end
+        end
+
+        BUILD_DEPTH_POINTER: begin
+          depth_pointer <= read_data[5:0];
+          build_state <= BUILD_DEPTH_WRITE;
+        end
+
+        BUILD_DEPTH_WRITE: begin
+          node_index <= node_index - 6'd1;
+          build_state <= BUILD_DEPTH_POINTER;
+          if (node_index == 6'd0) begin
+            scan_index <= 6'd62;
+            scan_live <= 1'b1;
+            scan_depth <= '0;
+            available <= 8'd1;
+            used <= '0;
+            build_state <= BUILD_COUNT;
+          end
+        end
+
+        BUILD_COUNT: begin
+          if (scan_match) begin
+            used <= used + 7'd1;
+            scan_index <= scan_index - 6'd1;
+            if (scan_index == 6'd0) begin
+              scan_live <= 1'b0;
+            end
+          end else begin
+            if (leaves_here != 8'd0) begin
+              max_depth <= scan_depth[5:0];
+            end
+            available <= {used, 1'b0};
+            used <= '0;
+            scan_depth <= scan_depth + 7'd1;
+            if (used == 7'd0 && scan_depth >= 7'd15) begin
+              limit_depth <= max_depth;
+              build_state <= BUILD_LIMIT_CHECK;
+              if (leaves_here != 8'd0) begin
+                limit_depth <= scan_depth[5:0];
+              end
+            end
+          end
+        end
+
+        BUILD_LIMIT_CHECK: begin
+          limit_step <= '0;
+          deepest <= deepest_below;
+          if (limit_depth <= 6'd15) begin
+            assign_position <= '0;
+            assign_length <= 4'd15;
+            build_state <= BUILD_ASSIGN_LOAD;
+          end else if (read_data[6:0] == 7'd0) begin
+            limit_depth <= limit_depth - 6'd1;
+          end else begin
+            build_state <= BUILD_LIMIT_UPDATE;
+          end
+        end
+
+        BUILD_LIMIT_UPDATE: begin
+          limit_step <= limit_step + 2'd1;
+          if (limit_step == 2'd3) begin
+            build_state <= BUILD_LIMIT_CHECK;
+          end
+        end
+
+        BUILD_ASSIGN_LOAD: begin
+          assign_remaining <= read_data[6:0];
+          build_state <= BUILD_ASSIGN;
+        end
+
+        BUILD_ASSIGN: begin
+          if (assign_remaining != 7'd0) begin
+            assign_remaining <= assign_remaining - 7'd1;
+            assign_position <= assign_position + 6'd1;
+          end else if (assign_length == 4'd1) begin
+            build_state <= BUILD_DONE;
+          end else begin
+            assign_length <= assign_length - 4'd1;
+            build_state <= BUILD_ASSIGN_LOAD;
+          end
+        end
+
+        default: begin
+          build_state <= BUILD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // SNAPSHOT AND CODE FLAGS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snapshot_pending <= '0;
+      code_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (build_state == BUILD_LOAD && int'(work_lane) == lane) begin
+          snapshot_pending[lane] <= 1'b0;
+        end
+        if (snap_done[lane]) begin
+          snapshot_pending[lane] <= 1'b1;
+        end
+        if (build_state == BUILD_DONE && int'(work_lane) == lane) begin
+          code_valid[lane] <= 1'b1;
+        end
+        if (deliver_state == DELIVER_FINISH && int'(deliver_lane) == lane) begin
+          code_valid[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // DELIVERY
+  logic [LANES-1:0]     deliver_candidate;
+  logic                 deliver_start;
+  logic [LANE_BITS-1:0] deliver_pick;
+  logic [3:0]           base_length;
+  logic [14:0]          base_code;
+  logic [5:0]           deliver_symbol;
+  logic                 send_valid;
+  logic [5:0]           send_symbol;
+  logic [3:0]           send_length;
+
+  assign deliver_candidate = code_valid & bank_free;
+
+  always_comb begin
+    deliver_start = 1'b0;
+    deliver_pick = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (deliver_candidate[lane]) begin
+        deliver_start = 1'b1;
+        deliver_pick = LANE_BITS'(lane);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deliver_state <= DELIVER_IDLE;
+      deliver_lane <= '0;
+      send_valid <= 1'b0;
+      bank_we <= '0;
+      bank_done <= '0;
+    end else begin
+      bank_we <= '0;
+      bank_done <= '0;
+      send_valid <= 1'b0;
+      case (deliver_state)
+        DELIVER_IDLE: begin
+          base_length <= 4'd1;
+          base_code <= '0;
+          if (deliver_start) begin
+            deliver_lane <= deliver_pick;
+            deliver_state <= DELIVER_BASE;
+          end
+        end
+
+        DELIVER_BASE: begin
+          base_code <= (base_code + 15'(length_count[deliver_lane][base_length - 4'd1])) << 1;
+          base_length <= base_length + 4'd1;
+          deliver_symbol <= '0;
+          if (base_length == 4'd15) begin
+            deliver_state <= DELIVER_SEND;
+          end
+        end
+
+        DELIVER_SEND: begin
+          send_valid <= 1'b1;
+          send_symbol <= deliver_symbol;
+          send_length <= code_length[deliver_lane][deliver_symbol];
+          deliver_symbol <= deliver_symbol + 6'd1;
+          if (deliver_symbol == 6'd63) begin
+            deliver_state <= DELIVER_DRAIN;
+          end
+        end
+
+        DELIVER_DRAIN: begin
+          deliver_state <= DELIVER_FINISH;
+        end
+
+        default: begin
+          bank_done[deliver_lane] <= 1'b1;
+          deliver_state <= DELIVER_IDLE;
+        end
+      endcase
+
+      if (send_valid) begin
+        bank_we[deliver_lane] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_valid) begin
+      bank_addr <= send_symbol;
+      bank_len <= send_length;
+      bank_code <= next_code[send_length - 4'd1];
+    end
+  end
+
+  // CANONICAL CODEWORDS
+  always_ff @(posedge gated_clk) begin
+    if (deliver_state == DELIVER_BASE) begin
+      next_code[base_length - 4'd1] <= base_code;
+    end
+    if (send_valid) begin
+      next_code[send_length - 4'd1] <= next_code[send_length - 4'd1] + 15'd1;
+    end
+  end
+
+endmodule
