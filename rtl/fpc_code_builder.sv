@@ -55,7 +55,6 @@ module fpc_code_builder #(
   logic [LANES-1:0]     code_valid;
 
   // STORAGE ON THE GATED CLOCK
-  logic [15:0] snapshot [LANES][64];    // count + 1 per symbol
   logic [15:0] weight [64];             // weights, parent pointers, depths, then counts per length
   logic [5:0]  symbol [64];
   logic [3:0]  code_length [LANES][64];
@@ -65,7 +64,7 @@ module fpc_code_builder #(
   logic gated_clk;
   logic gate_enable;
 
-  assign gate_enable = (build_state != BUILD_IDLE) | (deliver_state != DELIVER_IDLE) | (|snap_we);
+  assign gate_enable = (build_state != BUILD_IDLE) | (deliver_state != DELIVER_IDLE);
 
   fpc_clock_gate u_builder_cg (
     .clk(clk),
@@ -75,14 +74,27 @@ module fpc_code_builder #(
   );
 
   // SNAPSHOT BANKS
-  // The weight is taken here as the count plus one. A chunk holds at most 32,768 values, so every weight and every node sum fits 16 bits.
-  always_ff @(posedge gated_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (snap_we[lane]) begin
-        snapshot[lane][{snap_addr[lane*5 +: 5], 1'b0}] <= snap_data[lane*46 +: 16] + 16'd1;
-        snapshot[lane][{snap_addr[lane*5 +: 5], 1'b1}] <= snap_data[lane*46 + 23 +: 16] + 16'd1;
-      end
+  // The histogram sends its words in address order, so each bank shifts them in behind its own clock
+  // gate and needs neither an address decode nor a hold path. The weight is taken as the count plus one.
+  // A chunk holds at most 32,768 values, so every weight and every node sum fits 16 bits.
+  logic [63:0][15:0] snapshot [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_snapshot
+    logic              snapshot_clk;
+    logic [63:0][15:0] lane_weights;
+
+    fpc_clock_gate u_snapshot_cg (
+      .clk(clk),
+      .enable(snap_we[lane]),
+      .test_mode(test_mode),
+      .gated_clk(snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      lane_weights <= {snap_data[lane*46 + 23 +: 16] + 16'd1, snap_data[lane*46 +: 16] + 16'd1, lane_weights[63:2]};
     end
+
+    assign snapshot[lane] = lane_weights;
   end
 
   // LANE SELECTION
@@ -95,10 +107,18 @@ module fpc_code_builder #(
   always_comb begin
     build_start = 1'b0;
     build_pick = '0;
-    for (int offset = LANES; offset >= 1; offset--) begin
-      if (build_candidate[(int'(last_lane) + offset) % LANES]) begin
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (build_candidate[lane] && lane > int'(last_lane)) begin
         build_start = 1'b1;
-        build_pick = LANE_BITS'((int'(last_lane) + offset) % LANES);
+        build_pick = LANE_BITS'(lane);
+      end
+    end
+    if (!build_start) begin
+      for (int lane = LANES - 1; lane >= 0; lane--) begin
+        if (build_candidate[lane]) begin
+          build_start = 1'b1;
+          build_pick = LANE_BITS'(lane);
+        end
       end
     end
   end
@@ -281,8 +301,10 @@ module fpc_code_builder #(
 
   // FINISHED CODE STORE
   always_ff @(posedge gated_clk) begin
-    if (build_state == BUILD_ASSIGN_LOAD) begin
-      length_count[work_lane][assign_length - 4'd1] <= read_data[6:0];
+    for (int length = 1; length < 16; length++) begin
+      if (build_state == BUILD_ASSIGN_LOAD && assign_length == 4'(length)) begin
+        length_count[work_lane][length - 1] <= read_data[6:0];
+      end
     end
     if (build_state == BUILD_ASSIGN && assign_remaining != 7'd0) begin
       code_length[work_lane][assign_symbol] <= assign_length;
@@ -494,6 +516,21 @@ module fpc_code_builder #(
   logic                 send_valid;
   logic [5:0]           send_symbol;
   logic [3:0]           send_length;
+  logic [6:0]           base_count;
+  logic [14:0]          send_code;
+
+  always_comb begin
+    base_count = '0;
+    send_code = '0;
+    for (int length = 1; length < 16; length++) begin
+      if (base_length == 4'(length)) begin
+        base_count = length_count[deliver_lane][length - 1];
+      end
+      if (send_length == 4'(length)) begin
+        send_code = next_code[length - 1];
+      end
+    end
+  end
 
   assign deliver_candidate = code_valid & bank_free;
 
@@ -530,7 +567,7 @@ module fpc_code_builder #(
         end
 
         DELIVER_BASE: begin
-          base_code <= (base_code + 15'(length_count[deliver_lane][base_length - 4'd1])) << 1;
+          base_code <= (base_code + 15'(base_count)) << 1;
           base_length <= base_length + 4'd1;
           deliver_symbol <= '0;
           if (base_length == 4'd15) begin
@@ -568,17 +605,19 @@ module fpc_code_builder #(
     if (send_valid) begin
       bank_addr <= send_symbol;
       bank_len <= send_length;
-      bank_code <= next_code[send_length - 4'd1];
+      bank_code <= send_code;
     end
   end
 
   // CANONICAL CODEWORDS
   always_ff @(posedge gated_clk) begin
-    if (deliver_state == DELIVER_BASE) begin
-      next_code[base_length - 4'd1] <= base_code;
-    end
-    if (send_valid) begin
-      next_code[send_length - 4'd1] <= next_code[send_length - 4'd1] + 15'd1;
+    for (int length = 1; length < 16; length++) begin
+      if (deliver_state == DELIVER_BASE && base_length == 4'(length)) begin
+        next_code[length - 1] <= base_code;
+      end
+      if (send_valid && send_length == 4'(length)) begin
+        next_code[length - 1] <= send_code + 15'd1;
+      end
     end
   end
 

@@ -132,9 +132,18 @@ module fpc_packer (
     end
   end
 
+  always_comb begin
+    word_data = '0;
+    word_last = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == 5'(i)) begin
+        word_data = fifo_data[i];
+        word_last = fifo_last[i];
+      end
+    end
+  end
+
   assign word_valid = fifo_count != 6'd0;
-  assign word_data = fifo_data[read_pointer];
-  assign word_last = fifo_last[read_pointer];
   assign idle = (fifo_count == 6'd0) & (partial_size == 7'd0) & !field_valid;
 
 endmodule
