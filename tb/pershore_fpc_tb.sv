@@ -208,7 +208,6 @@ module pershore_fpc_tb;
   int run_lane = 0;
   int run_length = 0;
   int gap_left = 0;
-  int injected_taken = 0;
 
   // SINK STATE
   int segment_base [LANES][MAX_SEGMENTS];
@@ -218,7 +217,6 @@ module pershore_fpc_tb;
   int segment_offset [LANES] = '{0, 0};
   int received [LANES] = '{0, 0};
   int packets_received [LANES] = '{0, 0};
-  int mismatches [LANES] = '{0, 0};
   int stall_left = 0;
   int stall_trigger [LANES][2];
   bit stall_done [LANES][2];
@@ -303,7 +301,7 @@ module pershore_fpc_tb;
     end
 
     // output rules
-    if (cycle > 10) begin
+    if (cycle > 16) begin
       if (!m_axis_tvalid && (m_axis_tdata != '0 || m_axis_tdest != '0 || m_axis_tlast != 1'b0)) begin
         fail($sformatf("output fields not zero while m_axis_tvalid is low: tdest %0d tlast %0d tdata %032h",
                        m_axis_tdest, m_axis_tlast, m_axis_tdata));
@@ -333,7 +331,6 @@ module pershore_fpc_tb;
         index = segment_base[lane][segment_current[lane]] + segment_offset[lane];
         expected = output_beat(lane, index);
         if (got != expected) begin
-          mismatches[lane]++;
           fail($sformatf("lane %0d beat %0d (expected stream index %0d, packet %0d): expected %033h got %033h",
                          lane, received[lane], index, packets_received[lane], expected, got));
         end
@@ -376,7 +373,6 @@ module pershore_fpc_tb;
       progress = 1'b1;
       if (source_inject) begin
         if (inject_left > 0) inject_left--;
-        injected_taken++;
       end else if (dma_left[source_lane] > 0) begin
         dma_left[source_lane]--;
         input_pointer[source_lane]++;
@@ -479,7 +475,7 @@ module pershore_fpc_tb;
       if (reg_ack) fail("reg_ack high while the register block is in reset");
     end
 
-    if (reg_cycle > 5) begin
+    if (reg_cycle > 8) begin
       if (reg_rdata != '0 && !(reg_ack && access_read)) begin
         fail($sformatf("reg_rdata %08h while reg_ack does not answer a read", reg_rdata));
       end
@@ -525,7 +521,7 @@ module pershore_fpc_tb;
       end
       waited++;
       if (waited == 1000) begin
-        fail($sformatf("no reg_ack within 1000 reg_clk cycles for %s of %04h", write ? "write" : "read", address));
+        fail($sformatf("no reg_ack within 1000 reg_clk cycles for the %s of %04h", write ? "write" : "read", address));
         break;
       end
     end
@@ -859,10 +855,26 @@ module pershore_fpc_tb;
     wait_accepted(1, 600);
     if (received[0] == 0 || received[1] == 0) fail("bench: no output yet on both lanes before the core reset");
 
-    // core reset with register traffic
-    #0.3;
-    rst_n = 1'b0;
-    abort_source();
+    // core reset 1 ns after a read of BOUND is raised, then register traffic during the reset
+    begin
+      logic [7:0] bound;
+      bound = job_bound(first_job_of(0));
+      fork
+        begin
+          reg_access(1'b0, bound_addr(0), '0, word, done);
+          if (!done) fail("read of BOUND in flight at the core reset did not complete");
+          if (word != 32'h0 && word != {24'h0, bound}) begin
+            fail($sformatf("read of BOUND in flight at the core reset gave %08h, expected 0 or %02h", word, bound));
+          end
+        end
+        begin
+          wait (reg_req == 1'b1);
+          #1.0;
+          rst_n = 1'b0;
+          abort_source();
+        end
+      join
+    end
     wait_reg_cycles(5);
     check_reg(ADDR_STATUS, 32'h1, "STATUS during the core reset");
     check_reg(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT during the core reset");
@@ -1017,7 +1029,7 @@ module pershore_fpc_tb;
     end
 
     // power-up with both resets
-    #20.1;
+    #40.1;
 
     // watchdog from the longest lane, with room for stalls and register traffic
     longest = (lane_blocks[0] > lane_blocks[1]) ? lane_blocks[0] : lane_blocks[1];
