@@ -156,8 +156,15 @@ module fpc_code_builder #(
   logic        take_internal;
   logic [15:0] picked_weight;
 
+  logic [15:0] sum_with_root;
+  logic [15:0] sum_with_leaf;
+
   assign take_internal = (root_index < node_index) & (leaf_index[6] | (root_weight < leaf_weight));
   assign picked_weight = take_internal ? root_weight : leaf_weight;
+
+  // Both sums are formed beside the compare, so the adder does not wait for the choice.
+  assign sum_with_root = tree_sum + root_weight;
+  assign sum_with_leaf = tree_sum + leaf_weight;
 
   // DEPTHS AND COUNTS PER LENGTH
   logic [5:0] depth_pointer;
@@ -368,7 +375,7 @@ module fpc_code_builder #(
         end
 
         BUILD_TREE_PICK_SECOND: begin
-          tree_sum <= tree_sum + picked_weight;
+          tree_sum <= take_internal ? sum_with_root : sum_with_leaf;
           popped_internal <= take_internal;
           if (take_internal) begin
             root_index <= root_index + 6'd1;

@@ -99,13 +99,20 @@ module fpc_packer (
   assign write_pointer_next = (write_pointer == 5'(DEPTH - 1)) ? 5'd0 : write_pointer + 5'd1;
   assign fifo_count_next = fifo_count + {4'd0, push_count} - {5'd0, pop};
 
+  // The two entries at the write pointer are free, so they are loaded every cycle whatever is pushed and
+  // only the pointers depend on the push. This keeps the field size adder off the entry enables. The
+  // second entry is left alone when it may be the head.
+  logic second_free;
+
+  assign second_free = fifo_count <= 6'(DEPTH - 2);
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_count != 2'd0 && write_pointer == 5'(i)) begin
+      if (write_pointer == 5'(i)) begin
         fifo_data[i] <= push_data[0];
         fifo_last[i] <= push_last[0];
       end
-      if (push_count == 2'd2 && write_pointer_next == 5'(i)) begin
+      if (second_free && write_pointer_next == 5'(i)) begin
         fifo_data[i] <= push_data[1];
         fifo_last[i] <= push_last[1];
       end
