@@ -146,6 +146,8 @@ module fpc_code_builder #(
   end
 
   // TREE
+  // The tree is built in place. Entries below node_index hold the internal nodes made so far, and an
+  // internal node that has been taken keeps the index of its parent instead of its weight.
   logic [5:0]  root_index;
   logic [6:0]  leaf_index;
   logic [5:0]  node_index;
@@ -167,6 +169,8 @@ module fpc_code_builder #(
   assign sum_with_leaf = tree_sum + leaf_weight;
 
   // DEPTHS AND COUNTS PER LENGTH
+  // The number of leaves at depth d goes to entry 63 - d, which the scan of the internal nodes has
+  // already passed. The length limit and the assignment read the counts from there.
   logic [5:0] depth_pointer;
   logic [5:0] scan_index;
   logic       scan_live;
@@ -203,7 +207,7 @@ module fpc_code_builder #(
     case (limit_step)
       2'd0: begin
         update_depth = limit_depth;
-        update_delta = 16'hfffe;
+        update_delta = -16'd2;
       end
       2'd1: begin
         update_depth = limit_depth - 6'd1;
@@ -215,7 +219,7 @@ module fpc_code_builder #(
       end
       default: begin
         update_depth = deepest;
-        update_delta = 16'hffff;
+        update_delta = -16'd1;
       end
     endcase
   end
