@@ -74,13 +74,18 @@ module fpc_regs #(
 
   // The core reset and acknowledge views are never reset, so they are
   // already valid in the first cycle after a register reset.
-  fpc_sync #(
-    .WIDTH(2)
-  ) u_core_sync (
+  fpc_sync u_core_reset_view_sync (
     .clk(reg_clk),
     .rst(1'b0),
-    .async_in({rst, core_ack}),
-    .sync_out({core_reset_seen, core_ack_seen})
+    .async_in(rst),
+    .sync_out(core_reset_seen)
+  );
+
+  fpc_sync u_ack_sync (
+    .clk(reg_clk),
+    .rst(1'b0),
+    .async_in(core_ack),
+    .sync_out(core_ack_seen)
   );
 
   // local registers
