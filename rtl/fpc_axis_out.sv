@@ -31,20 +31,24 @@ module fpc_axis_out #(
   logic                 spare_last;
 
   // ROUND ROBIN
-  // The search starts at the lane after the one served last.
+  // Lanes after the one served last come first, then the rest from lane 0.
   always_comb begin
+    logic found;
+    found = 1'b0;
     grant = '0;
     grant_lane = '0;
-    for (int offset = LANES; offset >= 1; offset--) begin
-      int candidate;
-      candidate = int'(last_lane) + offset;
-      if (candidate >= LANES) begin
-        candidate = candidate - LANES;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!found && word_valid[lane] && LANE_BITS'(lane) > last_lane) begin
+        found = 1'b1;
+        grant[lane] = 1'b1;
+        grant_lane = LANE_BITS'(lane);
       end
-      if (word_valid[candidate]) begin
-        grant = '0;
-        grant[candidate] = 1'b1;
-        grant_lane = LANE_BITS'(candidate);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!found && word_valid[lane] && LANE_BITS'(lane) <= last_lane) begin
+        found = 1'b1;
+        grant[lane] = 1'b1;
+        grant_lane = LANE_BITS'(lane);
       end
     end
   end
