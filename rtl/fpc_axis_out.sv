@@ -8,6 +8,7 @@ module fpc_axis_out #(
   input  logic [LANES*128-1:0] word_data,
   input  logic [LANES-1:0]     word_last,
   output logic [LANES-1:0]     word_pop,
+  output logic [LANES-1:0]     word_held,
   output logic                 m_axis_tvalid,
   input  logic                 m_axis_tready,
   output logic [127:0]         m_axis_tdata,
@@ -124,6 +125,14 @@ module fpc_axis_out #(
       spare_dest <= fetch_dest;
       spare_last <= fetch_last;
     end
+  end
+
+  // WORDS HELD PER LANE
+  // A lane's job is not over for software while one of its words still
+  // waits here, although its packer is already empty.
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_held
+    assign word_held[lane] = (m_axis_tvalid && m_axis_tdest == 2'(lane))
+                          || (spare_valid && spare_dest == 2'(lane));
   end
 
 endmodule

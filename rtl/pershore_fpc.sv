@@ -69,6 +69,8 @@ module pershore_fpc #(
   logic [LANES*128-1:0]  word_data;
   logic [LANES-1:0]      word_last;
   logic [LANES-1:0]      word_pop;
+  logic [LANES-1:0]      word_held;
+  logic [LANES-1:0]      job_active;
   logic [LANES-1:0]      snap_we;
   logic [LANES*5-1:0]    snap_addr;
   logic [LANES*46-1:0]   snap_data;
@@ -160,6 +162,7 @@ module pershore_fpc #(
     .word_data(word_data),
     .word_last(word_last),
     .word_pop(word_pop),
+    .word_held(word_held),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),
     .m_axis_tdata(m_axis_tdata),
@@ -168,6 +171,9 @@ module pershore_fpc #(
   );
 
   // REGISTERS
+  // CTRL.ACTIVE stays high until the job's last beat has left the output.
+  assign job_active = lane_active | word_held;
+
   fpc_regs #(
     .LANES(LANES)
   ) u_regs (
@@ -182,7 +188,7 @@ module pershore_fpc #(
     .clk(clk),
     .rst(rst),
     .drop(drop),
-    .lane_active(lane_active),
+    .lane_active(job_active),
     .lane_stall_max(lane_stall_max),
     .lane_start(lane_start),
     .lane_bound(lane_bound),
