@@ -54,6 +54,8 @@ module fpc_regs #(
   logic [2:0]  lane_register;
   logic [31:0] drop_count;
   logic [31:0] read_value;
+  logic        access_done;
+  logic [LANES-1:0] start_select;
 
   // REGISTER CLOCK SIDE
 
@@ -198,6 +200,14 @@ module fpc_regs #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_done <= 1'b0;
+    end else begin
+      access_done <= core_access;
+    end
+  end
+
   // address decode
   assign lane_space = cross_addr[15:8] == 8'h01;
   assign lane_select = cross_addr[7:5];
@@ -209,13 +219,16 @@ module fpc_regs #(
 
     assign lane_hit = core_write && lane_space && lane_select == 3'(lane);
 
+    // The START decode is held in a flop enabled by the access, and the
+    // pulse is formed a cycle later from core flops only, so no request
+    // field reaches a flop except through a qualified enable.
     always_ff @(posedge clk) begin
-      if (rst) begin
-        lane_start[lane] <= 1'b0;
-      end else begin
-        lane_start[lane] <= lane_hit && lane_register == 3'd0 && cross_wdata[0];
+      if (core_access) begin
+        start_select[lane] <= lane_hit && lane_register == 3'd0 && cross_wdata[0];
       end
     end
+
+    assign lane_start[lane] = start_select[lane] && access_done;
 
     always_ff @(posedge clk) begin
       if (rst) begin
