@@ -22,7 +22,17 @@ module fpc_lane_fifo (
 
   assign full = count == 4'(DEPTH);
   assign value_valid = count != 4'd0;
-  assign head = beats[read_index];
+
+  // Head select, zero for the four index codes that never occur
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (read_index == 4'(index)) begin
+        head = beats[index];
+      end
+    end
+  end
+
   assign value = head[32 * value_index +: 32];
   assign beat_done = pop && value_index == 2'd3;
 

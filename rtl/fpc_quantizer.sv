@@ -16,10 +16,10 @@ module fpc_quantizer (
   // Everything that does not depend on the west neighbour is formed here, one stage ahead of
   // the loop. The bounds are offset so that the loop only needs the sign of one addition each:
   // r + 503 = (d + 504) + ~a and r - 504 = (d - 503) + ~a.
-  logic signed [35:0] difference;
-  logic [27:0]        fixed_high;
+  logic [9:0]  difference_low;
+  logic [27:0] fixed_high;
 
-  assign difference = 36'(signed'(in_fixed)) - 36'(signed'(in_prediction));
+  assign difference_low = in_fixed[9:0] - in_prediction[9:0];
   assign fixed_high = in_fixed[31:4];
 
   logic        loop_valid;
@@ -42,9 +42,9 @@ module fpc_quantizer (
 
   always_ff @(posedge clk) begin
     loop_special <= in_special;
-    loop_difference <= difference[9:0];
-    loop_above <= difference + 36'sd504;
-    loop_below <= difference - 36'sd503;
+    loop_difference <= difference_low;
+    loop_above <= 36'(signed'(in_fixed)) - 36'(signed'(in_prediction)) + 36'sd504;
+    loop_below <= 36'(signed'(in_fixed)) - 36'(signed'(in_prediction)) - 36'sd503;
     loop_high <= in_special ? 28'd0 : fixed_high;
     loop_high_up <= fixed_high + 28'd1;
     loop_high_down <= fixed_high - 28'd1;
