@@ -5,7 +5,8 @@ module fpc_reset_sync #(
   input  logic clk,
   input  logic rst_n_pin,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_stretched   // the stretched reset alone, a flop in every mode
 );
 
   localparam int COUNT_WIDTH = $clog2(STRETCH + 1);
@@ -37,5 +38,6 @@ module fpc_reset_sync #(
 
   // SCAN BYPASS
   assign rst = test_mode ? !rst_n_pin : rst_held;
+  assign rst_stretched = rst_held;
 
 endmodule

@@ -34,6 +34,7 @@ module pershore_fpc #(
 
   // RESETS
   logic rst;
+  logic rst_stretched;
   logic reg_rst;
 
   fpc_reset_sync #(
@@ -42,7 +43,8 @@ module pershore_fpc #(
     .clk(clk),
     .rst_n_pin(rst_n),
     .test_mode(test_mode),
-    .rst(rst)
+    .rst(rst),
+    .rst_stretched(rst_stretched)
   );
 
   fpc_reset_sync #(
@@ -51,7 +53,8 @@ module pershore_fpc #(
     .clk(reg_clk),
     .rst_n_pin(reg_rst_n),
     .test_mode(test_mode),
-    .rst(reg_rst)
+    .rst(reg_rst),
+    .rst_stretched()
   );
 
   // LANE BUSES
@@ -187,6 +190,7 @@ module pershore_fpc #(
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst(rst),
+    .core_reset_view(rst_stretched),
     .drop(drop),
     .lane_active(job_active),
     .lane_stall_max(lane_stall_max),
