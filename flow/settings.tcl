@@ -28,7 +28,7 @@ set macro_libraries [list \
 # barred, so every register maps to a DFFHQN that the scan swap can replace one for one.
 set dont_use_cells {
     *x1p*_ASAP7* *xp*_ASAP7*
-    SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+    SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
     *_ASAP7_75t_R
 }
 
