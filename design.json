@@ -34,7 +34,7 @@
     "files": ["tb/pershore_fpc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": null,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -638,15 +638,27 @@ module pershore_fpc_tb;
     source_abort = 1'b1;
   endtask
 
-  task automatic run_lane_jobs(int lane);
+  // ACTIVE falls only after the job's last beat has been taken, so every packet up to it must be in by then.
+  task automatic wait_job_end(int lane, int packets);
     int beats;
-    beats = 0;
+    wait_active(lane, 1'b0, 400000.0, 40);
+    beats = packet_end(lane, packets);
+    if (received[lane] < beats) begin
+      fail($sformatf("lane %0d ACTIVE read 0 after %0d output beats, before the job's last beat %0d",
+                     lane, received[lane], beats));
+    end
+  endtask
+
+  task automatic run_lane_jobs(int lane);
+    int blocks;
+    blocks = 0;
     for (int job = 0; job < job_count; job++) begin
       if (job_lane(job) == lane) begin
         start_job(lane, job_bound(job), job_blocks(job));
-        feed(lane, beats, job_blocks(job) * BLOCK_BEATS);
-        beats += job_blocks(job) * BLOCK_BEATS;
+        feed(lane, blocks * BLOCK_BEATS, job_blocks(job) * BLOCK_BEATS);
+        blocks += job_blocks(job);
         wait_fed(lane);
+        wait_job_end(lane, blocks);
       end
     end
   endtask
@@ -658,13 +670,13 @@ module pershore_fpc_tb;
     logic [31:0] word;
     for (int lane = 0; lane < LANES; lane++) begin
       wait_active(lane, 1'b0, 400000.0, 40);
-    end
-    wait_clk_cycles(20);
-    for (int lane = 0; lane < LANES; lane++) begin
       if (segment_current[lane] != segment_count[lane]) begin
         fail($sformatf("lane %0d idle after %0d output beats (%0d packets), expected beats are missing",
                        lane, received[lane], packets_received[lane]));
       end
+    end
+    wait_clk_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
       reg_read(stall_addr(lane), word);
       stall_values[lane] = int'(word);
       if (word > STALL_LIMIT) fail($sformatf("STALL of lane %0d is %0d, over %0d", lane, word, STALL_LIMIT));
@@ -772,11 +784,11 @@ module pershore_fpc_tb;
     inject(2'd1, 2);
     drops += 2;
 
-    // two-block job with five beats beyond its count
+    // whole job with five beats beyond its count, and starts during it
     job = first_job_of(0);
-    start_job(0, job_bound(job), 2);
-    expect_beats(0, 0, packet_end(0, 2));
-    feed(0, 0, 2 * BLOCK_BEATS + 5);
+    start_job(0, job_bound(job), job_blocks(job));
+    expect_beats(0, 0, int'(meta[4]));
+    feed(0, 0, job_blocks(job) * BLOCK_BEATS + 5);
     drops += 5;
     fork
       begin
@@ -794,12 +806,17 @@ module pershore_fpc_tb;
         check_reg(blocks_addr(0), 32'h7, "BLOCKS of lane 0 written during its job");
         check_reg(ctrl_addr(0), 32'h1, "CTRL of lane 0 after START during its job");
       end
+      begin
+        // chunk 2 is encoded with a built code, which a second START must not replace by the fixed one
+        wait_accepted(0, 2 * CHUNK_BEATS + 2 * BLOCK_BEATS);
+        reg_write(ctrl_addr(0), 32'h1);
+        check_reg(ctrl_addr(0), 32'h1, "CTRL of lane 0 after START in its third chunk");
+      end
     join
     drops += 4;
     wait_fed(0);
-    wait_active(0, 1'b0, 100000.0, 20);
-    wait_clk_cycles(20);
-    if (segment_current[0] != segment_count[0]) fail("lane 0 idle before its two packets were out");
+    wait_active(0, 1'b0, 400000.0, 40);
+    if (segment_current[0] != segment_count[0]) fail("lane 0 idle before all its packets were out");
     check_reg(ADDR_DROP_COUNT, 32'(drops), "DROP_COUNT after the job");
     check_reg(ctrl_addr(1), 32'h0, "CTRL of lane 1");
 
@@ -913,15 +930,14 @@ module pershore_fpc_tb;
     wait_clk_cycles(30);
     check_reg(ADDR_DROP_COUNT, 32'h1, "DROP_COUNT after a beat for the idle lane");
 
-    // new jobs from the start of the data; lane 0 runs its whole job, so counts from before the reset would show
-    begin
+    // whole jobs from the start of the data, so counts or codes from before the resets would show
+    for (int lane = 0; lane < LANES; lane++) begin
       int job;
-      job = first_job_of(0);
-      start_job(0, job_bound(job), job_blocks(job));
-      expect_beats(0, 0, int'(meta[4]));
-      feed(0, 0, job_blocks(job) * BLOCK_BEATS);
+      job = first_job_of(lane);
+      start_job(lane, job_bound(job), job_blocks(job));
+      expect_beats(lane, 0, int'(meta[4 + lane]));
+      feed(lane, 0, job_blocks(job) * BLOCK_BEATS);
     end
-    start_prefix_job(1, 2);
     wait_fed(0);
     wait_fed(1);
     final_checks(1);
