@@ -318,8 +318,8 @@ module pershore_fpc_tb;
     previous_ready = m_axis_tready;
     previous_beat = {m_axis_tlast, m_axis_tdest, m_axis_tdata};
 
-    // output compare
-    if (m_axis_tvalid && m_axis_tready) begin
+    // output compare, once the power-up reset has reached the output
+    if (m_axis_tvalid && m_axis_tready && cycle > 16) begin
       progress = 1'b1;
       lane = int'(m_axis_tdest);
       got = {m_axis_tlast, m_axis_tdata};
@@ -357,7 +357,9 @@ module pershore_fpc_tb;
         end
       end
     end
-    if (stall_left > 0) begin
+    if (cycle < 16) begin
+      m_axis_tready <= 1'b0;
+    end else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready <= 1'b0;
     end else if (random_output_ready) begin
