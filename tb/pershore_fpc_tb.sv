@@ -651,12 +651,19 @@ module pershore_fpc_tb;
     end
   endtask
 
-  task automatic run_lane_jobs(int lane);
+  // Without a stagger the first jobs of both lanes get their data from the same cycle, so their chunk ends nearly meet.
+  int lanes_started = 0;
+
+  task automatic run_lane_jobs(int lane, bit together);
     int blocks;
     blocks = 0;
     for (int job = 0; job < job_count; job++) begin
       if (job_lane(job) == lane) begin
         start_job(lane, job_bound(job), job_blocks(job));
+        if (blocks == 0 && together) begin
+          lanes_started++;
+          while (lanes_started < LANES) @(posedge clk);
+        end
         feed(lane, blocks * BLOCK_BEATS, job_blocks(job) * BLOCK_BEATS);
         blocks += job_blocks(job);
         wait_fed(lane);
@@ -694,10 +701,10 @@ module pershore_fpc_tb;
   task automatic run_case(bit stagger);
     for (int lane = 0; lane < LANES; lane++) expect_beats(lane, 0, int'(meta[4 + lane]));
     fork
-      run_lane_jobs(0);
+      run_lane_jobs(0, !stagger);
       begin
         if (stagger) wait_accepted(0, CHUNK_BEATS / 2);
-        run_lane_jobs(1);
+        run_lane_jobs(1, !stagger);
       end
     join
     final_checks(0);
@@ -861,6 +868,7 @@ module pershore_fpc_tb;
   task automatic run_core_reset();
     bit done;
     logic [31:0] word;
+    int taken_before;
     random_output_ready = 1'b1;
 
     inject(2'd2, 3);
@@ -931,11 +939,14 @@ module pershore_fpc_tb;
     inject(2'd0, 1);
     wait_clk_cycles(30);
     check_reg(ADDR_DROP_COUNT, 32'h1, "DROP_COUNT after a beat for the idle lane");
+    taken_before = accepted[0];
 
     // whole jobs from the start of the data, so counts or codes from before the resets would show
+    // lane 1 starts just after lane 0's first chunk end, while the builder works for lane 0
     for (int lane = 0; lane < LANES; lane++) begin
       int job;
       job = first_job_of(lane);
+      if (lane == 1) wait_accepted(0, taken_before + CHUNK_BEATS + 16);
       start_job(lane, job_bound(job), job_blocks(job));
       expect_beats(lane, 0, int'(meta[4 + lane]));
       feed(lane, 0, job_blocks(job) * BLOCK_BEATS);
