@@ -95,3 +95,4 @@ picture: $(BUILD)/placed.png
 
 clean:
 	rm -rf $(BUILD)
+include scripts/checks.mk
