@@ -25,6 +25,10 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The SRAMs have one timing view for every corner, so their own delays take 10% each way.
+set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # CLOCK DOMAIN CROSSINGS
 # clk and reg_clk are asynchronous. The handshake synchronizers take one core period of wire

@@ -1,6 +1,15 @@
 include = "signoff/pershore_fpc.limits.toml"
 design = "design.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_128x64"
