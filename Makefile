@@ -12,7 +12,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check ci picture eqcheck clean FORCE
+.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture eqcheck clean FORCE
 all: timing check
 
 include tools/flow.mk
@@ -83,9 +83,25 @@ check: $(BUILD)/7_detail_place.odb scripts/check_placed.py
 	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) \
 	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/7_detail_place.def
 
-ci: global_place
+placed_check: global_place
 	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) \
 	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/6_scan_stitch.def --global-only
+
+# CONTINUOUS INTEGRATION
+# The model's own tests, the committed vectors against their generator, the bench with its
+# mutants, the flow through stitched global placement with its checks, equivalence of that
+# netlist with the RTL, and the early sign-off of the placed layout.
+SIGNOFF_CONFIG := signoff/pershore_fpc.toml
+CORES ?= 8
+
+test:
+	python3 -m unittest discover -s model
+	rm -rf $(BUILD)/cases && python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r $(BUILD)/cases tests/cases --exclude README.rst
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/function
+	$(MAKE) placed_check
+	$(MAKE) eqcheck
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_scan_stitch.def -j $(CORES) --out $(BUILD)/signoff/early
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
