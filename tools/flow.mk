@@ -16,9 +16,9 @@ $(BUILD)/eqcheck/in/reference.v: $(RTL_FILES) | $(BUILD)/synth.v
 	gatesyn ref --top pershore_fpc --threads $(THREADS) --remove-port scan_out \
 	    $(foreach library,$(EQCHECK_LIBRARIES),--lib $(library)) -o $@ $(RTL_FILES)
 
-$(BUILD)/eqcheck/in/netlist.v: $(BUILD)/7_detail_place.odb
+$(BUILD)/eqcheck/in/netlist.v: $(BUILD)/6_scan_stitch.odb
 	@mkdir -p $(@D)
-	python3 tools/remove_port.py scan_out $(BUILD)/7_detail_place.v $@
+	python3 tools/remove_port.py scan_out $(BUILD)/6_scan_stitch.v $@
 
 $(BUILD)/eqcheck/job.yaml: $(BUILD)/eqcheck/in/reference.v $(BUILD)/eqcheck/in/netlist.v
 	rm -rf $(@D)/in/stages
