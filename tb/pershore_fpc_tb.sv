@@ -784,7 +784,12 @@ module pershore_fpc_tb;
     check_reg(bound_addr(1) + 16'h1, 32'h0000_0080, "BOUND of lane 1 through address bits 1:0");
     reg_write(blocks_addr(1) + 16'h3, 32'hABCD_0000);
     check_reg(blocks_addr(1), 32'h0, "BLOCKS of lane 1 with only bits 31:16 written");
-    check_reg(stall_addr(1), 32'h0, "STALL of lane 1");
+    reg_write(stall_addr(1), 32'h0000_00FF);
+    check_reg(stall_addr(1), 32'h0, "STALL of lane 1 after a write");
+    check_reg(ctrl_addr(0) + 16'h10, 32'h0, "unlisted address in the registers of lane 0");
+    reg_write(ctrl_addr(1) + 16'h18, 32'hFFFF_FFFF);
+    check_reg(ctrl_addr(1) + 16'h18, 32'h0, "unlisted address in the registers of lane 1 after a write");
+    check_reg(ctrl_addr(1) + 16'h1C, 32'h0, "unlisted address in the registers of lane 1");
 
     // START with BLOCKS = 0
     reg_write(ctrl_addr(1), 32'h1);
