@@ -11,7 +11,7 @@ CELL_MODELS = $(CHECKS_BUILD)/cells/cells.v
 MACRO_MODELS = sim/cells/ICGx2_ASAP7_75t_SL.sv sim/fakeram7_128x64.sv sim/fakeregfile_32x46.sv
 CELL_LIBRARIES = $(shell tclsh <<< 'source flow/settings.tcl; puts $$cell_libraries')
 
-.PHONY: scan_flush scan_flush_broken xcheck xcheck_no_reset slvt_share cell_models
+.PHONY: scan_flush scan_flush_broken xcheck xcheck_no_reset xcheck_flop_reset slvt_share cell_models
 
 # CELL MODELS
 # Behavioural models of every cell in the synthesis libraries. The clock gate has no function
@@ -47,6 +47,14 @@ xcheck: $(CELL_MODELS)
 # Both resets left high. Run by hand: it must fail.
 xcheck_no_reset: $(CELL_MODELS)
 	$(XCHECK) --build $(CHECKS_BUILD)/xcheck_no_reset --skip-reset
+
+# The flop behind m_axis_tvalid holds its own state, so no reset reaches it. Run by hand: it must fail.
+xcheck_flop_reset: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/xcheck_flop_reset
+	python3 scripts/remove_flop_reset.py $(NETLIST) $(CHECKS_BUILD)/xcheck_flop_reset/netlist.v \
+	    --models $(CELL_MODELS) $(MACRO_MODELS)
+	$(XCHECK) --build $(CHECKS_BUILD)/xcheck_flop_reset --no-rtl \
+	    --netlist $(CHECKS_BUILD)/xcheck_flop_reset/netlist.v
 
 # SLVT SHARE
 slvt_share:

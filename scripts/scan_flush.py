@@ -157,7 +157,8 @@ def model_ports(paths):
 
 
 # CHAIN TRACING
-def trace_chains(netlist, ports):
+def net_drivers(netlist, ports):
+    """Driver of every net bit: an input port, an assign or a cell output pin."""
     drivers = {}
 
     def drive(bit, driver):
@@ -171,15 +172,18 @@ def trace_chains(netlist, ports):
     for left, right in netlist.assigns:
         for left_bit, right_bit in zip(left, right):
             drive(left_bit, ("assign", right_bit))
-    scan_flops = set()
     for cell, name, pins in netlist.instances:
         if cell not in ports:
             raise SystemExit(f"netlist: no simulation model for cell {cell} ({name})")
-        if "SI" in ports[cell]["input"]:
-            scan_flops.add(name)
         for pin in ports[cell]["output"]:
             for bit in pins.get(pin, []):
                 drive(bit, (cell, name, pin, pins))
+    return drivers
+
+
+def trace_chains(netlist, ports):
+    drivers = net_drivers(netlist, ports)
+    scan_flops = {name for cell, name, _ in netlist.instances if "SI" in ports[cell]["input"]}
 
     chain_count = len(netlist.bits("scan_in"))
     chains = []
@@ -292,7 +296,7 @@ def main():
         faults.append(f"{len(unchained)} scan flops unchained")
 
     # The pattern fills the longest chain and is then shifted out whole.
-    shift_cycles = 2 * max(chain["length"] for chain in chains)
+    shift_cycles = 2 * max([chain["length"] for chain in chains] + [1])
     write_parameters(build / "chains.svh", chains, shift_cycles)
     file_list = build / "files.f"
     file_list.write_text("\n".join([f"+incdir+{build.resolve()}", str(build.resolve() / "physical_cells.v")]
@@ -335,4 +339,10 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except SystemExit as error:
+        if isinstance(error.code, str):
+            print(f"FAIL {KEY}: {error.code}")
+            sys.exit(1)
+        raise
