@@ -172,7 +172,7 @@ Each block leaves as one packet on the lane's TDEST, with ``m_axis_tlast`` on it
 Throughput
 ~~~~~~~~~~
 
-Each lane takes one value a cycle. At the end of every chunk (eight blocks, 32,768 values) the lane stops for at most 47 cycles while its histogram is copied to the code builder and cleared. The lane's ``STALL`` register holds the longest such stop of the current job, counted from the cycle after the chunk's last value was taken from the lane FIFO to the cycle before the first value of the next chunk can be taken, whether or not that value is there. With two lanes this gives 2 x 32,768 / (32,768 + 47) = 1.997 values a cycle, 1.598 Gvalues/s at 800 MHz.
+Each lane takes one value a cycle. At the end of every chunk (eight blocks, 32,768 values) the lane stops for at most 47 cycles while its histogram is copied to the code builder and cleared. The lane's ``STALL`` register holds the longest such stop of the current job, counted from the cycle after the chunk's last value was taken from the lane FIFO to the cycle before the first value of the next chunk can be taken, whether or not that value is there. The clear after a job's last chunk has no next chunk and is not counted. With two lanes this gives 2 x 32,768 / (32,768 + 47) = 1.997 values a cycle, 1.598 Gvalues/s at 800 MHz.
 
 Registers
 ---------
@@ -263,11 +263,11 @@ Where requests meet
    * - Register access while the core is in reset
      - Answered by the register block: core registers read 0 and writes to them are discarded. ``STATUS.CORE_RESET`` reads 1.
    * - Core reset while a core access is in flight
-     - The access completes as if the core had been in reset: a read returns 0 and a write may or may not have taken effect before the reset, which then clears it.
+     - The access completes. A read returns 0 or the register's value from before the reset, and a write may or may not have taken effect before the reset, which then clears it.
    * - Register reset while an access is in flight
      - The access is abandoned. A write may or may not take effect in the core, but the core only ever sees the written value or the old one.
    * - Access in the first ``reg_clk`` cycle after either reset ends
-     - Served normally.
+     - Served normally. After a core reset the register block answers core registers itself until ``STATUS.CORE_RESET`` falls, which is 32 to 40 core cycles plus two ``reg_clk`` cycles after ``rst_n`` rises.
 
 Resets
 ------
@@ -323,7 +323,7 @@ The code of a chunk is built from its 64 symbol counts n(s) as follows.
 
 1. Each weight is w(s) = n(s) + 1, so every symbol gets a codeword.
 2. The symbols are sorted by weight, lowest first, and by symbol number among equal weights.
-3. A Huffman tree is built from two queues: the sorted leaves, and the internal nodes in the order they are made. Each of the 63 steps takes the lighter of the two queue heads twice and appends a node with the sum of their weights to the internal queue. When the heads weigh the same, the leaf is taken. Let count(l) be the number of leaves at depth l.
+3. A Huffman tree is built from two queues: the sorted leaves, and the internal nodes in the order they are made. Each of the 63 steps takes the lighter of the two queue heads twice and appends a node with the sum of their weights to the internal queue. When the heads weigh the same, the leaf is taken, and when one queue is empty the other's head is taken. Let count(l) be the number of leaves at depth l.
 4. Lengths above 15 are removed. For each depth l from the deepest down to 16, while count(l) > 0: find the deepest j <= l - 2 with count(j) > 0, then subtract 2 from count(l), add 1 to count(l - 1), add 2 to count(j + 1) and subtract 1 from count(j).
 5. Lengths are handed out in the sorted order of step 2: the first count(15) symbols get length 15, the next count(14) length 14, and so on down to length 1.
 6. Codewords are canonical: shorter lengths first, and in symbol order within one length. With count(0) = 0, the first codeword of length l is code(l) = (code(l - 1) + count(l - 1)) x 2, starting from code(0) = 0, and the symbols of length l take code(l), code(l) + 1, and so on in symbol order.
