@@ -25,17 +25,24 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 # SRAM GRID
 # The histogram SRAM is narrower than the core mesh pitch, so each SRAM gets its own M8 straps at
 # a pitch that crosses it several times, down to its M4 supply stripes.
+# The core straps that the grid cuts end a wide-wire spacing short of its halo. Above and below
+# the SRAM that halo is kept to half the row cut, so those straps still reach the rails of the
+# nearest rows wherever the outline puts the macro.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $plane_master $histogram_master] \
-    -halo [list $sram_grid_halo $sram_grid_halo $sram_grid_halo $sram_grid_halo] -grid_over_boundary
+    -halo [list $macro_halo $sram_grid_halo $macro_halo $sram_grid_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M8 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
-pdngen -failed_via_report $reports/failed_vias.rpt
+file delete $reports/failed_vias.rpt
+tee -variable grid_log {pdngen -failed_via_report $reports/failed_vias.rpt}
 [$tech findLayer M8] setDirection HORIZONTAL
 [$tech findLayer M9] setDirection VERTICAL
 if {[file exists $reports/failed_vias.rpt]} {
     error "power: vias that could not be made are listed in $reports/failed_vias.rpt"
+}
+if {[regexp {PDN-0257[^\n]*} $grid_log rails]} {
+    error "power: rails beside a macro reach no strap: $rails"
 }
 
 # CHECKS

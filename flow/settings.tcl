@@ -69,7 +69,7 @@ set mesh_offset 2.0
 set macro_strap_width 1.2
 set macro_strap_pitch 4.0
 set macro_strap_offset 0.8
-set sram_grid_halo $macro_halo
+set sram_grid_halo 1.08                ;# above and below the SRAMs, half the row cut
 set stack_cut_pitch {0.114 0.114}      ;# V6 to V8 need more spacing than the default via arrays
 set m8_resistance 8.4e-3               ;# the platform gives M8 and M9 none
 set m9_resistance 8.9e-3
