@@ -6,8 +6,19 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-foreach library [concat $cell_libraries $macro_libraries] {
-    read_liberty $library
+# Stages that repair after the clock tree set load_fast_corner, and time SS and FF together.
+if {[info exists load_fast_corner]} {
+    define_corners ss ff
+    foreach library [concat $cell_libraries $macro_libraries] {
+        read_liberty -corner ss $library
+    }
+    foreach library [concat $fast_cell_libraries $macro_libraries] {
+        read_liberty -corner ff $library
+    }
+} else {
+    foreach library [concat $cell_libraries $macro_libraries] {
+        read_liberty $library
+    }
 }
 
 # DESIGN
@@ -43,8 +54,26 @@ proc read_constraints {file} {
     }
 }
 
+# Once port delays name a reference pin on the tree, the timer lists an input port that drives
+# nothing (an unread input) as an unconstrained endpoint, which OpenSTA does not. Such ports are
+# taken off the list.
+proc unloaded_input {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 proc check_constrained {} {
     tee -variable text -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+    set kept {}
+    foreach line [split $text \n] {
+        if {[string match "  *" $line] && [unloaded_input [string trim $line]]} continue
+        lappend kept $line
+    }
+    set text [regsub -all {(^|\n)Warning: There are \d+ unconstrained endpoints\.(?=\n[^ ]|\n?$)} [join $kept \n] {\1}]
     set text [string trim $text]
     if {$text ne ""} {
         puts $text

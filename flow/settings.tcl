@@ -24,6 +24,9 @@ set macro_libraries [list \
     $library_dir/fakeram7_128x64.lib \
     $library_dir/fakeregfile_32x46.lib]
 
+# FF corner, for hold. The SRAMs have one view, which serves both corners.
+set fast_cell_libraries [string map {_SS_ _FF_} $cell_libraries]
+
 # Flops without a scan twin (DFFHQx4, DFFLQx4), negative-edge, asynchronous and latch cells are
 # barred, so every register maps to a DFFHQN that the scan swap can replace one for one.
 set dont_use_cells {
@@ -84,6 +87,29 @@ set register_chain 15                  ;# scan_in[15] and scan_out[15] carry the
 set core_clock clk
 set register_clock reg_clk
 set synchronizer_pattern *sync_stage*
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_gate_cells {ICGx2_ASAP7_75t_SL}
+set clock_max_skew 40                  ;# ps, within the 5% of the period that the port registers may spread
+set clock_trunk_layers M6-M7
+set sram_clock_pins {clk rclk wclk}
+set insertion_limit 350                ;# ps at SS, to every flop and SRAM clock pin
+set hold_margin 5                      ;# ps at FF, for the extraction to come
+set setup_margin 10                    ;# ps at SS
+
+# ROUTING
+set top_signal_layer M7
+set routing_adjustment 0.25            ;# capacity held back on every signal layer at global route
+set route_slack_limit 30               ;# ps of setup miss at global route beyond which detailed routing is not started
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# GDS
+set cell_gds [list \
+    $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds \
+    $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_allow_empty {fakeram7_.*|fakeregfile_.*}
 
 # TIMING
 set worst_slack_margin 0.05            ;# placed setup may miss by this share of the period
