@@ -47,6 +47,8 @@ module fpc_code_builder #(
   } deliver_state_t;
 
   build_state_t         build_state;
+  logic                 loading;        // build_state is BUILD_LOAD
+  logic                 sorting;        // build_state is BUILD_SORT
   deliver_state_t       deliver_state;
   logic [LANE_BITS-1:0] work_lane;
   logic [LANE_BITS-1:0] last_lane;
@@ -124,13 +126,35 @@ module fpc_code_builder #(
   end
 
   // WORK ARRAY PORTS
+  // The read address is registered, set by the step before the one that reads. A write is registered too and
+  // reaches the array one cycle later, which keeps the read, the compare and the add off the enables of the
+  // 64 entries. Only the length limit can read an entry in the cycle after its write, so only its reads and
+  // its scan of the counts see the staged write.
   logic [5:0]  read_address;
   logic [15:0] read_data;
+  logic [6:0]  read_data_latest;        // low bits, with the staged write
   logic        write_enable;
   logic [5:0]  write_address;
   logic [15:0] write_data;
+  logic        staged_write;
+  logic [5:0]  staged_address;
+  logic [15:0] staged_data;
 
   assign read_data = weight[read_address];
+  assign read_data_latest = (staged_write && staged_address == read_address) ? staged_data[6:0] : read_data[6:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_write <= 1'b0;
+    end else begin
+      staged_write <= write_enable;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    staged_address <= write_address;
+    staged_data <= write_data;
+  end
 
   // SORT NETWORK
   // Odd-even transposition on the weights only, from symbol order, so equal weights keep symbol order.
@@ -153,25 +177,23 @@ module fpc_code_builder #(
   logic [5:0]  node_index;
   logic [15:0] root_weight;
   logic [15:0] leaf_weight;
+  logic [15:0] first_weight;
+  logic [15:0] second_weight;
   logic [15:0] tree_sum;
   logic        popped_internal;
   logic        take_internal;
   logic [15:0] picked_weight;
 
-  logic [15:0] sum_with_root;
-  logic [15:0] sum_with_leaf;
-
   assign take_internal = (root_index < node_index) & (leaf_index[6] | (root_weight < leaf_weight));
   assign picked_weight = take_internal ? root_weight : leaf_weight;
 
-  // Both sums are formed beside the compare, so the adder does not wait for the choice.
-  assign sum_with_root = tree_sum + root_weight;
-  assign sum_with_leaf = tree_sum + leaf_weight;
+  // The two picks only register their weights, and the node sum is added in the refill step after them, so
+  // the compare and the add are a cycle apart.
+  assign tree_sum = first_weight + second_weight;
 
   // DEPTHS AND COUNTS PER LENGTH
   // The number of leaves at depth d goes to entry 63 - d, which the scan of the internal nodes has
   // already passed. The length limit and the assignment read the counts from there.
-  logic [5:0] depth_pointer;
   logic [5:0] scan_index;
   logic       scan_live;
   logic [6:0] scan_depth;
@@ -188,15 +210,18 @@ module fpc_code_builder #(
   logic [5:0]  limit_depth;
   logic [1:0]  limit_step;
   logic [5:0]  deepest;
-  logic [5:0]  update_depth;
-  logic [15:0] update_delta;
+  logic [6:0]  update_delta;
   logic [63:0] count_nonzero;
   logic [5:0]  deepest_below;
 
   always_comb begin
     deepest_below = '0;
     for (int d = 0; d < 64; d++) begin
-      count_nonzero[d] = |weight[63 - d][6:0];
+      if (staged_write && staged_address == ~6'(d)) begin
+        count_nonzero[d] = |staged_data[6:0];
+      end else begin
+        count_nonzero[d] = |weight[63 - d][6:0];
+      end
       if (count_nonzero[d] && (d + 2 <= int'(limit_depth))) begin
         deepest_below = 6'(d);
       end
@@ -205,22 +230,10 @@ module fpc_code_builder #(
 
   always_comb begin
     case (limit_step)
-      2'd0: begin
-        update_depth = limit_depth;
-        update_delta = -16'd2;
-      end
-      2'd1: begin
-        update_depth = limit_depth - 6'd1;
-        update_delta = 16'd1;
-      end
-      2'd2: begin
-        update_depth = deepest + 6'd1;
-        update_delta = 16'd2;
-      end
-      default: begin
-        update_depth = deepest;
-        update_delta = -16'd1;
-      end
+      2'd0: update_delta = -7'd2;
+      2'd1: update_delta = 7'd1;
+      2'd2: update_delta = 7'd2;
+      default: update_delta = -7'd1;
     endcase
   end
 
@@ -232,82 +245,79 @@ module fpc_code_builder #(
 
   assign assign_symbol = symbol[assign_position];
 
-  // READ AND WRITE SELECT
+  // WRITE SELECT
+  // Depths and counts per length are read only in their low 7 bits, so they are incremented and updated in
+  // 7 bits.
   always_comb begin
-    read_address = '0;
     write_enable = 1'b0;
     write_address = '0;
     write_data = '0;
     case (build_state)
-      BUILD_TREE_START: begin
-        read_address = leaf_index[5:0];
-      end
       BUILD_TREE_PICK_FIRST,
       BUILD_TREE_PICK_SECOND: begin
         write_enable = take_internal;
         write_address = root_index;
         write_data = {10'd0, node_index};
       end
-      BUILD_TREE_REFILL_FIRST: begin
-        read_address = popped_internal ? root_index : leaf_index[5:0];
-      end
       BUILD_TREE_REFILL_SECOND: begin
-        read_address = popped_internal ? root_index : leaf_index[5:0];
         write_enable = 1'b1;
         write_address = node_index;
         write_data = (node_index == 6'd62) ? 16'd0 : tree_sum;
       end
-      BUILD_DEPTH_POINTER: begin
-        read_address = node_index;
-      end
       BUILD_DEPTH_WRITE: begin
-        read_address = depth_pointer;
         write_enable = 1'b1;
         write_address = node_index;
-        write_data = read_data + 16'd1;
+        write_data = {9'd0, read_data[6:0] + 7'd1};
       end
       BUILD_COUNT: begin
-        read_address = scan_index;
         write_enable = !scan_match;
         write_address = ~scan_depth[5:0];
         write_data = {8'd0, leaves_here};
       end
-      BUILD_LIMIT_CHECK: begin
-        read_address = ~limit_depth;
-      end
       BUILD_LIMIT_UPDATE: begin
-        read_address = ~update_depth;
         write_enable = 1'b1;
-        write_address = ~update_depth;
-        write_data = read_data + update_delta;
-      end
-      BUILD_ASSIGN_LOAD: begin
-        read_address = ~{2'b00, assign_length};
+        write_address = read_address;
+        write_data = {9'd0, read_data_latest + update_delta};
       end
       default: begin
-        read_address = '0;
       end
     endcase
   end
 
   // WORK ARRAY
-  always_ff @(posedge gated_clk) begin
+  // Every entry takes one of five sources under select terms that never overlap, because no write is
+  // staged while the array is loaded or sorted. The load and sort terms come from flags of their own
+  // rather than from the state decode.
+  logic [63:0] take_above;             // entry i takes entry i + 1
+  logic [63:0] take_below;             // entry i takes entry i - 1
+  logic [15:0] weight_next [64];
+  logic [5:0]  symbol_next [64];
+
+  assign take_above = sorting ? {1'b0, sort_swap} : '0;
+  assign take_below = sorting ? {sort_swap, 1'b0} : '0;
+
+  always_comb begin
     for (int i = 0; i < 64; i++) begin
-      if (build_state == BUILD_LOAD) begin
-        weight[i] <= snapshot[work_lane][i];
-        symbol[i] <= 6'(i);
-      end else if (build_state == BUILD_SORT) begin
-        if (i < 63 && sort_swap[i]) begin
-          weight[i] <= weight[i + 1];
-          symbol[i] <= symbol[i + 1];
-        end else if (i > 0 && sort_swap[i - 1]) begin
-          weight[i] <= weight[i - 1];
-          symbol[i] <= symbol[i - 1];
-        end
-      end else if (write_enable && write_address == 6'(i)) begin
-        weight[i] <= write_data;
-      end
+      logic written;
+      logic moved;
+
+      written = staged_write && staged_address == 6'(i);
+      moved = loading || take_above[i] || take_below[i];
+      weight_next[i] = ({16{loading}} & snapshot[work_lane][i])
+                     | ({16{take_above[i]}} & weight[(i + 1) % 64])
+                     | ({16{take_below[i]}} & weight[(i + 63) % 64])
+                     | ({16{written}} & staged_data)
+                     | ({16{!(moved || written)}} & weight[i]);
+      symbol_next[i] = ({6{loading}} & 6'(i))
+                     | ({6{take_above[i]}} & symbol[(i + 1) % 64])
+                     | ({6{take_below[i]}} & symbol[(i + 63) % 64])
+                     | ({6{!moved}} & symbol[i]);
     end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    weight <= weight_next;
+    symbol <= symbol_next;
   end
 
   // FINISHED CODE STORE
@@ -326,6 +336,8 @@ module fpc_code_builder #(
   always_ff @(posedge clk) begin
     if (rst) begin
       build_state <= BUILD_IDLE;
+      loading <= 1'b0;
+      sorting <= 1'b0;
       work_lane <= '0;
       last_lane <= LANE_BITS'(LANES - 1);
     end else begin
@@ -334,21 +346,26 @@ module fpc_code_builder #(
           if (build_start) begin
             work_lane <= build_pick;
             last_lane <= build_pick;
+            loading <= 1'b1;
             build_state <= BUILD_LOAD;
           end
         end
 
         BUILD_LOAD: begin
           sort_round <= '0;
+          loading <= 1'b0;
+          sorting <= 1'b1;
           build_state <= BUILD_SORT;
         end
 
         BUILD_SORT: begin
           sort_round <= sort_round + 6'd1;
           if (sort_round == 6'd63) begin
+            sorting <= 1'b0;
             root_index <= '0;
             leaf_index <= '0;
             node_index <= '0;
+            read_address <= '0;
             build_state <= BUILD_TREE_START;
           end
         end
@@ -359,12 +376,14 @@ module fpc_code_builder #(
         end
 
         BUILD_TREE_PICK_FIRST: begin
-          tree_sum <= picked_weight;
+          first_weight <= picked_weight;
           popped_internal <= take_internal;
           if (take_internal) begin
             root_index <= root_index + 6'd1;
+            read_address <= root_index + 6'd1;
           end else begin
             leaf_index <= leaf_index + 7'd1;
+            read_address <= leaf_index[5:0] + 6'd1;
           end
           build_state <= BUILD_TREE_REFILL_FIRST;
         end
@@ -379,12 +398,14 @@ module fpc_code_builder #(
         end
 
         BUILD_TREE_PICK_SECOND: begin
-          tree_sum <= take_internal ? sum_with_root : sum_with_leaf;
+          second_weight <= picked_weight;
           popped_internal <= take_internal;
           if (take_internal) begin
             root_index <= root_index + 6'd1;
+            read_address <= root_index + 6'd1;
           end else begin
             leaf_index <= leaf_index + 7'd1;
+            read_address <= leaf_index[5:0] + 6'd1;
           end
           build_state <= BUILD_TREE_REFILL_SECOND;
         end
@@ -403,20 +424,24 @@ module fpc_code_builder #(
           build_state <= BUILD_TREE_PICK_FIRST;
           if (node_index == 6'd62) begin
             node_index <= 6'd61;
+            read_address <= 6'd61;
             build_state <= BUILD_DEPTH_POINTER;
           end
         end
 
+        // The parent index read here is the address of the next read.
         BUILD_DEPTH_POINTER: begin
-          depth_pointer <= read_data[5:0];
+          read_address <= read_data[5:0];
           build_state <= BUILD_DEPTH_WRITE;
         end
 
         BUILD_DEPTH_WRITE: begin
           node_index <= node_index - 6'd1;
+          read_address <= node_index - 6'd1;
           build_state <= BUILD_DEPTH_POINTER;
           if (node_index == 6'd0) begin
             scan_index <= 6'd62;
+            read_address <= 6'd62;
             scan_live <= 1'b1;
             scan_depth <= '0;
             available <= 8'd1;
@@ -429,6 +454,7 @@ module fpc_code_builder #(
           if (scan_match) begin
             used <= used + 7'd1;
             scan_index <= scan_index - 6'd1;
+            read_address <= scan_index - 6'd1;
             if (scan_index == 6'd0) begin
               scan_live <= 1'b0;
             end
@@ -441,23 +467,28 @@ module fpc_code_builder #(
             scan_depth <= scan_depth + 7'd1;
             if (used == 7'd0 && scan_depth >= 7'd15) begin
               limit_depth <= max_depth;
+              read_address <= ~max_depth;
               build_state <= BUILD_LIMIT_CHECK;
               if (leaves_here != 8'd0) begin
                 limit_depth <= scan_depth[5:0];
+                read_address <= ~scan_depth[5:0];
               end
             end
           end
         end
 
+        // Each update step reads and writes back the count of one depth, addressed a step ahead.
         BUILD_LIMIT_CHECK: begin
           limit_step <= '0;
           deepest <= deepest_below;
           if (limit_depth <= 6'd15) begin
             assign_position <= '0;
             assign_length <= 4'd15;
+            read_address <= ~6'd15;
             build_state <= BUILD_ASSIGN_LOAD;
-          end else if (read_data[6:0] == 7'd0) begin
+          end else if (read_data_latest == 7'd0) begin
             limit_depth <= limit_depth - 6'd1;
+            read_address <= ~(limit_depth - 6'd1);
           end else begin
             build_state <= BUILD_LIMIT_UPDATE;
           end
@@ -465,6 +496,12 @@ module fpc_code_builder #(
 
         BUILD_LIMIT_UPDATE: begin
           limit_step <= limit_step + 2'd1;
+          case (limit_step)
+            2'd0: read_address <= ~(limit_depth - 6'd1);
+            2'd1: read_address <= ~(deepest + 6'd1);
+            2'd2: read_address <= ~deepest;
+            default: read_address <= ~limit_depth;
+          endcase
           if (limit_step == 2'd3) begin
             build_state <= BUILD_LIMIT_CHECK;
           end
@@ -483,6 +520,7 @@ module fpc_code_builder #(
             build_state <= BUILD_DONE;
           end else begin
             assign_length <= assign_length - 4'd1;
+            read_address <= ~{2'b00, assign_length - 4'd1};
             build_state <= BUILD_ASSIGN_LOAD;
           end
         end
@@ -527,16 +565,12 @@ module fpc_code_builder #(
   logic                 send_valid;
   logic [5:0]           send_symbol;
   logic [3:0]           send_length;
-  logic [6:0]           base_count;
+  logic [6:0]           base_count;       // count of length base_length
   logic [14:0]          send_code;
 
   always_comb begin
-    base_count = '0;
     send_code = '0;
     for (int length = 1; length < 16; length++) begin
-      if (base_length == 4'(length)) begin
-        base_count = length_count[deliver_lane][length - 1];
-      end
       if (send_length == 4'(length)) begin
         send_code = next_code[length - 1];
       end
@@ -568,9 +602,12 @@ module fpc_code_builder #(
       bank_done <= '0;
       send_valid <= 1'b0;
       case (deliver_state)
+        // The count of each length is selected a cycle ahead, which keeps the lane and length selects off
+        // the adder.
         DELIVER_IDLE: begin
           base_length <= 4'd1;
           base_code <= '0;
+          base_count <= length_count[deliver_pick][0];
           if (deliver_start) begin
             deliver_lane <= deliver_pick;
             deliver_state <= DELIVER_BASE;
@@ -580,6 +617,11 @@ module fpc_code_builder #(
         DELIVER_BASE: begin
           base_code <= (base_code + 15'(base_count)) << 1;
           base_length <= base_length + 4'd1;
+          for (int length = 1; length < 15; length++) begin
+            if (base_length == 4'(length)) begin
+              base_count <= length_count[deliver_lane][length];
+            end
+          end
           deliver_symbol <= '0;
           if (base_length == 4'd15) begin
             deliver_state <= DELIVER_SEND;
