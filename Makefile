@@ -12,7 +12,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture eqcheck clean FORCE
+.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture layout_picture cts route gds signoff eqcheck clean FORCE
 all: timing check
 
 include tools/flow.mk
@@ -62,6 +62,18 @@ $(BUILD)/6_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha $(BUILD)/5_global_pl
 $(BUILD)/7_detail_place.odb: $(BUILD)/stamps/detail_place.sha $(BUILD)/6_scan_stitch.odb
 	$(call stage,detail_place,$(BUILD)/6_scan_stitch.odb,$@)
 
+$(BUILD)/stamps/cts.sha: INPUTS = flow/cts.tcl flow/clock_report.tcl $(COMMON)
+$(BUILD)/8_cts.odb: $(BUILD)/stamps/cts.sha $(BUILD)/7_detail_place.odb
+	$(call stage,cts,$(BUILD)/7_detail_place.odb,$@)
+
+$(BUILD)/stamps/route.sha: INPUTS = flow/route.tcl flow/clock_report.tcl $(COMMON)
+$(BUILD)/9_route.odb: $(BUILD)/stamps/route.sha $(BUILD)/8_cts.odb
+	$(call stage,route,$(BUILD)/8_cts.odb,$@)
+
+$(BUILD)/pershore_fpc.gds: $(BUILD)/9_route.odb flow/gds.py
+	FLOW_SETTINGS=$(FLOW_SETTINGS) $(PYTHON_EXE) flow/gds.py $(BUILD)/9_route.def $@ > $(BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+
 $(BUILD)/reports/placed_func_summary.txt: $(BUILD)/stamps/timing.sha $(BUILD)/7_detail_place.odb
 	$(call stage,timing,$(BUILD)/7_detail_place.odb,,MODE=func)
 
@@ -77,6 +89,9 @@ global_place: $(BUILD)/6_scan_stitch.odb
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 detail_place: $(BUILD)/7_detail_place.odb
 timing: $(BUILD)/reports/placed_func_summary.txt $(BUILD)/reports/placed_shift_summary.txt
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/9_route.odb
+gds: $(BUILD)/pershore_fpc.gds
 
 # CHECKS
 check: $(BUILD)/7_detail_place.odb scripts/check_placed.py
@@ -108,6 +123,16 @@ $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/7_detail_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 picture: $(BUILD)/placed.png
+
+$(BUILD)/layout.png: $(BUILD)/9_route.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/9_route.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
+layout_picture: $(BUILD)/layout.png
+
+# SIGN-OFF
+# The whole run needs up to 36 GB, so it runs alone.
+signoff: $(BUILD)/pershore_fpc.gds $(BUILD)/layout.png
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out $(BUILD)/signoff/pershore_fpc
 
 clean:
 	rm -rf $(BUILD)

@@ -44,6 +44,26 @@ initialize_floorplan -site $site_name \
     -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# SRAM PIN TRACKS
+# The SRAM pins run east on M4 and must lie on its tracks. Lane 1's SRAMs stand mirrored on the
+# core's south edge, so the M4 tracks are laid anew through their pins. Lane 0's SRAMs are then
+# moved down off the rows by less than a track pitch below.
+set pin_layer [[ord::get_db_tech] findLayer $sram_pin_layer]
+set pin_grid [$block findTrackGrid $pin_layer]
+lassign [$pin_grid getGridX] track_x_first track_x_second
+lassign [lrange [$pin_grid getGridY] 0 1] track_first track_second
+set track_pitch [expr {$track_second - $track_first}]
+set plane [[ord::get_db] findMaster $plane_master]
+foreach mterm [$plane getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} break
+}
+set pin_box [$mterm getBBox]
+set mirrored_pin [expr {[[$block getCoreArea] yMin] + [$plane getHeight] - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+odb::dbTrackGrid_destroy $pin_grid
+make_tracks $sram_pin_layer \
+    -x_offset [expr {double($track_x_first) / $dbu}] -x_pitch [expr {double($track_x_second - $track_x_first) / $dbu}] \
+    -y_offset [expr {double($mirrored_pin % $track_pitch) / $dbu}] -y_pitch [expr {double($track_pitch) / $dbu}]
+
 # MACROS
 # Lane 0 stands against the north edge and lane 1, mirrored about the x axis, against the south
 # edge. Both orientations keep the SRAM pins on the west side, facing the lane's logic.
@@ -68,6 +88,19 @@ foreach name [list $plane_master $histogram_master] {
     }
 }
 
+set pin_grid [$block findTrackGrid $pin_layer]
+set track_first [lindex [$pin_grid getGridY] 0]
+
+proc track_offset {inst first pitch} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        return [expr {($centre - $first) % $pitch}]
+    }
+    error "floorplan: [$inst getName] has no signal pin"
+}
+
 set plane_width [expr {double([[[dict get $macros $plane_master 0] getMaster] getWidth]) / $dbu}]
 set plane_west [expr {$core_left + round($plane_west_fraction * $core_width / $site_width) * $site_width}]
 set histogram_west [expr {$plane_west + round(($plane_width + $histogram_gap) / $site_width) * $site_width}]
@@ -84,6 +117,11 @@ dict for {name lanes} $macros {
         }
         $inst setOrient $orientation
         $inst setLocation [expr {round($west * $dbu)}] [expr {round($south * $dbu)}]
+        set offset [track_offset $inst $track_first $track_pitch]
+        if {$offset} {
+            set shift [expr {$lane == 0 ? -$offset : $track_pitch - $offset}]
+            $inst setLocation [expr {round($west * $dbu)}] [expr {round($south * $dbu) + $shift}]
+        }
         $inst setPlacementStatus FIRM
     }
 }
@@ -97,8 +135,15 @@ foreach inst [concat {*}[lmap lanes [dict values $macros] {dict values $lanes}]]
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
         error "floorplan: [$inst getName] lies outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+    if {([$box xMin] - [$core xMin]) % [$site getWidth]} {
         error "floorplan: [$inst getName] is off the site grid"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {(([$pin yMin] + [$pin yMax]) / 2 - $track_first) % $track_pitch} {
+            error "floorplan: [$inst getName]/[[$iterm getMTerm] getName] is off the $sram_pin_layer tracks"
+        }
     }
     foreach other $placed {
         set near [$other getBBox]

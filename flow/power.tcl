@@ -26,8 +26,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 # The histogram SRAM is narrower than the core mesh pitch, so each SRAM gets its own M8 straps at
 # a pitch that crosses it several times, down to its M4 supply stripes.
 # The core straps that the grid cuts end a wide-wire spacing short of its halo. Above and below
-# the SRAM that halo is kept to half the row cut, so those straps still reach the rails of the
-# nearest rows wherever the outline puts the macro.
+# the SRAM that halo is kept narrower than the row cut, so those straps still reach the rails of
+# the nearest rows wherever the outline puts the macro, with whole via stacks.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $plane_master $histogram_master] \
     -halo [list $macro_halo $sram_grid_halo $macro_halo $sram_grid_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer M8 -width $macro_strap_width -pitch $macro_strap_pitch -offset $macro_strap_offset

@@ -51,6 +51,8 @@ set histogram_gap 12.0                 ;# channel between the plane and histogra
 set macro_halo 2.16                    ;# rows cut on every side of a macro
 set hold_room 3.0                      ;# kept clear on the pin side for hold buffers
 
+set sram_pin_layer M4
+
 # PINS
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
@@ -69,10 +71,10 @@ set mesh_width 1.6
 set mesh_pitch_m8 12.0                 ;# vertical straps
 set mesh_pitch_m9 10.8                 ;# horizontal straps
 set mesh_offset 2.0
-set macro_strap_width 1.2
+set macro_strap_width 1.0              ;# leaves the 1 um that M8 straps as long as an SRAM need between them
 set macro_strap_pitch 4.0
 set macro_strap_offset 0.8
-set sram_grid_halo 1.08                ;# above and below the SRAMs, half the row cut
+set sram_grid_halo 1.35                ;# above and below the SRAMs, five rows: the cut straps reach past the rows and end clear of their vias
 set stack_cut_pitch {0.114 0.114}      ;# V6 to V8 need more spacing than the default via arrays
 set m8_resistance 8.4e-3               ;# the platform gives M8 and M9 none
 set m9_resistance 8.9e-3
@@ -103,7 +105,7 @@ set setup_margin 10                    ;# ps at SS
 set top_signal_layer M7
 set routing_adjustment 0.25            ;# capacity held back on every signal layer at global route
 set route_slack_limit 30               ;# ps of setup miss at global route beyond which detailed routing is not started
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # GDS
 set cell_gds [list \

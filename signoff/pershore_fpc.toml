@@ -1,6 +1,12 @@
 include = "signoff/pershore_fpc.limits.toml"
 design = "design.json"
 
+# VIEWS
+[files]
+synth = "build/synth.v"
+def = "build/9_route.def"
+gds = "build/pershore_fpc.gds"
+
 # MODES
 [[mode]]
 name = "func"
@@ -31,3 +37,65 @@ reason = "scan flops and chains are inserted and stitched in the layout flow, an
 what = "unread_input"
 names = ["s_axis_tlast"]
 reason = "the block finds block ends by counting values, so the input stream's TLAST is not used"
+
+# CROSSINGS
+# The synchronized handshake and reset view come first, because the qualified data below would
+# also match the request register.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cross_req"]
+reason = "request of the four-phase register handshake into the core, through u_regs.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ack"]
+reason = "acknowledge of the register handshake back into reg_clk, through u_regs.u_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.rst_held"]
+reason = "the stretched core reset, seen by the register block through u_regs.u_core_reset_view_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_*", "u_regs.core_rdata*"]
+reason = "address, write data and read data are held stable from the request until the acknowledge, and are taken only behind the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester drives both reset pins in step with the shift clocks"
+
+# POWER
+# Bumps on a 50 um grid, VDD and VSS alternating, with pads of 16 um. Each bump feeds the M9
+# straps of its net under its pad at three points.
+[power]
+sources.VDD = [
+    ["M9", 12.0, 14.96], ["M9", 20.0, 14.96], ["M9", 28.0, 14.96],
+    ["M9", 12.0, 25.76], ["M9", 20.0, 25.76], ["M9", 28.0, 25.76],
+    ["M9", 112.0, 14.96], ["M9", 120.0, 14.96], ["M9", 128.0, 14.96],
+    ["M9", 112.0, 25.76], ["M9", 120.0, 25.76], ["M9", 128.0, 25.76],
+    ["M9", 62.0, 68.96], ["M9", 70.0, 68.96], ["M9", 78.0, 68.96],
+    ["M9", 162.0, 68.96], ["M9", 170.0, 68.96], ["M9", 178.0, 68.96],
+    ["M9", 12.0, 112.16], ["M9", 20.0, 112.16], ["M9", 28.0, 112.16],
+    ["M9", 12.0, 122.96], ["M9", 20.0, 122.96], ["M9", 28.0, 122.96],
+    ["M9", 112.0, 112.16], ["M9", 120.0, 112.16], ["M9", 128.0, 112.16],
+    ["M9", 112.0, 122.96], ["M9", 120.0, 122.96], ["M9", 128.0, 122.96],
+]
+sources.VSS = [
+    ["M9", 62.0, 20.36], ["M9", 70.0, 20.36], ["M9", 78.0, 20.36],
+    ["M9", 162.0, 20.36], ["M9", 170.0, 20.36], ["M9", 178.0, 20.36],
+    ["M9", 12.0, 63.56], ["M9", 20.0, 63.56], ["M9", 28.0, 63.56],
+    ["M9", 12.0, 74.36], ["M9", 20.0, 74.36], ["M9", 28.0, 74.36],
+    ["M9", 112.0, 63.56], ["M9", 120.0, 63.56], ["M9", 128.0, 63.56],
+    ["M9", 112.0, 74.36], ["M9", 120.0, 74.36], ["M9", 128.0, 74.36],
+    ["M9", 62.0, 117.56], ["M9", 70.0, 117.56], ["M9", 78.0, 117.56],
+    ["M9", 162.0, 117.56], ["M9", 170.0, 117.56], ["M9", 178.0, 117.56],
+]
