@@ -162,6 +162,16 @@ def symbol_chunk(seed, counts):
     return words
 
 
+def end_straddle(words, k):
+    """Fixed-code block whose last few values are made NaN, as few as put the last escape across a beat boundary."""
+    for count in range(1, 9):
+        trial = words[:-count] + [SPECIAL_WORDS[0]] * count
+        sizes = [6 + (32 if symbol == fpc.ESCAPE else 0) for symbol in fpc.quantize_block(trial, k)]
+        if sum(sizes[:-1]) % fpc.BEAT_BITS + sizes[-1] > fpc.BEAT_BITS:
+            return trial
+    raise ValueError("no NaN tail of up to 8 values puts the last escape across a beat boundary")
+
+
 def residual_events(start, residuals):
     return {start + 2 * i: (lambda builder, r=r: builder.add_residual(r)) for i, r in enumerate(residuals)}
 
@@ -225,7 +235,8 @@ def extremes_case():
     events.update(fixed_events(1280 + 10 * 16, [-TOP] * 16))
     events[2048] = float_to_word(2.0**27 - 8)
     block0 = designed_block(0, 11, events)
-    block1 = designed_block(0, 12, {**word_events(300, SPECIAL_WORDS), **residual_events(2000, EDGE_RESIDUALS)})
+    block1 = end_straddle(designed_block(0, 12, {**word_events(300, SPECIAL_WORDS),
+                                                 **residual_events(2000, EDGE_RESIDUALS)}), 0)
     jobs.append((0, 0, 2, block0 + block1))
 
     # Lowest bounds, where denormals convert to small integers with ties
@@ -239,7 +250,7 @@ def extremes_case():
     # Middle bounds
     events = {**word_events(100, SPECIAL_WORDS), **residual_events(700, EDGE_RESIDUALS),
               **tie_events(1300, TIE_OFFSETS), **fixed_events(2500, [TOP, TOP, -TOP, 2**31, -2**31])}
-    jobs.append((1, -1, 1, designed_block(-1, 31, events)))
+    jobs.append((1, -1, 1, end_straddle(designed_block(-1, 31, events), -1)))
     jobs.append((1, 1, 1, designed_block(1, 32, events)))
     jobs.append((0, 20, 1, designed_block(20, 33, events)))
 
