@@ -225,6 +225,15 @@ module pershore_fpc_tb;
   logic [130:0] previous_beat = '0;
   int idle_cycles = 0;
 
+  // OUTPUT HOLDS
+  bit hold_output = 1'b0;
+  bit rotation_wanted = 1'b0;
+  int held_cycles = 0;
+  int rotation_left = 0;
+  int rotation_lane = -1;
+  int rotation_run = 0;
+  int rotation_checks = 0;
+
   // CORE RESET WINDOW
   longint core_first_low = 0;
   longint core_last_low = 0;
@@ -344,6 +353,18 @@ module pershore_fpc_tb;
         received[lane]++;
         if (m_axis_tlast) packets_received[lane]++;
       end
+
+      // Round robin: both lanes come out of a long hold with several beats waiting, so neither takes
+      // three beats in a row among the first six.
+      if (rotation_left > 0 && lane < LANES) begin
+        rotation_left--;
+        rotation_run = (lane == rotation_lane) ? rotation_run + 1 : 1;
+        rotation_lane = lane;
+        if (rotation_run == 3) begin
+          fail($sformatf("lane %0d took three beats in a row after an output hold with both lanes busy", lane));
+        end
+        if (rotation_left == 0) rotation_checks++;
+      end
     end
 
     // output ready
@@ -357,16 +378,26 @@ module pershore_fpc_tb;
         end
       end
     end
-    if (cycle < 16) begin
+    if (cycle < 16 || hold_output) begin
       m_axis_tready <= 1'b0;
+      held_cycles++;
     end else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready <= 1'b0;
-    end else if (random_output_ready) begin
-      roll = random_word();
-      m_axis_tready <= (roll[1:0] != 2'b00);
+      held_cycles++;
     end else begin
-      m_axis_tready <= 1'b1;
+      if (random_output_ready) begin
+        roll = random_word();
+        m_axis_tready <= (roll[1:0] != 2'b00);
+      end else begin
+        m_axis_tready <= 1'b1;
+      end
+      if (rotation_wanted && held_cycles >= 1000 && dma_left[0] > 0 && dma_left[1] > 0) begin
+        rotation_left = 6;
+        rotation_run = 0;
+        rotation_lane = -1;
+      end
+      held_cycles = 0;
     end
 
     // input beat taken
@@ -738,7 +769,9 @@ module pershore_fpc_tb;
     stall_trigger[1][0] = CHUNK_BEATS - 8;
     stall_trigger[1][1] = 2 * CHUNK_BEATS - 300;
     stall_done = '{'{1'b0, 1'b0}, '{1'b0, 1'b0}};
+    rotation_wanted = 1'b1;
     run_case(1'b0);
+    if (rotation_checks == 0) fail("bench: no output hold ended with both lanes busy");
   endtask
 
   // Packets of chunks 0 and 1 use the fixed code, so a job of up to 16 blocks gives the first packets of the longer job.
@@ -759,6 +792,7 @@ module pershore_fpc_tb;
   task automatic run_drops();
     int job;
     int drops;
+    int taken_before;
     logic [31:0] word;
     random_output_ready = 1'b1;
     random_input_last = 1'b1;
@@ -834,11 +868,28 @@ module pershore_fpc_tb;
     check_reg(ADDR_DROP_COUNT, 32'(drops), "DROP_COUNT after the job");
     check_reg(ctrl_addr(1), 32'h0, "CTRL of lane 1");
 
-    // one more job on lane 0 from the start of its data
-    start_job(0, job_bound(job), 1);
-    expect_beats(0, 0, packet_end(0, 1));
-    feed(0, 0, BLOCK_BEATS);
-    wait_fed(0);
+    // one-block jobs on lane 0 from the start of its data, with the output held from a few beats
+    // before the end of the input until well after the job's values are done
+    for (int early = 0; early < 8; early += 2) begin
+      start_job(0, job_bound(job), 1);
+      expect_beats(0, 0, packet_end(0, 1));
+      taken_before = accepted[0];
+      feed(0, 0, BLOCK_BEATS);
+      wait_accepted(0, taken_before + BLOCK_BEATS - early);
+      hold_output = 1'b1;
+      wait_clk_cycles(300);
+      for (int poll = 0; poll < 6; poll++) begin
+        reg_read(ctrl_addr(0), word);
+        if (word != 32'h1) begin
+          fail($sformatf("CTRL of lane 0 reads %08h with the job's last beats held on the output", word));
+        end
+        wait_reg_cycles(20);
+      end
+      if (segment_current[0] == segment_count[0]) fail("bench: the job's last beat was taken during the output hold");
+      hold_output = 1'b0;
+      wait_active(0, 1'b0, 400000.0, 40);
+      if (segment_current[0] != segment_count[0]) fail("lane 0 idle before the job's last beat was taken");
+    end
     final_checks(drops);
   endtask
 
@@ -961,6 +1012,94 @@ module pershore_fpc_tb;
     final_checks(1);
   endtask
 
+  // The register reset pin falls offset_ns after a write request of BOUND rises, or before it when
+  // negative. The master drops the request at the first reg_clk edge that finds the pin low.
+  task automatic reset_around_write(int lane, real offset_ns, logic [7:0] old_value, logic [7:0] new_value);
+    logic [31:0] word;
+    bit acked;
+    reg_write(bound_addr(lane), {24'h0, old_value});
+    while (reg_busy) @(posedge reg_clk);
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    #1.0;
+    fork
+      begin
+        if (offset_ns < 0.0) #(-offset_ns);
+        reg_req = 1'b1;
+        reg_we = 1'b1;
+        reg_addr = bound_addr(lane);
+        reg_wdata = {24'h0, new_value};
+        access_read = 1'b0;
+      end
+      begin
+        if (offset_ns > 0.0) #(offset_ns);
+        reg_rst_n = 1'b0;
+      end
+    join
+    acked = 1'b0;
+    do begin
+      @(posedge reg_clk);
+      if (reg_ack) acked = 1'b1;
+    end while (reg_rst_n && !acked);
+    #1.0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    if (reg_rst_n) begin
+      while (reg_ack) @(posedge reg_clk);
+      @(posedge reg_clk);
+      #1.0;
+      reg_rst_n = 1'b0;
+    end
+    wait_reg_cycles(8);
+    #1.1;
+    reg_rst_n = 1'b1;
+    reg_busy = 1'b0;
+    reg_read(bound_addr(lane), word);
+    if (word != {24'h0, old_value} && word != {24'h0, new_value}) begin
+      fail($sformatf("BOUND of lane %0d reads %08h after a write %0.1f ns from the register reset, expected %02h or %02h",
+                     lane, word, offset_ns, old_value, new_value));
+    end
+    if (acked && word != {24'h0, new_value}) begin
+      fail($sformatf("BOUND of lane %0d reads %08h after its write was acknowledged", lane, word));
+    end
+  endtask
+
+  // A write request raised while the register reset is held and kept up is served once the reset ends.
+  task automatic write_held_through_reset(int lane, logic [7:0] value);
+    int waited;
+    while (reg_busy) @(posedge reg_clk);
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    #1.0;
+    reg_rst_n = 1'b0;
+    wait_reg_cycles(3);
+    #1.0;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = bound_addr(lane);
+    reg_wdata = {24'h0, value};
+    access_read = 1'b0;
+    wait_reg_cycles(6);
+    #1.1;
+    reg_rst_n = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!reg_ack && waited < 200);
+    if (!reg_ack) fail("write request held through the register reset got no reg_ack");
+    #1.0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    while (reg_ack) @(posedge reg_clk);
+    reg_busy = 1'b0;
+    check_reg(bound_addr(lane), {24'h0, value}, "BOUND after a write held through the register reset");
+  endtask
+
   task automatic run_reg_reset();
     logic [31:0] word;
     logic [31:0] ignored;
@@ -1014,6 +1153,13 @@ module pershore_fpc_tb;
     reg_rst_n = 1'b1;
     check_reg(ctrl_addr(0), 32'h1, "CTRL of lane 0 in the first cycle after the register reset");
     if (accepted[0] >= 4 * BLOCK_BEATS) fail("bench: lane 0 finished its input before the second register reset ended");
+
+    // register reset from three cycles before to three cycles after a write request rises
+    for (int step = 0; step < 24; step++) begin
+      reset_around_write(step % 2, -15.0 + 1.37 * real'(step), 8'(8'h10 + step), 8'(8'hA0 + step));
+    end
+    write_held_through_reset(1, 8'hC3);
+    check_reg(ADDR_STATUS, 32'h0, "STATUS after the register resets around writes");
     wait_fed(0);
     wait_fed(1);
     final_checks(0);
