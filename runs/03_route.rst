@@ -40,12 +40,17 @@ Figures
 ==========================  ====================  ====================
 Run                         03a (lane 1 moved up)  03b (tracks through lane 1)
 ==========================  ====================  ====================
-Setup WNS, SS, extracted    +206.9 ps             see runs.csv
-Hold WNS, FF, extracted     +3.9 ps               see runs.csv
-Router violations           0                     see runs.csv
-Insertion delay (SS)        284.6 ps              see runs.csv
-Recursion slack lane 0/1    325.5 / 224.6 ps      see runs.csv
+Setup WNS, SS, extracted    +206.9 ps             +210.1 ps
+Hold WNS, FF, extracted     +3.9 ps               +5.3 ps
+Router violations           0                     0
+Insertion delay (SS)        284.6 ps              267.4 ps
+Recursion slack lane 0/1    325.5 / 224.6 ps      350.3 / 273.2 ps
 ==========================  ====================  ====================
 
 Run 03a moved lane 1's SRAMs 24 nm off the south edge, which the placed check refuses, so it is
 kept only for its figures.
+
+In 03b the latest clock sink is ``gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk`` and
+the core port registers lie within 18.7 ps of their mean arrival. Global routing left no
+overflow, and the router closed with no marker on its first pass. The sign-off run on this
+layout is not yet complete.
