@@ -37,15 +37,15 @@ strap.
 Figures
 -------
 
-==========================  ====================  ====================
-Run                         03a (lane 1 moved up)  03b (tracks through lane 1)
-==========================  ====================  ====================
-Setup WNS, SS, extracted    +206.9 ps             +210.1 ps
-Hold WNS, FF, extracted     +3.9 ps               +5.3 ps
-Router violations           0                     0
-Insertion delay (SS)        284.6 ps              267.4 ps
-Recursion slack lane 0/1    325.5 / 224.6 ps      350.3 / 273.2 ps
-==========================  ====================  ====================
+========================  =====================  ===========================
+Run                       03a (lane 1 moved up)  03b (tracks through lane 1)
+========================  =====================  ===========================
+Setup WNS, SS, extracted  +206.9 ps              +210.1 ps
+Hold WNS, FF, extracted   +3.9 ps                +5.3 ps
+Router violations         0                      0
+Insertion delay (SS)      284.6 ps               267.4 ps
+Recursion slack lane 0/1  325.5 / 224.6 ps       350.3 / 273.2 ps
+========================  =====================  ===========================
 
 Run 03a moved lane 1's SRAMs 24 nm off the south edge, which the placed check refuses, so it is
 kept only for its figures.
