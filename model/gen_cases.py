@@ -153,12 +153,12 @@ def symbol_block(builder_k, symbols):
     return builder.words
 
 
-def symbol_chunk(seed, counts):
+def symbol_chunk(seed, counts, k=4):
     symbols = [symbol for symbol, count in enumerate(counts) for _ in range(count)]
     random.Random(seed).shuffle(symbols)
     words = []
     for block in range(len(symbols) // fpc.BLOCK_VALUES):
-        words.extend(symbol_block(4, symbols[block * fpc.BLOCK_VALUES:(block + 1) * fpc.BLOCK_VALUES]))
+        words.extend(symbol_block(k, symbols[block * fpc.BLOCK_VALUES:(block + 1) * fpc.BLOCK_VALUES]))
     return words
 
 
@@ -214,6 +214,13 @@ def skewed_counts():
     return counts
 
 
+def single_counts():
+    """Every value of the chunk codes to symbol 23, whose weight 32,769 needs all 16 weight bits."""
+    counts = [0] * fpc.SYMBOLS
+    counts[23] = fpc.CHUNK_BLOCKS * fpc.BLOCK_VALUES
+    return counts
+
+
 def workload_case():
     lane0 = smooth_job(101, -10, 24, 3000.0, 900.0, 0.35, 0.0008, 200.0)
     lane1 = smooth_job(202, -6, 24, -500.0, 400.0, 0.45, 0.0011, 120.0)
@@ -263,7 +270,8 @@ def extremes_case():
 
 def jobs_case():
     lane0_first = smooth_job(301, -8, 12, 700.0, 300.0, 0.4, 0.001, 100.0)
-    lane0_second = smooth_job(302, -5, 24, -120.0, 60.0, 0.5, 0.001, 100.0)
+    lane0_second = (symbol_chunk(307, single_counts(), -5)
+                    + smooth_job(302, -5, 24, -120.0, 60.0, 0.5, 0.001, 100.0)[fpc.CHUNK_BLOCKS * fpc.BLOCK_VALUES:])
 
     rng = random.Random(303)
     mixed = [rng.randrange(fpc.SYMBOLS) for _ in range(fpc.BLOCK_VALUES)]
