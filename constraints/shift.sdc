@@ -41,10 +41,9 @@ set core_arrival [at_mean_arrival clk]
 set register_arrival [at_mean_arrival reg_clk]
 
 # CORE DOMAIN PORTS
-# The tester drives and samples every port a quarter of the shift period from the clock,
-# resets included, since the tester holds them synchronous to the shift clock.
+# The tester drives and samples every port a quarter of the shift period from the clock.
 set core_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast m_axis_tready
-    rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
     scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tdest[*] m_axis_tlast
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
@@ -55,9 +54,20 @@ set_output_delay {*}$core_arrival -max 2500 $core_outputs
 set_output_delay {*}$core_arrival -min 0 $core_outputs
 
 # REGISTER DOMAIN PORTS
-set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n scan_in[15]}]
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[15]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
 set_input_delay {*}$register_arrival -max 2500 $register_inputs
 set_input_delay {*}$register_arrival -min 0 $register_inputs
 set_output_delay {*}$register_arrival -max 2500 $register_outputs
 set_output_delay {*}$register_arrival -min 0 $register_outputs
+
+# RESETS
+# The reset pins stay asynchronous in shift. The tester holds them inactive while the chains
+# shift, and in test_mode they reach the logic past the synchronizers, so they keep the
+# functional one-period bound without a hold check, as in functional mode.
+set_input_delay {*}$core_arrival -max 0 [get_ports rst_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
+set_input_delay {*}$register_arrival -max 0 [get_ports reg_rst_n]
+set_input_delay {*}$register_arrival -min 0 [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
