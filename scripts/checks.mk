@@ -8,7 +8,7 @@ SLVT_LIMIT ?= 32
 CHECKS_BUILD = $(BUILD)/checks
 
 CELL_MODELS = $(CHECKS_BUILD)/cells/cells.v
-MACRO_MODELS = sim/cells/ICGx2_ASAP7_75t_SL.sv sim/fakeram7_128x64.sv sim/fakeregfile_32x46.sv
+MACRO_MODELS = sim/cells/ICGx2_ASAP7_75t_SL.sv sim/cells/icg_variants.sv sim/fakeram7_128x64.sv sim/fakeregfile_32x46.sv
 CELL_LIBRARIES = $(shell tclsh <<< 'source flow/settings.tcl; puts $$cell_libraries')
 
 .PHONY: scan_flush scan_flush_broken xcheck xcheck_no_reset xcheck_flop_reset slvt_share cell_models

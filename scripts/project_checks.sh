@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+set -uo pipefail
+build="$(cd "${1:?usage: scripts/project_checks.sh BUILD}" && pwd -P)"
+pending=signoff/pending
+failed=0
+open=0
+
+# A check that fails is open when signoff/pending lists its key, and a failure otherwise.
+judge() {
+    local key="$1"
+    local status="$2"
+    local figure="$3"
+    if [ "$status" -eq 0 ]; then
+        echo "PASS  $key  $figure"
+    elif [ -f "$pending" ] && grep -q "^$key[[:space:]]" "$pending"; then
+        echo "OPEN  $key  $figure"
+        open=$((open + 1))
+    else
+        echo "FAIL  $key  $figure"
+        failed=$((failed + 1))
+    fi
+}
+
+last_line() {
+    tail -1 "$1" | tr -s ' '
+}
+
+mkdir -p "$build/checks"
+
+# FLOORPLAN AND SCAN TARGETS
+python3 scripts/check_placed.py --settings flow/settings.tcl --start "$build/4_scan_swap.def" \
+    --placed "$build/7_detail_place.def" > "$build/checks/floorplan.log" 2>&1
+judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$build/checks/floorplan.log" | tr '\n' ' ')"
+
+# INSERTION DELAY AND RECURSION SLACK
+report="$build/reports/route_clock.txt"
+if grep -qE '^  worst +[0-9.]+ +met$' "$report" 2>/dev/null; then status=0; else status=1; fi
+judge pershore_fpc_insertion_delay $status "$(grep -E '^  (clk|reg_clk|worst) ' "$report" 2>/dev/null | head -3 | tr -s ' ' | tr '\n' ';')"
+lanes=$(grep -cE '^  lane [0-9]+ +[0-9.]+ ' "$report" 2>/dev/null)
+negative=$(grep -E '^  lane [0-9]+ +-' "$report" 2>/dev/null | wc -l)
+if [ "${lanes:-0}" -eq 2 ] && [ "$negative" -eq 0 ]; then status=0; else status=1; fi
+judge pershore_fpc_recursion_slack $status "$(grep -E '^  lane ' "$report" 2>/dev/null | tr -s ' ' | tr '\n' ';')"
+
+# SLVT SHARE, SCAN FLUSH AND FOUR-STATE RUN ON THE ROUTED LAYOUT
+make --no-print-directory slvt_share BUILD="$build" DEF="$build/9_route.def" > "$build/checks/slvt_share.log" 2>&1
+judge pershore_fpc_slvt_share $? "$(last_line "$build/checks/slvt_share.log")"
+make --no-print-directory scan_flush BUILD="$build" NETLIST="$build/9_route.v" > "$build/checks/scan_flush.log" 2>&1
+judge pershore_fpc_scan_flush $? "$(grep -E 'PASS|FAIL' "$build/checks/scan_flush.log" | tail -1)"
+make --no-print-directory xcheck BUILD="$build" NETLIST="$build/9_route.v" > "$build/checks/xcheck.log" 2>&1
+judge pershore_fpc_xcheck $? "$(grep -E 'PASS|FAIL' "$build/checks/xcheck.log" | tail -1)"
+
+echo "project checks: $failed failed, $open open"
+[ "$failed" -eq 0 ]
