@@ -1,5 +1,35 @@
 source [file join [file dirname [info script]] load.tcl]
 
+# DEAD TIE-OFFS
+# Synthesis drives a tied scan output through a tie cell and often a buffer. Once the port has
+# left that net, the cells that drove only it are removed, back to the first net with another
+# load, so that no leftover driver keeps the port's old net name in the netlist.
+proc remove_dead_drivers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                return
+            }
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return
+        }
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set next [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # CLOCK DOMAINS
 # A flop's domain is the clock port behind its clock pin, traced back through clock gates and
 # buffers. No chain mixes the two domains, so no chain needs a lockup latch.
@@ -85,13 +115,7 @@ dict for {chain flops} $chains {
     set output [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$output getNet]
     $output disconnect
-    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-        set tie [[lindex [$tie_net getITerms] 0] getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tie_net
-        }
-    }
+    remove_dead_drivers $tie_net
     $output connect $previous
     puts $report "chain $chain [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
 }

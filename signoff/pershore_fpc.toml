@@ -38,6 +38,16 @@ what = "unread_input"
 names = ["s_axis_tlast"]
 reason = "the block finds block ends by counting values, so the input stream's TLAST is not used"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are word aligned and the specification ignores the byte address bits 1:0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable bit above 15, so the upper half of the write data is never read"
+
 # CROSSINGS
 # The synchronized handshake and reset view come first, because the qualified data below would
 # also match the request register.
