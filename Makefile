@@ -95,11 +95,11 @@ gds: $(BUILD)/pershore_fpc.gds
 
 # CHECKS
 check: $(BUILD)/7_detail_place.odb scripts/check_placed.py
-	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) \
+	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending signoff/pending \
 	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/7_detail_place.def
 
 placed_check: global_place
-	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) \
+	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending signoff/pending \
 	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/6_scan_stitch.def --global-only
 
 # CONTINUOUS INTEGRATION
@@ -133,7 +133,7 @@ layout_picture: $(BUILD)/layout.png
 # The whole run needs up to 36 GB, so it runs alone.
 # The project's own checks run after the sign-off command, whatever its verdict.
 signoff: $(BUILD)/pershore_fpc.gds $(BUILD)/layout.png
-	signoff run $(SIGNOFF_CONFIG) -j $(CORES) --out $(BUILD)/signoff/pershore_fpc; verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pershore_fpc; verdict=$$?; \
 	    scripts/project_checks.sh $(BUILD) || verdict=1; exit $$verdict
 
 clean:

@@ -62,9 +62,8 @@ set_output_delay {*}$register_arrival -max 2500 $register_outputs
 set_output_delay {*}$register_arrival -min 0 $register_outputs
 
 # RESETS
-# The reset pins stay asynchronous in shift. The tester holds them inactive while the chains
-# shift, and in test_mode they reach the logic past the synchronizers, so they keep the
-# functional one-period bound without a hold check, as in functional mode.
+# The reset pins stay asynchronous in shift, since the tester holds them inactive while the
+# chains shift. They keep the functional one-period bound without a hold check.
 set_input_delay {*}$core_arrival -max 0 [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
 set_input_delay {*}$register_arrival -max 0 [get_ports reg_rst_n]

@@ -127,7 +127,7 @@ All stream and core signals are synchronous to ``clk``. The register port is syn
      - in
      - 1
      -
-     - test mode: enables every clock gate and bypasses the reset synchronizers, 0 in functional operation
+     - test mode: enables every clock gate, 0 in functional operation
    * - ``scan_in``
      - in
      - 16
@@ -342,4 +342,4 @@ A decoder therefore needs k, the block count and the packet order of each lane, 
 Test and scan
 -------------
 
-In functional operation ``scan_en`` and ``test_mode`` are 0. The block has 16 scan chains of ASAP7 scan flops, chains 0 to 14 in the ``clk`` domain and chain 15 in the ``reg_clk`` domain. ``test_mode`` enables every clock gate and routes ``rst_n`` and ``reg_rst_n`` straight to the logic past the reset synchronizers. Synchronizer flops are not in any chain. Scan shift runs both clocks at 100 MHz.
+In functional operation ``scan_en`` and ``test_mode`` are 0. The block has 16 scan chains of ASAP7 scan flops, chains 0 to 14 in the ``clk`` domain and chain 15 in the ``reg_clk`` domain. ``test_mode`` enables every clock gate. The stretched internal resets come from scan flops, so scan patterns control them without a bypass. Synchronizer flops are not in any chain. Scan shift runs both clocks at 100 MHz.

@@ -117,7 +117,7 @@ Clocks, resets and modes
      - 150 ps (3%)
      - 10 ps
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis and both clocks run at 100 MHz. ``test_mode`` enables every clock gate and routes the reset pins past their synchronizers. The 16 scan chains are 15 in the core domain and one in the register domain, so no chain changes clock, and synchronizer flops stay out of the chains.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 by case analysis and both clocks run at 100 MHz. ``test_mode`` enables every clock gate. The internal resets come from the stretch counters' output flops, which are scan flops, so scan patterns control the resets without a bypass around the synchronizers. The 16 scan chains are 15 in the core domain and one in the register domain, so no chain changes clock, and synchronizer flops stay out of the chains.
 
 The register domain reaches the core through four-phase request and acknowledge handshakes on two-flop synchronizers, with the request's address and data held stable until the acknowledge and the read data held the same way back. These data flops have no reset, so a reset of one side can end a handshake early but never delivers a value that was not written. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period, 1.25 ns.
 
@@ -126,7 +126,25 @@ The register domain reaches the core through four-phase request and acknowledge 
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1, long side east-west, sized for 53% utilization at the start of placement from the synthesized cell and SRAM area. Data flows west to east: the input stream enters on the west edge, the output leaves on the east edge, and the register port, the clocks, the resets and the test pins sit on the south edge, east of lane 1's SRAMs.
+The outline is a rectangle of 1.6:1, long side east-west, sized for 53% utilization at the start of placement from the synthesized cell and SRAM area. The synthesized netlist (RTL frozen at commit ``7eed879``) holds 11,512 um2 of standard cells, and 13,002 um2 once every flop is counted at the area of the scan flop that replaces it. The four SRAMs add 927 um2. At 53% that asks for a core of 26,281 um2, which at 1.6:1 and on the row and site grid is 205.04 x 128.25 um (26,296 um2). The die adds 2.16 um on every side for the pins and measures 209.36 x 132.57 um. With the tap cells the utilization at the start of placement is 53.3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 205.04
+     - 128.25
+     - 26,296
+   * - Die
+     - 209.36
+     - 132.57
+     - 27,755
+
+Data flows west to east: the input stream enters on the west edge, the output leaves on the east edge, and the register port, the clocks, the resets and the test pins sit on the south edge, east of lane 1's SRAMs.
 
 Lane 0 takes the north half and lane 1 the south half, as mirror images about the east-west centre line, each in the order FIFO, convert, predict, quantize, count, encode, pack. Each lane's plane SRAM (16.72 x 21.6 um) stands against its half's outer edge about a third of the way in, next to the predictor, and its histogram SRAM (6.08 x 16.8 um) against the same edge east of it, near the builder. Both have their pins on the west edge, facing the logic that drives them, and lane 1's are mirrored about the x axis (MX) so that the pins stay west. Every SRAM has a placement halo with room for hold buffers at its pins. The code builder sits at the centre between the lanes' histogram SRAMs, the output arbiter at the east centre, and the register block at the south near its pins.
 

@@ -49,8 +49,24 @@ foreach inst [$block getInsts] {
 # TREES
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
+# Each SRAM's clock pins get a buffer of their own on that leaf net, placed beside the pins, so
+# that the SRAM's pin load and the wire to it don't slow the clock edge at the leaf's flops.
+set sram_buffers {}
 foreach {iterm flop} $sram_clocks {
-    $iterm connect [[$flop findITerm CLK] getNet]
+    set inst [$iterm getInst]
+    if {![dict exists $sram_buffers [$inst getName]]} {
+        set index [dict size $sram_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
+        set net [odb::dbNet_create $block "sram_clock_$index"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$flop findITerm CLK] getNet]
+        [$buffer findITerm Y] connect $net
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation [expr {$x - round($sram_clock_buffer_offset * [$block getDbUnitsPerMicron])}] $y
+        $buffer setPlacementStatus PLACED
+        dict set sram_buffers [$inst getName] $net
+    }
+    $iterm connect [dict get $sram_buffers [$inst getName]]
 }
 
 # The nets between tree cells, above the leaf nets, keep to the upper clock layers.

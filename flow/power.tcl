@@ -16,7 +16,7 @@ set tech [ord::get_db_tech]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch_m8 -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width_m8 -pitch $mesh_pitch_m8 -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch_m9 -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M8} -cut_pitch $stack_cut_pitch

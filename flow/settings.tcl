@@ -67,11 +67,12 @@ set tap_reach 30                       ;# the kit's limit from any cell to a tap
 # POWER
 set rail_width 0.018
 set rail_pitch 0.54
-set mesh_width 1.6
+set mesh_width 1.6                     ;# M9 straps
+set mesh_width_m8 0.544                ;# the via stacks under an M8 strap take its width on M7, whose limit is 0.64 um
 set mesh_pitch_m8 12.0                 ;# vertical straps
 set mesh_pitch_m9 10.8                 ;# horizontal straps
 set mesh_offset 2.0
-set macro_strap_width 1.0              ;# leaves the 1 um that M8 straps as long as an SRAM need between them
+set macro_strap_width 0.544            ;# under M7's 0.64 um width limit for the stack below, and over 1 um apart
 set macro_strap_pitch 4.0
 set macro_strap_offset 0.8
 set sram_grid_halo 1.35                ;# above and below the SRAMs, five rows: the cut straps reach past the rows and end clear of their vias
@@ -97,6 +98,8 @@ set clock_gate_cells {ICGx2_ASAP7_75t_SL}
 set clock_max_skew 40                  ;# ps, within the 5% of the period that the port registers may spread
 set clock_trunk_layers M6-M7
 set sram_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set sram_clock_buffer_offset 6.0           ;# um west of the SRAM clock pins, past the halo and the hold room
 set insertion_limit 350                ;# ps at SS, to every flop and SRAM clock pin
 set hold_margin 5                      ;# ps at FF, for the extraction to come
 set setup_margin 10                    ;# ps at SS

@@ -13,7 +13,6 @@ module fpc_regs #(
 
   input  logic               clk,
   input  logic               rst,
-  input  logic               core_reset_view,  // the stretched core reset, from a flop in every mode
   input  logic               drop,
   input  logic [LANES-1:0]   lane_active,
   input  logic [LANES*8-1:0] lane_stall_max,
@@ -80,7 +79,7 @@ module fpc_regs #(
   fpc_sync u_core_reset_view_sync (
     .clk(reg_clk),
     .rst(1'b0),
-    .async_in(core_reset_view),
+    .async_in(rst),
     .sync_out(core_reset_seen)
   );
 

@@ -4,9 +4,7 @@ module fpc_reset_sync #(
 ) (
   input  logic clk,
   input  logic rst_n_pin,
-  input  logic test_mode,
-  output logic rst,
-  output logic rst_stretched   // the stretched reset alone, a flop in every mode
+  output logic rst
 );
 
   localparam int COUNT_WIDTH = $clog2(STRETCH + 1);
@@ -36,8 +34,7 @@ module fpc_reset_sync #(
     end
   end
 
-  // SCAN BYPASS
-  assign rst = test_mode ? !rst_n_pin : rst_held;
-  assign rst_stretched = rst_held;
+  // The stretched reset is a scan flop, so scan patterns control the reset without a bypass.
+  assign rst = rst_held;
 
 endmodule

@@ -34,7 +34,6 @@ module pershore_fpc #(
 
   // RESETS
   logic rst;
-  logic rst_stretched;
   logic reg_rst;
 
   fpc_reset_sync #(
@@ -42,9 +41,7 @@ module pershore_fpc #(
   ) u_core_reset_sync (
     .clk(clk),
     .rst_n_pin(rst_n),
-    .test_mode(test_mode),
-    .rst(rst),
-    .rst_stretched(rst_stretched)
+    .rst(rst)
   );
 
   fpc_reset_sync #(
@@ -52,9 +49,7 @@ module pershore_fpc #(
   ) u_reg_reset_sync (
     .clk(reg_clk),
     .rst_n_pin(reg_rst_n),
-    .test_mode(test_mode),
-    .rst(reg_rst),
-    .rst_stretched()
+    .rst(reg_rst)
   );
 
   // LANE BUSES
@@ -190,7 +185,6 @@ module pershore_fpc #(
     .reg_rdata(reg_rdata),
     .clk(clk),
     .rst(rst),
-    .core_reset_view(rst_stretched),
     .drop(drop),
     .lane_active(job_active),
     .lane_stall_max(lane_stall_max),

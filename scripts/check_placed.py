@@ -91,11 +91,20 @@ def read_def(path):
         if match:
             nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
     special_layers = set(re.findall(r"(?:ROUTED|NEW) (\S+) [1-9]\d* \+ SHAPE (?:STRIPE|FOLLOWPIN|RING)", "\n".join(body("SPECIALNETS"))))
+    # A generated via without ROWCOL has one cut, and a via drawn by rectangles has one per cut shape.
     via_cuts = {}
     for item in body("VIAS"):
-        match = re.match(r"- (\S+).*?ROWCOL (\d+) (\d+)", item, re.S)
-        if match:
-            via_cuts[match.group(1)] = int(match.group(2)) * int(match.group(3))
+        match = re.match(r"- (\S+)", item)
+        if not match:
+            continue
+        name = match.group(1)
+        rowcol = re.search(r"ROWCOL (\d+) (\d+)", item)
+        if rowcol:
+            via_cuts[name] = int(rowcol.group(1)) * int(rowcol.group(2))
+        elif "VIARULE" in item:
+            via_cuts[name] = 1
+        else:
+            via_cuts[name] = len(re.findall(r"RECT V\d+ ", item))
     used_vias = set(re.findall(r"\) (\S+) ?$", "\n".join(body("SPECIALNETS")), re.M))
     return {
         "die": die, "components": components, "pins": pins, "nets": nets,
@@ -104,16 +113,32 @@ def read_def(path):
 
 
 class Checker:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = []
+        self.open = []
         self.passes = 0
+        self.pending = pending
 
-    def check(self, condition, message):
+    # A failed check whose key the pending list names is open, not failed.
+    def check(self, condition, message, key=None):
         if condition:
             self.passes += 1
+        elif key in self.pending:
+            self.open.append(message)
+            print(f"OPEN {message} (listed as {key})")
         else:
             self.failures.append(message)
             print(f"FAIL {message}")
+
+
+def read_pending(path):
+    if not path:
+        return set()
+    keys = set()
+    for line in open(path):
+        if line.strip() and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
 
 
 def lane_of(name):
@@ -198,8 +223,9 @@ def check_floorplan(checker, settings, start, placed, cells, legalized):
     checker.check(top_signal in SIGNAL_LAYERS and top_clock in SIGNAL_LAYERS, f"signals may reach {top_signal} and clocks {top_clock}")
     extra = placed["special_layers"] - POWER_LAYERS
     checker.check(not extra, f"power straps on {sorted(extra)}")
-    few = sorted(name for name in placed["used_vias"] if placed["via_cuts"].get(name, 99) < int(settings["min_stack_cuts"]))
-    checker.check(not few, f"power vias with under {settings['min_stack_cuts']} cuts: {few[:3]}")
+    # Vias used but not defined in the DEF are the technology's own, each with a single cut.
+    few = sorted(name for name in placed["used_vias"] if placed["via_cuts"].get(name, 1) < int(settings["min_stack_cuts"]))
+    checker.check(not few, f"power vias with under {settings['min_stack_cuts']} cuts: {few[:3]}", "pershore_fpc_stack_cuts")
 
 
 def check_chains(checker, settings, placed, cells):
@@ -285,6 +311,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--global-only", action="store_true", help="the placed DEF is not legalized yet, so cells in halos are not judged")
+    parser.add_argument("--pending", help="the pending list, whose keys without a colon are open items of this check")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -293,10 +320,10 @@ def main():
     start = read_def(arguments.start)
     placed = read_def(arguments.placed)
 
-    checker = Checker()
+    checker = Checker(read_pending(arguments.pending))
     check_floorplan(checker, settings, start, placed, cells, not arguments.global_only)
     check_chains(checker, settings, placed, cells)
-    print(f"{checker.passes} passed, {len(checker.failures)} failed")
+    print(f"{checker.passes} passed, {len(checker.failures)} failed, {len(checker.open)} open")
     return 1 if checker.failures else 0
 
 

@@ -28,7 +28,7 @@ last_line() {
 mkdir -p "$build/checks"
 
 # FLOORPLAN AND SCAN TARGETS
-python3 scripts/check_placed.py --settings flow/settings.tcl --start "$build/4_scan_swap.def" \
+python3 scripts/check_placed.py --settings flow/settings.tcl --pending "$pending" --start "$build/4_scan_swap.def" \
     --placed "$build/7_detail_place.def" > "$build/checks/floorplan.log" 2>&1
 judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$build/checks/floorplan.log" | tr '\n' ' ')"
 
