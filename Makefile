@@ -104,8 +104,8 @@ placed_check: global_place
 
 # CONTINUOUS INTEGRATION
 # The model's own tests, the committed vectors against their generator, the bench with its
-# mutants, the flow through stitched global placement with its checks, equivalence of that
-# netlist with the RTL, and the early sign-off of the placed layout.
+# coverage and mutants, the flow through stitched global placement with its checks, equivalence
+# of that netlist with the RTL, and the early sign-off of the placed layout.
 SIGNOFF_CONFIG := signoff/pershore_fpc.toml
 CORES ?= 8
 
@@ -113,7 +113,7 @@ test:
 	python3 -m unittest discover -s model
 	rm -rf $(BUILD)/cases && python3 model/gen_cases.py --out $(BUILD)/cases
 	diff -r $(BUILD)/cases tests/cases --exclude README.rst
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out $(BUILD)/signoff/function
 	$(MAKE) placed_check
 	$(MAKE) eqcheck
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_scan_stitch.def -j $(CORES) --out $(BUILD)/signoff/early

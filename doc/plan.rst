@@ -126,7 +126,7 @@ The register domain reaches the core through four-phase request and acknowledge 
 Floorplan
 ---------
 
-The outline is a rectangle of 1.6:1, long side east-west, sized for 53% utilization at the start of placement from the synthesized cell and SRAM area. The synthesized netlist (RTL frozen at commit ``7eed879``) holds 11,512 um2 of standard cells, and 13,002 um2 once every flop is counted at the area of the scan flop that replaces it. The four SRAMs add 927 um2. At 53% that asks for a core of 26,281 um2, which at 1.6:1 and on the row and site grid is 205.04 x 128.25 um (26,296 um2). The die adds 2.16 um on every side for the pins and measures 209.36 x 132.57 um. With the tap cells the utilization at the start of placement is 53.3%.
+The outline is a rectangle of 1.6:1, long side east-west, sized for 53% utilization at the start of placement from the synthesized cell and SRAM area. The synthesized netlist of the frozen RTL (commit ``44a4107``) holds 11,506 um2 of standard cells, and 12,996 um2 once every flop is counted at the area of the scan flop that replaces it. The four SRAMs add 927 um2. At 53% that asks for a core of 26,270 um2, which at 1.6:1 and on the row and site grid is 205.04 x 128.25 um (26,296 um2). The die adds 2.16 um on every side for the pins and measures 209.36 x 132.57 um. With the tap cells the utilization at the start of placement is 53.3%.
 
 .. list-table::
    :header-rows: 1
