@@ -12,6 +12,19 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Sign-off wants a buffer at every port that switches, so later repair may size the port
+# buffers but never remove them.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

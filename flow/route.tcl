@@ -28,7 +28,7 @@ write_summary $reports/global_route_summary.txt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion.rpt

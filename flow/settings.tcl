@@ -102,6 +102,7 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 set sram_clock_buffer_offset 6.0           ;# um west of the SRAM clock pins, past the halo and the hold room
 set insertion_limit 350                ;# ps at SS, to every flop and SRAM clock pin
 set hold_margin 5                      ;# ps at FF, for the extraction to come
+set route_hold_margin 10               ;# ps at FF after global routing, since sign-off's extraction read 1 ps worse
 set setup_margin 10                    ;# ps at SS
 
 # ROUTING
