@@ -68,11 +68,11 @@ set tap_reach 30                       ;# the kit's limit from any cell to a tap
 set rail_width 0.018
 set rail_pitch 0.54
 set mesh_width 1.6                     ;# M9 straps
-set mesh_width_m8 0.544                ;# the via stacks under an M8 strap take its width on M7, whose limit is 0.64 um
+set mesh_width_m8 0.62                 ;# the stacks below take this width on M7 (limit 0.64 um) and six V4 cuts, 0.594 um, on M5
 set mesh_pitch_m8 12.0                 ;# vertical straps
 set mesh_pitch_m9 10.8                 ;# horizontal straps
 set mesh_offset 2.0
-set macro_strap_width 0.544            ;# under M7's 0.64 um width limit for the stack below, and over 1 um apart
+set macro_strap_width 0.62             ;# as the core M8 straps, and over 1 um apart
 set macro_strap_pitch 4.0
 set macro_strap_offset 0.8
 set sram_grid_halo 1.35                ;# above and below the SRAMs, five rows: the cut straps reach past the rows and end clear of their vias

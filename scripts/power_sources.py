@@ -4,8 +4,9 @@ import re
 import sys
 
 # BUMPS
-# A 50 um grid over the die, VDD and VSS alternating as a checkerboard, with 16 um pads. A bump
-# feeds every M9 strap of its own net under its pad, at three points along the strap.
+# Each supply has its bumps on a 50 um grid over the whole die, the VSS grid offset by half a
+# pitch in both directions from the VDD grid, with 16 um pads. A bump feeds every M9 strap of its
+# own net under its pad, at three points along the strap.
 BUMP_PITCH = 50.0
 PAD_WIDTH = 16.0
 POINT_SPACING = 6.0
@@ -39,20 +40,20 @@ def main():
     height = int(die.group(4)) / units
     nets = {"VDD": straps(text, "VDD", units), "VSS": straps(text, "VSS", units)}
     points = {"VDD": [], "VSS": []}
-    columns = int(width // BUMP_PITCH)
-    rows = int(height // BUMP_PITCH)
-    for column in range(columns):
-        for row in range(rows):
-            x = BUMP_PITCH / 2 + column * BUMP_PITCH
-            y = BUMP_PITCH / 2 + row * BUMP_PITCH
-            net = "VDD" if (column + row) % 2 == 0 else "VSS"
-            under = [strap for strap in nets[net] if abs(strap[0] - y) <= PAD_WIDTH / 2]
-            if not under:
-                sys.exit(f"power_sources: no {net} strap under the bump at ({x}, {y})")
-            for strap_y, x1, x2 in under:
-                for offset in (-POINT_SPACING, 0.0, POINT_SPACING):
-                    if x1 <= x + offset <= x2:
-                        points[net].append((x + offset, strap_y))
+    for net, start in (("VDD", BUMP_PITCH / 2), ("VSS", BUMP_PITCH)):
+        y = start
+        while y < height:
+            x = start
+            while x < width:
+                under = [strap for strap in nets[net] if abs(strap[0] - y) <= PAD_WIDTH / 2]
+                if not under:
+                    sys.exit(f"power_sources: no {net} strap under the bump at ({x}, {y})")
+                for strap_y, x1, x2 in under:
+                    for offset in (-POINT_SPACING, 0.0, POINT_SPACING):
+                        if x1 <= x + offset <= x2:
+                            points[net].append((x + offset, strap_y))
+                x += BUMP_PITCH
+            y += BUMP_PITCH
     for net in ("VDD", "VSS"):
         print(f"sources.{net} = [")
         for x, y in points[net]:
