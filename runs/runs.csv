@@ -1,6 +1,10 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+00_first_synthesis,synthesis,-84.7,,,,,12364
 01_power_grid,detail_place,125.6,0.0,3.6,,,15710
 02_clock_tree,cts,,,,,,17159
 03a_route,route,206.9,0.0,3.9,0,0,
 03b_route,route,210.1,0.0,5.3,0,0,14112
 04_quick_signoff,signoff timing,210.1,0.0,-35.6 (shift SS),0,0,14112
+05_first_signoff,signoff,219.3,0.0,5.5,0,1920,14112
+06_second_signoff,signoff,245.0,0.0,-0.06 (func FF),0,3476,14167
+07_third_signoff,signoff,261.7,0.0,6.4,0,1,14304
