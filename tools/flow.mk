@@ -38,6 +38,6 @@ $(BUILD)/eqcheck/job.yaml: $(BUILD)/eqcheck/in/reference.v $(BUILD)/eqcheck/in/n
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: 1800"; } > $@
 
-eqcheck: $(BUILD)/eqcheck/job.yaml
+equivalence: $(BUILD)/eqcheck/job.yaml
 	cd $(EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	tail -5 $(EQCHECK_DIR)/eqcheck.log
