@@ -12,7 +12,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture layout_picture cts route gds signoff eqcheck clean FORCE
+.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture layout_picture cts route gds signoff equivalence clean FORCE
 all: timing check
 
 include tools/flow.mk
@@ -115,7 +115,7 @@ test:
 	diff -r $(BUILD)/cases tests/cases --exclude README.rst
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CORES) --out $(BUILD)/signoff/function
 	$(MAKE) placed_check
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_scan_stitch.def -j $(CORES) --out $(BUILD)/signoff/early
 
 # PICTURE
