@@ -1,7 +1,7 @@
 # Pershore-FPC hard macro, the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                    # ceiling: twice the planned 50,000 placed cells
+cells = 100000                    # ceiling on synthesized cells; the first synthesis gave 77,280
 
 [limits]
 ir_drop_pct = 2                   # static drop on each rail
@@ -82,3 +82,7 @@ min = 1996                        # 2 lanes x 32768 / (32768 + 47) = 1.997 value
 [[goal]]
 figure = "bench_chunk_stall_cycles"
 max = 47                          # under 48 cycles a chunk while a histogram is read and cleared
+
+[[goal]]
+figure = "die_area_um2"
+max = 27755                       # outline at RTL freeze: die 209.36 x 132.57 um, 53% utilization at the start of placement
