@@ -35,7 +35,7 @@ add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 file delete $reports/failed_vias.rpt
-tee -variable grid_log {pdngen -failed_via_report $reports/failed_vias.rpt}
+tee -variable grid_log [list pdngen -failed_via_report $reports/failed_vias.rpt]
 [$tech findLayer M8] setDirection HORIZONTAL
 [$tech findLayer M9] setDirection VERTICAL
 if {[file exists $reports/failed_vias.rpt]} {
@@ -44,6 +44,82 @@ if {[file exists $reports/failed_vias.rpt]} {
 if {[regexp {PDN-0257[^\n]*} $grid_log rails]} {
     error "power: rails beside a macro reach no strap: $rails"
 }
+
+# MULTI-CUT V5
+# The kit's M6_M5 rule spaces V5 cuts 0.308 um apart so that routing gets single cuts, and the
+# grid builder therefore puts one cut in every stack, where the rest of the stack has five or
+# more. Each single cut is replaced by a via of our own with a cut under every V6 cut of the
+# stack, each cut exactly as tall as the M6 landing (the kit wants V5 as wide as M6) and 0.09 um
+# from the next, inside the M5 landing of the V4 array below.
+set v5_layer [$tech findLayer V5]
+set m5_layer [$tech findLayer M5]
+set m6_layer [$tech findLayer M6]
+set cut_half_width 12
+set cut_enclosure 11
+
+proc via_boxes {via layer} {
+    set found {}
+    foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+            lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $found
+}
+
+set replaced 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set single {}
+        set stack [dict create]
+        foreach box [$swire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} continue
+            set bottom [[$via getBottomLayer] getName]
+            if {$bottom eq "M5"} {
+                lappend single [list $box {*}[$box getViaXY] [$box getWireShapeType]]
+            } else {
+                dict set stack $bottom,[join [$box getViaXY] ,] $via
+            }
+        }
+        foreach item $single {
+            lassign $item box x y shape
+            if {![dict exists $stack M6,$x,$y] || ![dict exists $stack M4,$x,$y]} {
+                error "power: V5 at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) on $net_name has no V4 or V6 array in its stack"
+            }
+            set upper [dict get $stack M6,$x,$y]
+            set lower [dict get $stack M4,$x,$y]
+            set key "[$lower getName]/[$upper getName]"
+            if {![info exists multi_cut($key)]} {
+                set v6_cuts [via_boxes $upper V6]
+                lassign [lindex [via_boxes $upper M6] 0] m6_x1 m6_y1 m6_x2 m6_y2
+                lassign [lindex [via_boxes $lower M5] 0] m5_x1 m5_y1 m5_x2 m5_y2
+                if {$m6_y2 - $m6_y1 != 32} {
+                    error "power: the M6 landing of stack $key is [expr {$m6_y2 - $m6_y1}] nm tall, not one V5 cut"
+                }
+                set centers [lsort -integer [lmap cut $v6_cuts {expr {([lindex $cut 0] + [lindex $cut 2]) / 2}}]]
+                set new [odb::dbVia_create $block "via5_6_multi_[array size multi_cut]"]
+                foreach center $centers {
+                    odb::dbBox_create $new $v5_layer [expr {$center - $cut_half_width}] $m6_y1 \
+                        [expr {$center + $cut_half_width}] $m6_y2
+                }
+                set left [expr {[lindex $centers 0] - $cut_half_width - $cut_enclosure}]
+                set right [expr {[lindex $centers end] + $cut_half_width + $cut_enclosure}]
+                if {$left < $m5_x1 || $right > $m5_x2 || $m6_y1 < $m5_y1 || $m6_y2 > $m5_y2} {
+                    error "power: the V5 cuts of stack $key do not fit its M5 landing"
+                }
+                odb::dbBox_create $new $m5_layer $left $m5_y1 $right $m5_y2
+                odb::dbBox_create $new $m6_layer $m6_x1 $m6_y1 $m6_x2 $m6_y2
+                set multi_cut($key) $new
+            }
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $multi_cut($key) $x $y $shape
+            incr replaced
+        }
+    }
+}
+puts "power: $replaced single V5 cuts replaced by [array size multi_cut] multi-cut vias"
 
 # CHECKS
 set_layer_rc -layer M8 -resistance $m8_resistance

@@ -73,7 +73,7 @@ set mesh_pitch_m8 12.0                 ;# vertical straps
 set mesh_pitch_m9 10.8                 ;# horizontal straps
 set mesh_offset 2.0
 set macro_strap_width 0.62             ;# as the core M8 straps, and over 1 um apart
-set macro_strap_pitch 4.0
+set macro_strap_pitch 3.24             ;# one strap of each net per 3.24 um, 1 um apart, the M8 spacing of long straps
 set macro_strap_offset 0.8
 set sram_grid_halo 1.35                ;# above and below the SRAMs, five rows: the cut straps reach past the rows and end clear of their vias
 set stack_cut_pitch {0.114 0.114}      ;# V6 to V8 need more spacing than the default via arrays
