@@ -12,7 +12,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture layout_picture cts route gds signoff equivalence clean FORCE
+.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture layout_picture cts route eco gds signoff equivalence clean FORCE
 all: timing check
 
 include tools/flow.mk
@@ -70,8 +70,11 @@ $(BUILD)/stamps/route.sha: INPUTS = flow/route.tcl flow/clock_report.tcl $(COMMO
 $(BUILD)/9_route.odb: $(BUILD)/stamps/route.sha $(BUILD)/8_cts.odb
 	$(call stage,route,$(BUILD)/8_cts.odb,$@)
 
-$(BUILD)/pershore_fpc.gds: $(BUILD)/9_route.odb flow/gds.py
-	FLOW_SETTINGS=$(FLOW_SETTINGS) $(PYTHON_EXE) flow/gds.py $(BUILD)/9_route.def $@ > $(BUILD)/logs/gds.log 2>&1 \
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.sha $(BUILD)/9_route.odb
+	$(call stage,eco,$(BUILD)/9_route.odb,$@)
+
+$(BUILD)/pershore_fpc.gds: $(BUILD)/10_eco.odb flow/gds.py
+	FLOW_SETTINGS=$(FLOW_SETTINGS) $(PYTHON_EXE) flow/gds.py $(BUILD)/10_eco.def $@ > $(BUILD)/logs/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
 
 $(BUILD)/reports/placed_func_summary.txt: $(BUILD)/stamps/timing.sha $(BUILD)/7_detail_place.odb
@@ -91,6 +94,7 @@ detail_place: $(BUILD)/7_detail_place.odb
 timing: $(BUILD)/reports/placed_func_summary.txt $(BUILD)/reports/placed_shift_summary.txt
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
 gds: $(BUILD)/pershore_fpc.gds
 
 # CHECKS
@@ -124,8 +128,8 @@ $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
 	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 picture: $(BUILD)/placed.png
 
-$(BUILD)/layout.png: $(BUILD)/9_route.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/9_route.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+$(BUILD)/layout.png: $(BUILD)/10_eco.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/10_eco.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1
 layout_picture: $(BUILD)/layout.png
 

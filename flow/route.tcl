@@ -57,7 +57,10 @@ if {[llength $antenna_layers]} {
 
 # DETAILED ROUTE
 file delete $reports/route_drc.rpt
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_signal_layer
+# With M1 open to it, the router patched cell pins with short M1 pieces, which leaves the M1 over a
+# V0 wider than the V0, a marker that stock blocks do not have.
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_signal_layer \
+    -top_routing_layer $top_signal_layer
 set violations 0
 if {[file exists $reports/route_drc.rpt]} {
     set violations [regexp -all -line {^violation type:} [read [open $reports/route_drc.rpt]]]
@@ -76,6 +79,7 @@ write_stage
 # EXTRACTED TIMING
 # The database and DEF are written first, because extraction drops the router's patches.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+write_spef [file rootname $::env(STAGE_OUT)].spef
 set prefix $reports/routed
 report_checks -path_delay max -corner ss -group_path_count $path_count -fields {slew cap fanout} -digits 1 > ${prefix}_setup_ss.txt
 report_checks -path_delay min -corner ff -group_path_count $path_count -digits 1 > ${prefix}_hold_ff.txt

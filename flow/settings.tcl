@@ -106,10 +106,14 @@ set route_hold_margin 10               ;# ps at FF after global routing, since s
 set setup_margin 10                    ;# ps at SS
 
 # ROUTING
+set bottom_signal_layer M2             ;# the router reaches the cells' M1 pins by V1 and draws no M1
 set top_signal_layer M7
 set routing_adjustment 0.25            ;# capacity held back on every signal layer at global route
 set route_slack_limit 30               ;# ps of setup miss at global route beyond which detailed routing is not started
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set eco_hold_margin 5                  ;# ps at FF on the route stage's extraction, below which a repair round runs
 
 # GDS
 set cell_gds [list \

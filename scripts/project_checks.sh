@@ -42,11 +42,11 @@ if [ "${lanes:-0}" -eq 2 ] && [ "$negative" -eq 0 ]; then status=0; else status=
 judge pershore_fpc_recursion_slack $status "$(grep -E '^  lane ' "$report" 2>/dev/null | tr -s ' ' | tr '\n' ';')"
 
 # SLVT SHARE, SCAN FLUSH AND FOUR-STATE RUN ON THE ROUTED LAYOUT
-make --no-print-directory slvt_share BUILD="$build" DEF="$build/9_route.def" > "$build/checks/slvt_share.log" 2>&1
+make --no-print-directory slvt_share BUILD="$build" DEF="$build/10_eco.def" > "$build/checks/slvt_share.log" 2>&1
 judge pershore_fpc_slvt_share $? "$(last_line "$build/checks/slvt_share.log")"
-make --no-print-directory scan_flush BUILD="$build" NETLIST="$build/9_route.v" > "$build/checks/scan_flush.log" 2>&1
+make --no-print-directory scan_flush BUILD="$build" NETLIST="$build/10_eco.v" > "$build/checks/scan_flush.log" 2>&1
 judge pershore_fpc_scan_flush $? "$(grep -E 'PASS|FAIL' "$build/checks/scan_flush.log" | tail -1)"
-make --no-print-directory xcheck BUILD="$build" NETLIST="$build/9_route.v" > "$build/checks/xcheck.log" 2>&1
+make --no-print-directory xcheck BUILD="$build" NETLIST="$build/10_eco.v" > "$build/checks/xcheck.log" 2>&1
 judge pershore_fpc_xcheck $? "$(grep -E 'PASS|FAIL' "$build/checks/xcheck.log" | tail -1)"
 
 echo "project checks: $failed failed, $open open"
