@@ -3,7 +3,7 @@ Pershore-FPC design plan
 
 Pershore-FPC is the error-bounded floating-point compressor of the storage offload processor, built as an ASAP7 hard macro that closes at 800 MHz at SS, 0.63 V, 100 C with 5% OCV. The chip carries two copies, one per host port. Each copy takes blocks of 16 x 16 x 16 FP32 values on one AXI4-Stream port and sends bit-packed packets out on another, with every value within a per-job bound 2^k of its input. The ports, registers and stream format are specified in the Pershore-FPC interface note, and this plan covers how the block is built.
 
-The block is one flat level, ``pershore_fpc``. At about 50,000 placed cells and four SRAMs it fits one flat run of the flow and of sign-off. The lanes share the code builder and the output arbiter over wide buses, so a partition per lane would put boundary budgets on the paths that are already tight.
+The block is one flat level, ``pershore_fpc``. We planned it at about 50,000 placed cells, and that estimate was low. The first synthesis (run 00) gave 77,259 cells, and the third whole sign-off (run 07, commit ``3713581``) synthesized 77,280 cells and placed 91,147, taps and fill not counted. The estimate undercounted the two 64-entry code tables of each lane and the code builder's storage, so run 00 had 20,448 registers and about 57,000 logic cells around them, most of those in the table writes and lookups (First synthesis and the lane count, section Lane count). At this size and with four SRAMs the block still fits one flat run of the flow and of sign-off. The lanes share the code builder and the output arbiter over wide buses, so a partition per lane would put boundary budgets on the paths that are already tight.
 
 Data path
 ---------
