@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and worked concrete cases through it. Eight faults were found (R1 to R8) and the plan was fixed for each. A second reading of the plan found three more cases (S1 to S3), which were settled in the specification and the design. Each row names the test or run that covers it.
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and worked concrete cases through it. Eight faults were found (R1 to R8) and the plan was fixed for each. A second reading of the plan found three more cases (S1 to S3): a job end that lets the next job take the last one's values or a repeated start reload the code tables, tied weights that allow two valid Huffman codes, and a core reset too short for the register block to see. They were settled in the specification and the design. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
