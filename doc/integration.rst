@@ -1,0 +1,319 @@
+Pershore-FPC integration notes
+==============================
+
+Pershore-FPC goes into the chip as a hard macro, ``pershore_fpc``, one flat ASAP7 block that closes at 800 MHz at SS (0.63 V, 100 C, 5% OCV). The die measures 209.36 x 132.57 um, the outline fixed at RTL freeze. Signals use M1 to M7, and the block's power mesh takes M8 and M9. Every port is driven by a flop or captured in a flop next to its pin, except the clocks, the resets, ``scan_en`` and ``test_mode``. The ports, registers and stream format are specified in *Pershore-FPC interface*, and the floorplan and clocking in *Pershore-FPC design plan*.
+
+Views
+-----
+
+We build every view with ``make views`` into ``build/views/`` from the routed database that ``make signoff`` judges, so the views and the sign-off verdict describe the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout, merged and filled
+     - ``pershore_fpc.gds``
+   * - Abstract
+     - ``pershore_fpc.lef``
+   * - Timing model at SS
+     - ``pershore_fpc_ss.lib``
+   * - Timing model at FF
+     - ``pershore_fpc_ff.lib``
+   * - Netlist
+     - ``pershore_fpc.v``
+   * - Netlist with the physical-only cells (taps and fill)
+     - ``pershore_fpc_physical.v``
+   * - Parasitics at SS
+     - ``pershore_fpc_ss.spef``
+   * - Parasitics at FF
+     - ``pershore_fpc_ff.spef``
+   * - Constraints of the functional mode
+     - ``pershore_fpc_func.sdc``
+   * - Constraints of scan shift
+     - ``pershore_fpc_shift.sdc``
+
+``make report`` writes ``build/reports/handoff_report.txt`` with the recursion slack of each lane and the insertion delay range of each clock at SS and at FF.
+
+Pins
+----
+
+The input stream enters on the west edge and the output stream leaves on the east edge. The clocks, resets, test pins and register port sit on the south edge, east of lane 1's SRAMs, and the north edge has no pins. Along each edge the pins are spread evenly and alternate between two layers, M4 and M6 on the west and east edges and M5 and M7 on the south edge. The table is read from the routed layout of run 07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - Count
+   * - ``s_axis_tdata``, even bits
+     - west
+     - M6
+     - 64
+   * - ``s_axis_tdata``, odd bits
+     - west
+     - M4
+     - 64
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tdest[1]``
+     - west
+     - M4
+     - 3
+   * - ``s_axis_tready``, ``s_axis_tdest[0]``
+     - west
+     - M6
+     - 2
+   * - ``m_axis_tdata``, even bits
+     - east
+     - M6
+     - 64
+   * - ``m_axis_tdata``, odd bits
+     - east
+     - M4
+     - 64
+   * - ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tdest[1]``
+     - east
+     - M4
+     - 3
+   * - ``m_axis_tready``, ``m_axis_tdest[0]``
+     - east
+     - M6
+     - 2
+   * - ``clk``, ``scan_en``, ``reg_clk``, ``reg_req``, ``reg_ack``
+     - south
+     - M5
+     - 5
+   * - ``rst_n``, ``test_mode``, ``reg_rst_n``, ``reg_we``
+     - south
+     - M7
+     - 4
+   * - ``scan_in[14:0]``, ``scan_out[15]``
+     - south
+     - M5
+     - 16
+   * - ``scan_out[14:0]``, ``scan_in[15]``
+     - south
+     - M7
+     - 16
+   * - ``reg_addr``, ``reg_wdata`` and ``reg_rdata``, odd bits
+     - south
+     - M5
+     - 40
+   * - ``reg_addr``, ``reg_wdata`` and ``reg_rdata``, even bits
+     - south
+     - M7
+     - 40
+   * - ``VDD``
+     - over the core
+     - M9
+     - 12 straps
+   * - ``VSS``
+     - over the core
+     - M9
+     - 12 straps
+
+That is 387 signal pins and the two supply pins. The west and east pins run from y = 2.63 um to y = 129.92 um, about 0.96 um apart, from the south in the order valid, ready, last, dest and data, each bus from bit 0 up. The south pins run from x = 109.02 um to x = 206.80 um, about 0.82 um apart, from the west in this order:
+
+- ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``
+- ``scan_in`` and ``scan_out`` of chains 0 to 14, in pairs
+- ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we`` and ``reg_ack``
+- ``reg_addr``, ``reg_wdata`` and ``reg_rdata``, each from bit 0 up
+- ``scan_in[15]`` and ``scan_out[15]``
+
+The LEF gives every pin's position and shape.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - func
+     - 1.25 ns (800 MHz)
+     - 37.5 ps
+     - 10 ps
+   * - ``reg_clk``
+     - func
+     - 5 ns (200 MHz)
+     - 150 ps
+     - 10 ps
+   * - ``clk`` and ``reg_clk``
+     - shift
+     - 10 ns (100 MHz)
+     - 300 ps
+     - 10 ps
+
+``reg_clk`` is asynchronous to ``clk`` in both modes, and the chip needs no timing between them. Inside the block the crossings are four-phase handshakes on two-flop synchronizers, bounded to one core period (1.25 ns) without a hold check. In shift the two clocks come from separate tester pins and stay asynchronous.
+
+The block's tree may take up to 350 ps at SS from the clock pin to every flop and SRAM clock pin, and the chip balances its flops against that insertion delay. Run 07's worst figure is under Figures. The hand-off report gives the worst and the best insertion delay of each clock at SS and at FF, each with its pin, and the chip should balance against that range.
+
+Resets
+------
+
+Both reset pins are active low and asynchronous at the pin. Each goes into a two-flop synchronizer on its own clock, and the logic behind it resets synchronously, because ASAP7 scan flops have no asynchronous reset. The clock must therefore run while its reset is low. Each domain can be reset alone while the other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Internal reset after the pin rises
+     - Pin low for at least
+   * - ``rst_n``
+     - ``clk``
+     - 32 ``clk`` cycles (40 ns) or more
+     - 2 ``clk`` cycles (2.5 ns)
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles (20 ns) or more
+     - 2 ``reg_clk`` cycles (10 ns)
+
+The interface specification gives only the stretch of the internal resets. The minimum at the pin is our reading of the synchronizer, which samples the pin on the rising edge of its clock, so a pulse that spans two edges is always caught. While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low. After a core reset the register block answers the core registers itself until ``STATUS.CORE_RESET`` falls, 32 to 40 core cycles plus two ``reg_clk`` cycles after ``rst_n`` rises.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk`` with four-phase request and acknowledge handshakes. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises, then lowers ``reg_req``. The block lowers ``reg_ack`` one or more cycles later, and the next request can be raised once it is low. Accesses to the core registers (0x0010 and up) cross into ``clk`` and take a few more cycles than the local ones. The register map and the full protocol are in *Pershore-FPC interface*, sections Registers and Register port protocol.
+
+Three input groups are never read: ``s_axis_tlast``, ``reg_addr[1:0]`` and ``reg_wdata[31:16]``.
+
+Scan
+----
+
+The block has 16 scan chains of ASAP7 scan flops, stitched in the layout. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``, so no chain changes clock. Synchronizer flops are in no chain. The stretched internal resets come from scan flops, so the patterns control the resets without a bypass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - chains 0 to 14, on ``clk``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - chain 15, on ``reg_clk``
+   * - ``scan_en``
+     - shifts every chain when 1
+   * - ``test_mode``
+     - enables every clock gate when 1
+
+In functional operation the chip must hold ``scan_en`` and ``test_mode`` at 0. While the chains shift the tester holds both at 1, which the shift constraints set by case analysis, so every clock gate is open and every flop in a chain is clocked. The tester also holds ``rst_n`` and ``reg_rst_n`` high during shift. Shift runs both clocks at 100 MHz with 2.5 ns each way on every port, a quarter of the shift period. The block was closed in the func and shift modes only, so capture with ``test_mode`` at 1 is not timed as a separate mode. The chain lengths are under Figures.
+
+Port budgets
+------------
+
+The block was closed to the external delays below, so they are the chip's budget. They are measured from the clock's arrival at a register near the mean insertion delay of the block's tree (the constraints' reference pin), not from the clock pin. The minimum delays are 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tdest``, ``s_axis_tlast`` in, ``s_axis_tready`` out
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``m_axis_tready`` in, ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tdest``, ``m_axis_tlast`` out
+     - ``clk``
+     - 560 ps
+     - 560 ps
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in, ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - ``scan_in[14:0]`` in, ``scan_out[14:0]`` out
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``scan_in[15]`` in, ``scan_out[15]`` out
+     - ``reg_clk``
+     - 500 ps
+     - 500 ps
+
+Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` (pin ``Y``), and every output to see a load of 10 fF. The reset pins are asynchronous and have no budget. Inside the block each is bounded to 1.25 ns from the pin to its synchronizer, without a hold check.
+
+Power
+-----
+
+The block's VDD and VSS pins are its M9 straps. They run east-west across the core (x = 2.16 um to 207.20 um) and are 1.6 um wide, with one strap of each net every 10.8 um and the two nets interleaved 5.4 um apart. In run 07's layout each net has 12 straps, VDD centred from y = 9.56 um to 128.36 um and VSS from y = 4.16 um to 122.96 um. The vertical M8 straps and the M1 and M2 rails below them are internal to the block.
+
+The feed that the block's IR analysis assumes is a requirement on the chip:
+
+- The chip's grid ties to every M9 strap of both supplies along its whole length, either from the Pad layer above through V9 or by continuing the straps on M9 (they end 2.16 um inside the die edge).
+- The chip holds the straps at the supply within its own share of the drop.
+
+The block's static IR figure is the block's share, measured from these pins, and the chip's drop adds to it. We split it this way because the block is a hard macro. The drop from the bumps to its pins depends on the chip's bump map, which the block cannot know, so each level owns its share and checks it against its limit. The block's limit is 2% of the supply on each rail. Its figures, measured from the M9 pins, are in the last row under Figures and come from the next sign-off run.
+
+Estimates
+---------
+
+The two plane SRAMs (``fakeram7_128x64``) and the two histogram SRAMs (``fakeregfile_32x46``) have typical timing views only. One view serves every corner and the constraints derate the SRAMs' own delays by 10% each way, so paths through the SRAMs are estimates at SS and at FF. No port path runs through an SRAM.
+
+The SRAM power is an estimate of 5 mW for each plane SRAM and 2 mW for each histogram SRAM at 800 MHz. The block's power figure and its IR analysis both rest on it.
+
+Figures
+-------
+
+The figures below come from run 07, the third whole sign-off (commit ``3713581``), except the last row. The release run will replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - Worst insertion delay at SS
+     - 317.2 ps at ``gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk``
+     - 350 ps
+     - 07
+   * - Scan chain length
+     - 1355 flops on chains 0, 3, 6, 9 and 12, 1356 on the other chains on ``clk``, 103 on chain 15
+     -
+     - 07
+   * - Inverting scan chains
+     - 0, 3, 6, 9, 12 and 15
+     -
+     - 07
+   * - Power in the workload run at SS
+     - 40.7 mW, with the SRAM estimates
+     -
+     - 07
+   * - Static IR drop, fed from a modelled 50 um bump grid
+     - VDD 7.89% (49.7 mV), VSS 12.64% (79.6 mV)
+     - 2%
+     - 07
+   * - Static IR drop from the M9 pins, the block's share
+     - from the next sign-off run
+     - 2%
+     - next sign-off
+
+Rebuilding the views
+--------------------
+
+The views must come from the routed database that sign-off judged, so they are built after ``make signoff`` in the same build folder:
+
+.. code-block:: sh
+
+   make signoff
+   make views
+   make report
+
+Open items
+----------
+
+The block is not signed off. Run 07 failed on IR drop and DRC, and ``signoff/pending`` lists the open items with their figures:
+
+- Static IR drop is over its 2% limit on both rails, worst at lane 1's histogram SRAM. The next sign-off run measures the block's share from its M9 pins, with the feed given under Power.
+- Every rail and SRAM via stack has one V5 cut, where four cuts a level are required.
+- One DRC marker (V0.M1.AUX.3) remains where the router left short M1 pieces on a cell pin.
+
+Paths through the SRAMs and the SRAM power remain estimates, as given under Estimates.
