@@ -6,7 +6,7 @@ Pershore-FPC is the error-bounded FP32 compressor of the storage offload process
 
 The routed block of run 07 (drawn by `make layout_picture`): lane 0's plane and histogram SRAMs against the north edge and lane 1's, mirrored, against the south edge, input pins on the west edge, output pins on the east edge, register, clock and test pins on the south edge. The M8/M9 power mesh covers the core.
 
-The specification is in `doc/` (the plan with floorplan and clocking, the interface with every port, register and the stream format, and the design review). The runs that decided something are recorded in `runs/`.
+The specification is in `doc/` (the plan with floorplan and clocking, the interface with every port, register and the stream format, and the design review), with the integration notes for the chip that takes the block as a hard macro. The runs that decided something are recorded in `runs/`.
 
 ## Targets
 
@@ -84,4 +84,4 @@ The RTL is frozen at commit `44a4107`. The outline that 53% utilization gives at
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `tools/` | the tool commands, the synthesis script and the tool notes |
 | `runs/` | the runs table, `signoff.csv` and a record of each run that decided something |
-| `doc/` | the specification |
+| `doc/` | the specification and the integration notes |
