@@ -143,3 +143,4 @@ signoff: $(BUILD)/pershore_fpc.gds $(BUILD)/layout.png
 clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
+include flow/report.mk
