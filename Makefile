@@ -137,6 +137,7 @@ layout_picture: $(BUILD)/layout.png
 # The whole run needs up to 36 GB, so it runs alone.
 # The project's own checks run after the sign-off command, whatever its verdict.
 signoff: $(BUILD)/pershore_fpc.gds $(BUILD)/layout.png
+	$(MAKE) report
 	signoff run $(SIGNOFF_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pershore_fpc; verdict=$$?; \
 	    scripts/project_checks.sh $(BUILD) || verdict=1; exit $$verdict
 

@@ -1,6 +1,6 @@
 # HAND-OFF REPORT
 # ROUTED_DB may name a later database of the block, such as an ECO's.
-ROUTED_DB ?= $(BUILD)/9_route.odb
+ROUTED_DB ?= $(BUILD)/10_eco.odb
 HANDOFF = $(BUILD)/handoff
 DESIGN_LANES = $(shell sed -n 's/^ *parameter int LANES = \([0-9][0-9]*\).*/\1/p' rtl/pershore_fpc.sv)
 

@@ -33,13 +33,18 @@ python3 scripts/check_placed.py --settings flow/settings.tcl --pending "$pending
 judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$build/checks/floorplan.log" | tr '\n' ' ')"
 
 # INSERTION DELAY AND RECURSION SLACK
-report="$build/reports/route_clock.txt"
-if grep -qE '^  worst +[0-9.]+ +met$' "$report" 2>/dev/null; then status=0; else status=1; fi
-judge pershore_fpc_insertion_delay $status "$(grep -E '^  (clk|reg_clk|worst) ' "$report" 2>/dev/null | head -3 | tr -s ' ' | tr '\n' ';')"
-lanes=$(grep -cE '^  lane [0-9]+ +[0-9.]+ ' "$report" 2>/dev/null)
-negative=$(grep -E '^  lane [0-9]+ +-' "$report" 2>/dev/null | wc -l)
-if [ "${lanes:-0}" -eq 2 ] && [ "$negative" -eq 0 ]; then status=0; else status=1; fi
-judge pershore_fpc_recursion_slack $status "$(grep -E '^  lane ' "$report" 2>/dev/null | tr -s ' ' | tr '\n' ';')"
+# Both come from the hand-off report of the final layout, timed one corner a session.
+report="$build/reports/handoff_report.txt"
+insertion=$(awk '$1 == "SS" && $4 == "latest" { print $2, $5, $6 }' "$report" 2>/dev/null)
+worst=$(awk 'BEGIN { worst = -1 } { if ($2 > worst) worst = $2 } END { print worst }' <<< "$insertion")
+limit=$(tclsh <<< 'source flow/settings.tcl; puts $insertion_limit')
+if [ "$(wc -l <<< "$insertion")" -eq 2 ] && awk -v worst="$worst" -v limit="$limit" 'BEGIN { exit !(worst >= 0 && worst <= limit) }'; then status=0; else status=1; fi
+judge pershore_fpc_insertion_delay $status "$(tr '\n' ';' <<< "$insertion") worst $worst (limit $limit)"
+recursion=$(sed -n '/^LANE RECURSION/,/^SESSIONS/p' "$report" 2>/dev/null | awk '$1 ~ /^[0-9]+$/ { print "lane", $1, $2 }')
+lanes=$(grep -c '^lane' <<< "$recursion")
+negative=$(grep -c '^lane [0-9]* -' <<< "$recursion")
+if [ "$lanes" -eq 2 ] && [ "$negative" -eq 0 ]; then status=0; else status=1; fi
+judge pershore_fpc_recursion_slack $status "$(tr '\n' ';' <<< "$recursion")"
 
 # SLVT SHARE, SCAN FLUSH AND FOUR-STATE RUN ON THE ROUTED LAYOUT
 make --no-print-directory slvt_share BUILD="$build" DEF="$build/10_eco.def" > "$build/checks/slvt_share.log" 2>&1
