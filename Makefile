@@ -12,7 +12,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture layout_picture cts route eco gds signoff equivalence clean FORCE
+.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture layout_picture cts route eco gds signoff equivalence views clean FORCE
 all: timing check
 
 include tools/flow.mk
@@ -145,3 +145,4 @@ clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
 include flow/report.mk
+include flow/views.mk
