@@ -8,3 +8,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 05_first_signoff,signoff,219.3,0.0,5.5,0,1920,14112
 06_second_signoff,signoff,245.0,0.0,-0.06 (func FF),0,3476,14167
 07_third_signoff,signoff,261.7,0.0,6.4,0,1,14304
+08_views,views read-back,261.5,,6.4,,,

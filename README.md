@@ -62,8 +62,24 @@ The project needs the machine's installed tools: the `signoff` sign-off command,
 | `make route` | synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in `build/` and reruns only when its inputs' content changes | 3 min |
 | `make signoff` | the above, the GDS and the layout picture, then the whole `signoff run signoff/pershore_fpc.toml` and the project's own checks (`scripts/project_checks.sh`) | 40 min |
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases/` | 5 s |
+| `make views` | the hand-off views of the routed block in `build/views/`, then their read-back check (`scripts/check_views.py`); `ROUTED_DB` names the routed database and `SIGNOFF_REPORT` the sign-off report to compare with | 3 min |
 
 `build/` is a working folder; on a development machine it is a link to a folder under /var/cache.
+
+## Hand-off views
+
+The top takes the block as a hard macro. `make views` writes these views of the routed database into `build/views/`, and the run record "First hand-off views" (run 08) has their first build.
+
+| File | Contents |
+|---|---|
+| `pershore_fpc.gds` | link to the merged and filled GDS that sign-off judges |
+| `pershore_fpc.lef` | abstract of 209.358 x 132.57 um, signal pins on M4 to M7 at their edges, VDD and VSS on the M9 straps, M1 to M7 closed, M8 blocked over the block's straps only |
+| `pershore_fpc_ss.lib`, `pershore_fpc_ff.lib` | timing models of the func mode, each written with its own corner's libraries |
+| `pershore_fpc_ss.spef`, `pershore_fpc_ff.spef` | parasitics from the kit's rules and the sign-off's cut resistances (one extraction, since ASAP7 has one rules model) |
+| `pershore_fpc.v`, `pershore_fpc_physical.v` | final netlist without and with taps and fill, the second with supply connections |
+| `pershore_fpc_func.sdc`, `pershore_fpc_shift.sdc` | the constraints the block was closed to, written from the routed design |
+
+The models' setup and hold arcs include the block's 5% derates and leave out clock uncertainty. Their clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as it does any cell's. In run 08 the views read back +261.5 ps of setup at SS and +6.4 ps of hold at FF, against +261.7 ps and +6.4 ps at sign-off.
 
 ## RTL freeze
 
