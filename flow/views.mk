@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Written from the last routed database, with its DEF beside it. Each session is timed.
-ROUTED_DB ?= $(BUILD)/9_route.odb
+ROUTED_DB ?= $(BUILD)/10_eco.odb
 ROUTED_DEF = $(ROUTED_DB:.odb=.def)
 SIGNOFF_REPORT ?= $(BUILD)/signoff/pershore_fpc/report.json
 BLOCK = pershore_fpc
