@@ -153,6 +153,8 @@ Clock and power
 
 ``clk`` enters at the south centre. The tree is routed on M5 to M7 only, with its upper levels on M6 and M7, from a trunk up the centre line. Clock buffers and clock gates are SLVT and count against the SLVT share. The insertion delay to every flop and SRAM clock pin must stay at or under 350 ps at SS, since both neighbours balance against it. The SRAM clock pins hang on the register tree. Clock gates sit per lane, per code table and in the builder, and are the only cells between the trunk and the leaves other than buffers. ``reg_clk`` feeds only the register block.
 
-Signals use M1 to M7. Power uses only the M1 and M2 rails and a mesh on M8 and M9, where the supply pins are. The rails and the SRAMs' M4 supply stripes are reached by via stacks of at least four cuts under the M9 straps, since a single-cut stack from M9 to M4 is about 46 ohm and would drop more than 2% at a plane SRAM's current. Static IR drop must stay within 2% of the supply on each rail, with 5 mW for each plane SRAM and 2 mW for each histogram SRAM at 800 MHz (both estimates).
+Signals use M1 to M7, and the router starts at M2, so M1 carries only the cells' own shapes. Power uses only the M1 and M2 rails and a mesh on M8 and M9, where the supply pins are. Vertical M8 straps (0.62 um) cross the rails every 12 um for each net, and over every SRAM every 3.24 um, so that each M4 supply stripe of a histogram SRAM is reached at two points. Horizontal M9 straps (1.6 um) repeat every 10.8 um for each net and are the block's supply pins. Every via stack from the rails and the SRAM stripes to M8 has at least five cuts on every level, since a single-cut stack from M8 to M4 is about 46 ohm and would drop more than 2% at a plane SRAM's current. The kit's own V5 rule gives one cut at these widths, so the grid uses a V5 via of our own with five cuts, each exactly as tall as the M6 landing.
+
+Static IR drop must stay within 2% of the supply on each rail, with 5 mW for each plane SRAM and 2 mW for each histogram SRAM at 800 MHz (both estimates). The block is a hard macro, and the chip ties its grid to the block's M9 supply pins along their whole length, for VDD and VSS alike. The drop from the bumps to those pins depends on the chip's bump map and grid, which the block cannot know, so the chip owns that share and the block owns the drop from its pins to its cells. The 2% is therefore judged with both supplies fed over their M9 pins, and the chip must hold those pins at the supply within its own share. The integration notes state this as a requirement on the chip.
 
 LVT is used without restriction. SLVT is held to 32% of cells for the chip's leakage budget, so it goes only on the clock tree, the recursion, the lookups and the code swap.
