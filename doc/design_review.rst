@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work started, by re
      - 14,000 sinks from the south-centre pin to the far corners: 480 ps of insertion at SS with RVT and 391 ps with LVT on the kit's default clock RC.
      - medium
      - SLVT clock buffers and gates, counted in the SLVT share, and the clock routed on M5 to M7 only.
-     - the insertion-delay report on every routed run (317.2 ps at a histogram SRAM's read clock in run 07) and the sign-off clock checks
+     - the insertion-delay report on every routed run (317.2 ps at a histogram SRAM's read clock in run 11) and the sign-off clock checks
    * - R7
      - The named storage alone is about 10,300 flops, and at 14,500 flops the first outline is at 59%, not 53%.
      - medium
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work started, by re
      - "Straps low in the stack" contradicts power on M8 and M9 only, and a single-cut stack from M9 to an SRAM's M4 stripe drops 13 mV, over 2% of 0.63 V.
      - low
      - Power only on the M1/M2 rails and the M8/M9 mesh, with via stacks of at least four cuts.
-     - the layer and via-cut check on the placed design in CI, and the sign-off IR-drop check on routed runs. Run 07 misses both: every stack has one V5 cut and the drop is 7.9% (VDD) and 12.6% (VSS), listed as open
+     - the layer and via-cut check on the placed design in CI, and the sign-off IR-drop check on routed runs. Run 07 missed both, with one V5 cut in every stack. Since run 11 every stack has five V5 cuts, and the drop from the M9 pins is 1.49% (VDD) and 1.54% (VSS)
    * - S1
      - A job that ends at its last input beat lets software start the next job while up to 48 values of the last one are still in the FIFO, so they are converted with the new bound and encoded with the fixed code. A job that ends at its last output beat lets surplus beats stay in the FIFO and open the next job. A repeated start would reload the code tables mid-chunk.
      - high

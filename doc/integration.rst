@@ -39,7 +39,7 @@ We build every view with ``make views`` into ``build/views/`` from the routed da
 Pins
 ----
 
-The input stream enters on the west edge and the output stream leaves on the east edge. The clocks, resets, test pins and register port sit on the south edge, east of lane 1's SRAMs, and the north edge has no pins. Along each edge the pins are spread evenly and alternate between two layers, M4 and M6 on the west and east edges and M5 and M7 on the south edge. The table is read from the routed layout of run 07.
+The input stream enters on the west edge and the output stream leaves on the east edge. The clocks, resets, test pins and register port sit on the south edge, east of lane 1's SRAMs, and the north edge has no pins. Along each edge the pins are spread evenly and alternate between two layers, M4 and M6 on the west and east edges and M5 and M7 on the south edge. The table is read from the signed-off layout of run 11.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ Clocks
 
 ``reg_clk`` is asynchronous to ``clk`` in both modes, and the chip needs no timing between them. Inside the block the crossings are four-phase handshakes on two-flop synchronizers, bounded to one core period (1.25 ns) without a hold check. In shift the two clocks come from separate tester pins and stay asynchronous.
 
-The block's tree may take up to 350 ps at SS from the clock pin to every flop and SRAM clock pin, and the chip balances its flops against that insertion delay. Run 07's worst figure is under Figures. The hand-off report gives the worst and the best insertion delay of each clock at SS and at FF, each with its pin, and the chip should balance against that range.
+The block's tree may take up to 350 ps at SS from the clock pin to every flop and SRAM clock pin, and the chip balances its flops against that insertion delay. The figures of run 11 are under Figures. The hand-off report gives the worst and the best insertion delay of each clock at SS and at FF, each with its pin, and the chip should balance against that range.
 
 Resets
 ------
@@ -243,14 +243,14 @@ Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` (pin ``Y``), and 
 Power
 -----
 
-The block's VDD and VSS pins are its M9 straps. They run east-west across the core (x = 2.16 um to 207.20 um) and are 1.6 um wide, with one strap of each net every 10.8 um and the two nets interleaved 5.4 um apart. In run 07's layout each net has 12 straps, VDD centred from y = 9.56 um to 128.36 um and VSS from y = 4.16 um to 122.96 um. The vertical M8 straps and the M1 and M2 rails below them are internal to the block.
+The block's VDD and VSS pins are its M9 straps. They run east-west across the core (x = 2.16 um to 207.20 um) and are 1.6 um wide, with one strap of each net every 10.8 um and the two nets interleaved 5.4 um apart. In run 11's layout each net has 12 straps, VDD centred from y = 9.56 um to 128.36 um and VSS from y = 4.16 um to 122.96 um. The vertical M8 straps and the M1 and M2 rails below them are internal to the block.
 
 The feed that the block's IR analysis assumes is a requirement on the chip:
 
 - The chip's grid ties to every M9 strap of both supplies along its whole length, either from the Pad layer above through V9 or by continuing the straps on M9 (they end 2.16 um inside the die edge).
 - The chip holds the straps at the supply within its own share of the drop.
 
-The block's static IR figure is the block's share, measured from these pins, and the chip's drop adds to it. We split it this way because the block is a hard macro. The drop from the bumps to its pins depends on the chip's bump map, which the block cannot know, so each level owns its share and checks it against its limit. The block's limit is 2% of the supply on each rail. Its figures, measured from the M9 pins, are in the last row under Figures and come from the next sign-off run.
+The block's static IR figure is the block's share, measured from these pins, and the chip's drop adds to it. We split it this way because the block is a hard macro. The drop from the bumps to its pins depends on the chip's bump map, which the block cannot know, so each level owns its share and checks it against its limit. The block's limit is 2% of the supply on each rail. Its figures, measured from the M9 pins, are under Figures.
 
 Estimates
 ---------
@@ -262,7 +262,7 @@ The SRAM power is an estimate of 5 mW for each plane SRAM and 2 mW for each hist
 Figures
 -------
 
-The figures below come from run 07, the third whole sign-off (commit ``3713581``), except the last row. The release run will replace them.
+The figures below come from run 11, the whole sign-off of commit ``28ac6b4``, and from the hand-off report of the same layout (``runs/11_handoff_report.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -270,31 +270,39 @@ The figures below come from run 07, the third whole sign-off (commit ``3713581``
    * - Figure
      - Value
      - Limit
-     - Run
-   * - Worst insertion delay at SS
+   * - Latest insertion delay of ``clk`` at SS
      - 317.2 ps at ``gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk``
      - 350 ps
-     - 07
+   * - Earliest insertion delay of ``clk`` at SS
+     - 184.9 ps at ``u_builder.code_length[1][167]$_DFFE_PP_/CLK``
+     -
+   * - Insertion delay of ``clk`` at FF
+     - 118.0 ps to 197.7 ps
+     -
+   * - Insertion delay of ``reg_clk`` at SS
+     - 55.3 ps to 70.3 ps
+     -
+   * - Insertion delay of ``reg_clk`` at FF
+     - 33.8 ps to 43.9 ps
+     -
+   * - Recursion slack at SS
+     - lane 0 +313.2 ps, lane 1 +301.8 ps
+     -
+   * - Setup slack at SS, hold slack at FF
+     - +262.0 ps, +6.2 ps
+     -
    * - Scan chain length
      - 1355 flops on chains 0, 3, 6, 9 and 12, 1356 on the other chains on ``clk``, 103 on chain 15
      -
-     - 07
    * - Inverting scan chains
      - 0, 3, 6, 9, 12 and 15
      -
-     - 07
    * - Power in the workload run at SS
-     - 40.7 mW, with the SRAM estimates
+     - 40.75 mW, with the SRAM estimates
      -
-     - 07
-   * - Static IR drop, fed from a modelled 50 um bump grid
-     - VDD 7.89% (49.7 mV), VSS 12.64% (79.6 mV)
-     - 2%
-     - 07
    * - Static IR drop from the M9 pins, the block's share
-     - from the next sign-off run
+     - VDD 1.49% (9.39 mV), VSS 1.54% (9.71 mV), both at a histogram SRAM
      - 2%
-     - next sign-off
 
 Rebuilding the views
 --------------------
@@ -310,10 +318,11 @@ The views must come from the routed database that sign-off judged, so they are b
 Open items
 ----------
 
-The block is not signed off. Run 07 failed on IR drop and DRC, and ``signoff/pending`` lists the open items with their figures:
+The block is signed off (run 11, ``SIGNOFF PASS``), and ``signoff/pending`` is empty. What the chip team should still know:
 
-- Static IR drop is over its 2% limit on both rails, worst at lane 1's histogram SRAM. The next sign-off run measures the block's share from its M9 pins, with the feed given under Power.
-- Every rail and SRAM via stack has one V5 cut, where four cuts a level are required.
-- One DRC marker (V0.M1.AUX.3) remains where the router left short M1 pieces on a cell pin.
+- Hold at FF is +6.2 ps inside the block, and flat timing at the top may read a few ps less.
+- The timing models' clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as it does any cell's.
+- Shift mode is not read back from the models, because the clock gates pass no edge with ``test_mode`` at 1 in the models' timer. Sign-off timed shift on the block itself.
+- The abstract has not yet been placed in a top, and the physical netlist has not been through LVS at the top.
 
-Paths through the SRAMs and the SRAM power remain estimates, as given under Estimates.
+Paths through the SRAMs, the SRAM power and the IR drop remain estimates, as given under Estimates.

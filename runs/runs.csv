@@ -9,3 +9,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 06_second_signoff,signoff,245.0,0.0,-0.06 (func FF),0,3476,14167
 07_third_signoff,signoff,261.7,0.0,6.4,0,1,14304
 08_views,views read-back,261.5,,6.4,,,
+10_power_grid,eco,253.6,0.0,6.4,0,0,14297
+11_release_signoff,signoff,262.0,0.0,6.2,0,0,14298

@@ -1,16 +1,16 @@
 name,figure,value
 pershore_fpc,bench_chunk_stall_cycles,39
 pershore_fpc,bench_values_per_kcycle,1998
-pershore_fpc,cell_area_um2,14304.2
+pershore_fpc,cell_area_um2,14297.5
 pershore_fpc,core_area_um2,26296.1
 pershore_fpc,die_area_um2,27754.6
 pershore_fpc,excepted_endpoints,476
 pershore_fpc,exceptions,16
-pershore_fpc,hold_slack_ns,0.006396
+pershore_fpc,hold_slack_ns,0.006165
 pershore_fpc,max_delays_ns,1.25
 pershore_fpc,period_ns,1.25
-pershore_fpc,power_mw,40.739
-pershore_fpc,setup_slack_ns,0.261705
+pershore_fpc,power_mw,40.7498
+pershore_fpc,setup_slack_ns,0.261997
 pershore_fpc,synth_cells,77280
 pershore_fpc,timed_endpoints,82674
-pershore_fpc,wire_length_um,504611
+pershore_fpc,wire_length_um,504466
