@@ -66,7 +66,9 @@ What was not judged
 -------------------
 
 - The DRC deck ran on 59 of the die's 294 windows, as the sign-off samples them, and 61,384
-  markers lie in 13 rules that stock blocks break too and are not judged.
+  markers lie in 13 rules that stock blocks break too and are not judged. A second draw of 59
+  windows on the same GDS (``signoff run --only drc --seed 2``, 18 minutes) also passed, with
+  66,081 markers in 14 unjudged rules. The remaining windows were not checked.
 - ASAP7 has no antenna rules and no LVS deck, so the LVS check traced metal and vias to the cells'
   pins and extracted no device.
 - SRAM timing and power rest on typical-only views and on the 5 mW and 2 mW estimates, so the

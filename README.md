@@ -48,7 +48,7 @@ What remains weak or unchecked:
 - Hold at FF is +6.2 ps. Flat timing at the top may read a few ps less, and the ECO stage can raise it (`eco_hold_margin` in `flow/settings.tcl`, tried once on a scratch copy in `runs/10_power_grid.rst`).
 - The SRAM timing views are typical only, and the SRAM power is the specification's estimate, so paths through the SRAMs, the power and the IR drop are estimates.
 - The IR figure is the block's share, fed over its M9 pins. The chip must tie to every M9 strap along its length and keep its own share of the drop (`doc/integration.rst`).
-- The sign-off DRC samples 59 of the die's 294 windows. A second draw of windows is recorded in `runs/11_release_signoff.rst`.
+- The sign-off DRC samples 59 of the die's 294 windows. A second draw of 59 windows also passed (`runs/11_release_signoff.rst`), and the remaining windows were not checked.
 - Five mutants survive and are argued equivalent, not proved (`runs/09_mutants.rst`). The clock gate mutant is invisible only in a zero-delay bench, and one line of the `test_mode` path cannot be reached in functional runs.
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as any cell's (`runs/08_views.rst`).
 
