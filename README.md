@@ -87,7 +87,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is the one that run 11 signed off, rebuilt from a clean checkout by `make signoff`, and its views come from that layout with `make views`, both into `build/` (`build/pershore_fpc.gds`, `build/views/`, and the hand-off report `build/reports/handoff_report.txt`, whose release copy is `runs/11_handoff_report.txt`). The integration notes for the chip are `doc/integration.rst`. RELEASE_RUN
+Release 1.0 is the commit tagged `v1.0`. Its layout is the one that run 11 signed off, rebuilt from a clean checkout by `make signoff`, and its views come from that layout with `make views`, both into `build/` (`build/pershore_fpc.gds`, `build/views/`, and the hand-off report `build/reports/handoff_report.txt`, whose release copy is `runs/11_handoff_report.txt`). The integration notes for the chip are `doc/integration.rst`. `signoff run signoff/pershore_fpc.toml --release` passed on it (SIGNOFF PASS, 29 checks, the lock and the recorded figures compared), as `runs/12_release.rst` records.
 
 ## RTL freeze
 
