@@ -99,11 +99,11 @@ gds: $(BUILD)/pershore_fpc.gds
 
 # CHECKS
 check: $(BUILD)/7_detail_place.odb scripts/check_placed.py
-	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending signoff/pending \
+	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending tb/pending \
 	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/7_detail_place.def
 
 placed_check: global_place
-	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending signoff/pending \
+	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending tb/pending \
 	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/6_scan_stitch.def --global-only
 
 # CONTINUOUS INTEGRATION

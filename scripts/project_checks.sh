@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 set -uo pipefail
 build="$(cd "${1:?usage: scripts/project_checks.sh BUILD}" && pwd -P)"
-pending=signoff/pending
+pending=tb/pending
 failed=0
 open=0
 
-# A check that fails is open when signoff/pending lists its key, and a failure otherwise.
+# A check that fails is open when tb/pending lists its key, and a failure otherwise.
 judge() {
     local key="$1"
     local status="$2"

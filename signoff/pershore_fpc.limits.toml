@@ -1,7 +1,7 @@
 # Pershore-FPC hard macro, the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                    # ceiling on synthesized cells; the first synthesis gave 77,280
+cells = 100000                    # ceiling on synthesized cells; the first synthesis gave 77,259
 
 [limits]
 ir_drop_pct = 2                   # static drop on each rail
