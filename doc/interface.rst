@@ -1,7 +1,7 @@
 Pershore-FPC interface
 ======================
 
-Pershore-FPC compresses blocks of 16 x 16 x 16 FP32 values with a bound on the absolute error of every value. Blocks arrive on a 128-bit AXI4-Stream input, leave as bit-packed packets on a 128-bit AXI4-Stream output, and software sets up each job through a request and acknowledge register port. This note gives what is seen at the ports and registers, and the stream format, in enough detail to build a decoder and to verify the block against the reference model in ``model/``.
+Pershore-FPC compresses blocks of 16 x 16 x 16 FP32 values with a bound on the absolute error of every value. Blocks arrive on a 128-bit AXI4-Stream input, leave as bit-packed packets on a 128-bit AXI4-Stream output, and software sets up each job through a request and acknowledge register port. This note gives what is seen at the ports and registers of release 1.1, and the stream format, in enough detail to build a decoder and to verify the block against the reference model in ``model/``.
 
 The block has ``LANES`` lanes (2 in this design). Each lane runs one job at a time.
 
@@ -152,6 +152,7 @@ Software runs a job on a lane as follows.
 4. Read ``CTRL`` until ``ACTIVE`` is 1, then start the DMA for the lane.
 5. The lane's output packets, one a block, appear on the output with ``m_axis_tdest`` set to the lane.
 6. ``ACTIVE`` returns to 0 when the last beat of the job's last packet has been taken and the lane's histogram has been cleared.
+7. Read the lane's ``OUTLIERS`` for the number of the job's values that were sent verbatim.
 
 A job is 1 to 65,535 blocks of one lane under one bound. The bound is 2^k with k a signed 8-bit value from -128 to 127.
 
@@ -179,6 +180,13 @@ Registers
 
 Registers are 32 bits wide at word-aligned byte addresses. Bits not listed read 0 and ignore writes. An address not listed reads 0 and ignores writes, and every access is acknowledged. The core registers (0x0010 and up) live in the ``clk`` domain and are reached through a crossing, so their accesses take a few more ``reg_clk`` cycles than the local ones.
 
+Release 1.1 adds the outlier count. Release 1.0 differs in these points:
+
+- ``ID`` has no release field. Its bits 7:4 read 0, so a 1.0 block reads 0x5046_0102.
+- There are no ``OUTLIERS`` registers. Their addresses read 0 like any address not listed, and the core reset has no count to clear.
+
+Software must check the release in ``ID`` before it reads ``OUTLIERS``, because a 1.0 block's 0 at those addresses looks like a count of zero.
+
 .. list-table::
    :header-rows: 1
 
@@ -192,8 +200,8 @@ Registers are 32 bits wide at word-aligned byte addresses. Bits not listed read 
      - ``ID``
      - R
      - 31:0
-     - 0x5046_0102
-     - identification; bits 3:0 give ``LANES``
+     - 0x5046_0112
+     - identification; bits 7:4 give the release (1), a field added in 1.1, and bits 3:0 give ``LANES``
    * - 0x0004
      - ``STATUS``
      - R
@@ -230,6 +238,19 @@ Registers are 32 bits wide at word-aligned byte addresses. Bits not listed read 
      - 7:0
      - 0
      - longest chunk-end stall of the current or last job in cycles, saturating at 255; cleared by ``START``
+   * - 0x0110 + 0x20 L
+     - ``OUTLIERS``
+     - R
+     - 27:0
+     - 0
+     - number of outliers in the current or last job (added in 1.1)
+
+Outlier count
+~~~~~~~~~~~~~
+
+``OUTLIERS`` counts the outliers of the lane's job, the values with symbol 63 under Quantization, each of which leaves as the escape codeword followed by its 32 FP32 bits. A job holds at most 65,535 x 4,096 = 268,431,360 values, fewer than 2^28, so the count neither wraps nor saturates.
+
+The count is cleared by an accepted ``START`` and by the core reset. A ``START`` that is ignored (see Where requests meet) leaves the count of the last job, and a register reset alone leaves it unchanged. The count is final once ``CTRL.ACTIVE`` reads 0, because every value of a job is counted before its last packet leaves. Read while the job runs, the count never decreases and never exceeds the job's final count.
 
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -262,6 +283,8 @@ Where requests meet
      - The lane stops taking values; a finished code waits in the builder until its table is free.
    * - Register access while the core is in reset
      - Answered by the register block: core registers read 0 and writes to them are discarded. ``STATUS.CORE_RESET`` reads 1.
+   * - ``OUTLIERS`` read whose core access falls in the cycle that counts an outlier
+     - Returns the count before that outlier. The read data and the count are loaded at the same ``clk`` edge.
    * - Core reset while a core access is in flight
      - The access completes. A read returns 0 or the register's value from before the reset, and a write may or may not have taken effect before the reset, which then clears it.
    * - Register reset while an access is in flight
@@ -274,7 +297,7 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and are synchronized in their own domains. Each domain can be reset alone while the other runs.
 
-A core reset (``rst_n`` low) ends every job, empties the lane FIFOs, drops any packet in flight on the output, and clears ``DROP_COUNT``, ``BOUND``, ``BLOCKS`` and ``STALL``. The core holds its internal reset for at least 32 ``clk`` cycles after ``rst_n`` rises, so that the register block always sees it and any request raised before the reset has been withdrawn. While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low, and each lane clears its histogram after the reset ends and before its next job.
+A core reset (``rst_n`` low) ends every job, empties the lane FIFOs, drops any packet in flight on the output, and clears ``DROP_COUNT``, ``BOUND``, ``BLOCKS``, ``STALL`` and ``OUTLIERS`` (the last since release 1.1). The core holds its internal reset for at least 32 ``clk`` cycles after ``rst_n`` rises, so that the register block always sees it and any request raised before the reset has been withdrawn. While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low, and each lane clears its histogram after the reset ends and before its next job.
 
 A register reset (``reg_rst_n`` low) holds ``reg_ack`` low and abandons any access. The register block holds its internal reset for at least four ``reg_clk`` cycles after ``reg_rst_n`` rises, and starts no new crossing until the core's acknowledge of the last one has fallen. Jobs in the core go on unaffected.
 
