@@ -67,3 +67,48 @@ The plan was reviewed against the requirements before design work started, by re
      - medium
      - The core's internal reset is stretched to at least 32 core cycles and synchronized into ``reg_clk``, and the register reset to four ``reg_clk`` cycles. The register block starts no crossing until the core's acknowledge is low.
      - bench run ``test=core_reset`` (a short ``rst_n`` pulse during a START write)
+
+Release 1.1
+-----------
+
+Release 1.1 adds an outlier count to each lane as a functional ECO on the routed database of release 1.0. The ECO plan was read against the requirements, the design plan and the 1.0 specification by a reviewer with no part in it. Six faults were found (E1 to E6), four of them high, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Job A ends with 1,000 outliers and the lane's clock gate closes once ``ACTIVE`` is low. The accepted ``START`` is a one-cycle pulse, and a counter behind a gate that opens an edge later misses the clear, so job B with 10 outliers reads 1,010.
+     - high
+     - The counter is clocked from the gated branch of the lane's ``STALL`` register. That branch is open in the cycle of an accepted ``START`` and through the core reset, which already clear ``STALL``.
+     - a bench run of two jobs on one lane, the second with fewer outliers than the first
+   * - E2
+     - Placed next to its loads, lane 0's counter lands 50 um from any lane 0 clock leaf, because its only load outside the lane is the core read mux at the south edge and lane 0 takes the north half. It loads the locked clock tree late, and its detect gate hangs a long branch on the symbol nets that feed the SLVT lookup.
+     - high
+     - The detect gate is placed beside the quantizer's output register and the counter beside the clock leaf it takes. Only the 28 count bits run far, and they have a full core period.
+     - the ECO run's insertion delay and recursion slack report, and the places of the new cells in its run record
+   * - E3
+     - A 1.0 signal wire on M2 over a fill gap, or an M2 track over a new cell's M1 pins, belongs to a net with no changed pin and is not rerouted. The new cell then shorts to it or has a pin the router cannot reach.
+     - high
+     - Every net whose wires overlap a new cell or block its pin access is rerouted as well.
+     - the ECO's routing, DRC and LVS checks
+   * - E4
+     - The new counter flops are short paths that may need hold buffers at FF. A buffer breaks "no cell beyond the patch", and a path repaired to +1 ps breaks "hold no worse than 1.0's +6.2 ps" although it meets the hold limit.
+     - high
+     - There is no relative hold target, and the 1.0 hold limit holds in both modes. Hold and scan buffers count as part of the patch, and each is listed in the run record.
+     - the ECO sign-off's goals and slack check
+   * - E5
+     - The patch left the specification saying that 0x0110 reads 0, and listing the core reset's clears without ``OUTLIERS``. ``ID`` was unchanged, so a driver cannot tell a 1.0 block's 0 from a count.
+     - low
+     - The specification describes release 1.1 and marks where 1.0 differs, and ``ID`` gets a release field.
+     - the bench's ``ID`` and ``OUTLIERS`` checks
+   * - E6
+     - The core chains hold about 1,355 flops each. The 56 new flops in one chain add 4% to the shift of every pattern, and the chain runs from the north half to the south half.
+     - low
+     - A few new flops go into each core chain that already runs through the lane's half.
+     - the scan flush through every chain on the ECO layout, with the chain lengths in its run record
