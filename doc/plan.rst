@@ -158,3 +158,71 @@ Signals use M1 to M7, and the router starts at M2, so M1 carries only the cells'
 Static IR drop must stay within 2% of the supply on each rail, with 5 mW for each plane SRAM and 2 mW for each histogram SRAM at 800 MHz (both estimates). The block is a hard macro, and the chip ties its grid to the block's M9 supply pins along their whole length, for VDD and VSS alike. The drop from the bumps to those pins depends on the chip's bump map and grid, which the block cannot know, so the chip owns that share and the block owns the drop from its pins to its cells. The 2% is therefore judged with both supplies fed over their M9 pins, and the chip must hold those pins at the supply within its own share. The integration notes state this as a requirement on the chip.
 
 LVT is used without restriction. SLVT is held to 32% of cells for the chip's leakage budget, so it goes only on the clock tree, the recursion, the lookups and the code swap.
+
+Release 1.1: outlier count, as a functional ECO
+-----------------------------------------------
+
+Release 1.1 adds one function to the signed-off block, a count of the outliers in each lane's job. Software needs to see how many values of a job went out verbatim, because each costs its escape codeword and 32 bits, and a bound that is too tight shows first as outliers. We add the count as a functional ECO on the routed database of release 1.0, so the rest of the layout keeps its sign-off. The faults found in the first version of this plan (E1 to E6) are in the design review, section Release 1.1, and their fixes are part of what follows.
+
+Register
+~~~~~~~~
+
+Each lane gets a read-only core register ``OUTLIERS`` beside ``STALL``. It is reached through the register crossing and read through the same core read path. The count is 28 bits wide, enough for the largest job without wrapping. An accepted ``START`` and the core reset clear it as they clear ``STALL``, and a register reset alone leaves it. ``ID`` gains a release field, because 1.0 reads 0 at the new addresses and a driver must be able to tell that 0 from a count. The interface note gives the addresses, fields and values (sections Registers and Resets).
+
+Count point and clocking
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count at the lane's symbol after the quantizer's output register, where symbol 63 leaves for the histogram and the encoder. A detect gate on the registered symbol and its valid bit enables the counter, and nothing is added inside the one-cycle recursion. Every value of a job passes this point before its last packet leaves, so the count is final when ``CTRL.ACTIVE`` reads 0.
+
+The counter runs on the lane's gated clock branch that clocks ``STALL``. That gate is open in the cycle of an accepted ``START`` and through the core reset, so the clear always gets its edge. On a branch whose gate opens an edge after the ``START`` pulse, the counter would keep the last job's count when the lane had been idle (E1). No clock gate is added.
+
+Frozen design
+~~~~~~~~~~~~~
+
+Release 1.0 stays buildable as it was signed off:
+
+- ``rtl/`` and ``tb/`` hold 1.0 and stay unchanged, and ``make signoff`` still rebuilds the 1.0 database.
+- Every RTL or testbench change for 1.1 is a patch in ``eco/``, which make applies to a copy under ``build/``.
+- The patched RTL is synthesized with the same synthesis script as 1.0.
+
+From RTL to layout
+~~~~~~~~~~~~~~~~~~
+
+The patched synthesized netlist is not placed from scratch. A script copies the fan-in cones of the new registers, and of the two read terms below, into a copy of the 1.0 routed database. Register names match between the two netlists but gate and net names do not, so the script joins each copied cone to the 1.0 design at the registers of the same name.
+
+The read mux is frozen, so the two changed read terms are kept nets in the patched RTL:
+
+- ``outliers_read``, the 28 ``OUTLIERS`` read bits gated by the core access
+- ``release_read``, the read condition of ``ID``
+
+Each term repeats the load condition of the read data flops it feeds, so an OR into their data input is exact. Each term therefore reaches the layout as its copied cone plus one OR gate at each read data flop it changes (``u_regs.core_rdata[27:0]`` and ``u_regs.reg_rdata[4]``), and the 1.0 read mux stays as it is. Copied gates that end up unused are swept. No 1.0 cell is removed or moved.
+
+Placement and scan
+~~~~~~~~~~~~~~~~~~
+
+Every 1.0 cell is locked, and the new cells go into fill gaps. Placed next to its loads, lane 0's counter would sit near the core read mux at the south edge, far from any lane 0 clock leaf, and its detect gate would hang a long branch on the symbol nets of the SLVT lookup (E2). Instead:
+
+- The detect gate is placed beside the quantizer's output register.
+- The counter is placed beside the clock leaf it takes on the locked tree.
+- Only the 28 count bits run to the read mux, and they have a full core period.
+
+The 56 new flops are scan flops. A few go into each core chain that already runs through their lane's half, so the longest chain grows by a few flops and no chain gains a run between the halves (E6).
+
+Routing and hold
+~~~~~~~~~~~~~~~~
+
+The router reroutes the nets with a changed pin, and also every 1.0 net whose wires overlap a new cell or block access to its pins. A 1.0 wire on M2 over a fill gap would otherwise short to a new cell or leave one of its M1 pins unreachable (E3).
+
+The new counter flops sit on short paths and may need hold buffers at FF. Hold and scan buffers count as part of the patch, and the run record lists each one. We set no hold target relative to 1.0's slack, and the ECO must meet the 1.0 hold limit in both modes (E4).
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO is signed off with its own configuration, ``signoff/pershore_fpc_outliers.toml``, a variant of the 1.0 configuration ``signoff/pershore_fpc.toml``. It has:
+
+- the same locked limits
+- the patched synthesized netlist as its synthesized netlist
+- a ``[frozen]`` table that starts from the 1.0 routed database and keeps its ports, pins, pin order, outline and placement, with fill excepted because filler cells are removed and re-inserted around the new cells
+- goals of no 1.0 cell moved, no 1.0 cell removed other than fill, no more cells added than the patch's logic plus its hold and scan buffers, and every 1.0 limit met in both modes
+
+The bound on added cells is derived in the ECO's run record, with the other figures of the run.
