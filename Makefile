@@ -146,3 +146,4 @@ clean:
 include scripts/checks.mk
 include flow/report.mk
 include flow/views.mk
+include flow/outliers.mk

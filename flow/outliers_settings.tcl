@@ -1,0 +1,19 @@
+# RELEASE 1.1 ECO
+# Settings of the outlier count ECO, read after the flow's own settings.
+
+# Logic
+set patch_or_cell OR2x2_ASAP7_75t_L
+
+# Placement
+set leaf_added_flops 4              ;# new flops a clock leaf may take
+set spread_rounds 30                ;# averaging rounds that place the cone gates
+
+# Scan
+set chain_added_flops 4             ;# new flops a chain may take
+
+# Routing
+set access_margin 0.054             ;# um around a new cell within which old wires are rerouted
+
+# Repair
+set outliers_setup_margin 60         ;# ps at SS that the repair aims for on the new paths, since the counter carry is a ripple
+set outliers_hold_margin 2          ;# ps at FF below which the repair round adds hold buffers; 1.0 paths sit from 3 ps up
