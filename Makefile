@@ -109,7 +109,8 @@ placed_check: global_place
 # CONTINUOUS INTEGRATION
 # The model's own tests, the committed vectors against their generator, the bench with its
 # coverage and mutants, the flow through stitched global placement with its checks, equivalence
-# of that netlist with the RTL, and the early sign-off of the placed layout.
+# of that netlist with the RTL, the early sign-off of the placed layout, and the release 1.1
+# model and bench on the patched sources.
 SIGNOFF_CONFIG := signoff/pershore_fpc.toml
 CORES ?= 8
 
@@ -121,6 +122,7 @@ test:
 	$(MAKE) placed_check
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_scan_stitch.def -j $(CORES) --out $(BUILD)/signoff/early
+	$(MAKE) outliers_test
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl

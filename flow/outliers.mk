@@ -9,7 +9,7 @@ FROZEN_SOURCES = rtl tb model tests sim design.json
 OUTLIERS_COMMON = flow/load.tcl flow/settings.tcl flow/outliers_settings.tcl $(SDC) $(SHIFT_SDC)
 OUTLIERS_STAGE_ENV = FLOW_SETTINGS=$(FLOW_SETTINGS) OUTLIERS_SETTINGS=flow/outliers_settings.tcl
 
-.PHONY: outliers_sources outliers_synth outliers_logic outliers_place outliers_scan outliers_route outliers_repair outliers_gds outliers_report outliers_signoff outliers_views
+.PHONY: outliers_sources outliers_synth outliers_logic outliers_place outliers_scan outliers_route outliers_repair outliers_gds outliers_report outliers_signoff outliers_views outliers_test
 
 $(OUTLIERS)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -106,3 +106,11 @@ outliers_signoff: $(OUTLIERS)/pershore_fpc.gds $(OUTLIERS)/layout.png outliers_r
 # HAND-OFF VIEWS
 outliers_views: $(OUTLIERS)/pershore_fpc.gds
 	$(MAKE) --no-print-directory views BUILD=$(OUTLIERS) ROUTED_DB=$(OUTLIERS_ROUTED).odb SIGNOFF_REPORT=$(OUTLIERS_REPORT)
+
+# CONTINUOUS INTEGRATION
+# The patched model's tests, its vectors against their generator, and the patched bench.
+outliers_test: $(OUTLIERS)/design.json
+	cd $(OUTLIERS_SOURCES) && python3 -m unittest discover -s model
+	rm -rf $(OUTLIERS)/cases && cd $(OUTLIERS_SOURCES) && python3 model/gen_cases.py --out ../cases
+	diff -r $(OUTLIERS)/cases $(OUTLIERS_SOURCES)/tests/cases --exclude README.rst
+	signoff run $(OUTLIERS_CONFIG) --only design,bench -j $(CORES) -D build=$(BUILD) --out $(OUTLIERS)/signoff/function

@@ -21,10 +21,10 @@ foreach corner {ss ff} {
 lassign [worst_slacks] setup hold
 puts [format "repair: routed setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
 
-if {$setup >= 0 && $hold >= $outliers_hold_margin} {
-    puts "repair: no violation, so the routed layout is kept"
+if {$setup >= $outliers_setup_margin && $hold >= $outliers_hold_margin} {
+    puts "repair: setup and hold within their margins, so the routed layout is kept"
     write_stage
-    write_spef [file rootname $::env(STAGE_OUT)].spef
+    file copy -force $spef [file rootname $::env(STAGE_OUT)].spef
     return
 }
 
@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 set_dont_touch [get_cells $frozen_cells]
 
 global_route -start_incremental
-if {$setup < 0} {
+if {$setup < $outliers_setup_margin} {
     repair_timing -setup -setup_margin $outliers_setup_margin -skip_last_gasp -skip_gate_cloning -skip_cell_moves
 }
 lassign [worst_slacks] setup hold

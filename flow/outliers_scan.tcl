@@ -87,6 +87,24 @@ foreach flop $patch_flops {
     }
 }
 
+# A link longer than the buffer distance gets a buffer at each end that drives it, so neither the
+# old chain flop nor the new one drives the long wire to the other.
+set buffer_master [[ord::get_db] findMaster $scan_buffer_cell]
+set buffers {}
+proc scan_buffer {block net place} {
+    global buffer_master buffers
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block $buffer_master "outliers_cell_scan$index"]
+    set driven [odb::dbNet_create $block "outliers_net_scan$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $driven
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {[lindex $place 0] - [$master getWidth] / 2}] [expr {[lindex $place 1] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    return $driven
+}
+
 set added [dict create]
 set placed [dict create]
 set report [open $reports/outliers_chains.txt w]
@@ -96,11 +114,16 @@ foreach pair [lsort -integer -index 0 $pairs] {
     if {[dict exists $added $chain] && [dict get $added $chain] >= $chain_added_flops} continue
     set scan_input [$member findITerm SI]
     set feed [$scan_input getNet]
+    set output [[$inst findITerm QN] getNet]
+    if {$gap > $scan_buffer_distance * [$block getDbUnitsPerMicron]} {
+        set feed [scan_buffer $block $feed [center $member]]
+        set output [scan_buffer $block $output [center $inst]]
+    }
     set own_input [$inst findITerm SI]
     $own_input disconnect
     $own_input connect $feed
     $scan_input disconnect
-    $scan_input connect [[$inst findITerm QN] getNet]
+    $scan_input connect $output
     set enable [$inst findITerm SE]
     $enable disconnect
     $enable connect [[$member findITerm SE] getNet]
@@ -111,6 +134,22 @@ foreach pair [lsort -integer -index 0 $pairs] {
 if {[dict size $placed] != [llength $patch_flops]} {
     error "scan: only [dict size $placed] of [llength $patch_flops] new flops found room in a chain"
 }
+
+# The buffers go into the nearest gaps, with every other cell locked.
+set locked {}
+foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $other] < 0} {
+        $other setPlacementStatus LOCKED
+        lappend locked $other
+    }
+}
+detailed_placement
+foreach other $locked {
+    $other setPlacementStatus PLACED
+}
+check_placement -verbose
+puts $report "[llength $buffers] scan buffers"
+puts "scan: [dict size $placed] flops into [dict size $added] chains, [llength $buffers] scan buffers"
 
 dict for {chain flops} $chains {
     set grown [expr {[dict exists $added $chain] ? [dict get $added $chain] : 0}]

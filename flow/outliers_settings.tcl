@@ -10,6 +10,8 @@ set spread_rounds 30                ;# averaging rounds that place the cone gate
 
 # Scan
 set chain_added_flops 4             ;# new flops a chain may take
+set scan_buffer_distance 40         ;# um of a chain link beyond which both ends are buffered
+set scan_buffer_cell BUFx4_ASAP7_75t_L
 
 # Routing
 set access_margin 0.054             ;# um around a new cell within which old wires are rerouted

@@ -38,7 +38,8 @@ scan_flush_broken: $(CELL_MODELS)
 	    --bench sim/scan/scan_flush_tb.sv --simulator "$(SIMULATE) --top scan_flush_tb"
 
 # FOUR-STATE RESET CHECK
-XCHECK = scripts/xcheck --netlist $(NETLIST) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+XCHECK_DESIGN ?= design.json
+XCHECK = scripts/xcheck --design $(XCHECK_DESIGN) --netlist $(NETLIST) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
     --bench sim/scan/xcheck_tb.sv --simulator "$(SIMULATE) --top xcheck_tb"
 
 xcheck: $(CELL_MODELS)

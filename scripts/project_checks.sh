@@ -1,6 +1,13 @@
 #!/usr/bin/env bash
 set -uo pipefail
-build="$(cd "${1:?usage: scripts/project_checks.sh BUILD}" && pwd -P)"
+build="$(cd "${1:?usage: scripts/project_checks.sh BUILD [ROUTED DESIGN]}" && pwd -P)"
+# ROUTED names a later routed layout of the block, such as an ECO's, by its path without the
+# extension, and DESIGN the design file of its RTL. Its hand-off report lies in the reports
+# folder beside it.
+routed="${2:-$build/10_eco}"
+design="${3:-design.json}"
+report="$(dirname "$routed")/reports/handoff_report.txt"
+checks="$(dirname "$routed")/checks"
 pending=tb/pending
 failed=0
 open=0
@@ -25,16 +32,15 @@ last_line() {
     tail -1 "$1" | tr -s ' '
 }
 
-mkdir -p "$build/checks"
+mkdir -p "$checks"
 
 # FLOORPLAN AND SCAN TARGETS
 python3 scripts/check_placed.py --settings flow/settings.tcl --pending "$pending" --start "$build/4_scan_swap.def" \
-    --placed "$build/7_detail_place.def" > "$build/checks/floorplan.log" 2>&1
-judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$build/checks/floorplan.log" | tr '\n' ' ')"
+    --placed "$build/7_detail_place.def" > "$checks/floorplan.log" 2>&1
+judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$checks/floorplan.log" | tr '\n' ' ')"
 
 # INSERTION DELAY AND RECURSION SLACK
 # Both come from the hand-off report of the final layout, timed one corner a session.
-report="$build/reports/handoff_report.txt"
 insertion=$(awk '$1 == "SS" && $4 == "latest" { print $2, $5, $6 }' "$report" 2>/dev/null)
 worst=$(awk 'BEGIN { worst = -1 } { if ($2 > worst) worst = $2 } END { print worst }' <<< "$insertion")
 limit=$(tclsh <<< 'source flow/settings.tcl; puts $insertion_limit')
@@ -47,12 +53,12 @@ if [ "$lanes" -eq 2 ] && [ "$negative" -eq 0 ]; then status=0; else status=1; fi
 judge pershore_fpc_recursion_slack $status "$(tr '\n' ';' <<< "$recursion")"
 
 # SLVT SHARE, SCAN FLUSH AND FOUR-STATE RUN ON THE ROUTED LAYOUT
-make --no-print-directory slvt_share BUILD="$build" DEF="$build/10_eco.def" > "$build/checks/slvt_share.log" 2>&1
-judge pershore_fpc_slvt_share $? "$(last_line "$build/checks/slvt_share.log")"
-make --no-print-directory scan_flush BUILD="$build" NETLIST="$build/10_eco.v" > "$build/checks/scan_flush.log" 2>&1
-judge pershore_fpc_scan_flush $? "$(grep -E 'PASS|FAIL' "$build/checks/scan_flush.log" | tail -1)"
-make --no-print-directory xcheck BUILD="$build" NETLIST="$build/10_eco.v" > "$build/checks/xcheck.log" 2>&1
-judge pershore_fpc_xcheck $? "$(grep -E 'PASS|FAIL' "$build/checks/xcheck.log" | tail -1)"
+make --no-print-directory slvt_share BUILD="$build" CHECKS_BUILD="$checks" DEF="$routed.def" > "$checks/slvt_share.log" 2>&1
+judge pershore_fpc_slvt_share $? "$(last_line "$checks/slvt_share.log")"
+make --no-print-directory scan_flush BUILD="$build" CHECKS_BUILD="$checks" NETLIST="$routed.v" > "$checks/scan_flush.log" 2>&1
+judge pershore_fpc_scan_flush $? "$(grep -E 'PASS|FAIL' "$checks/scan_flush.log" | tail -1)"
+make --no-print-directory xcheck BUILD="$build" CHECKS_BUILD="$checks" NETLIST="$routed.v" XCHECK_DESIGN="$design" > "$checks/xcheck.log" 2>&1
+judge pershore_fpc_xcheck $? "$(grep -E 'PASS|FAIL' "$checks/xcheck.log" | tail -1)"
 
 echo "project checks: $failed failed, $open open"
 [ "$failed" -eq 0 ]
