@@ -114,3 +114,8 @@ outliers_test: $(OUTLIERS)/design.json
 	rm -rf $(OUTLIERS)/cases && cd $(OUTLIERS_SOURCES) && python3 model/gen_cases.py --out ../cases
 	diff -r $(OUTLIERS)/cases $(OUTLIERS_SOURCES)/tests/cases --exclude README.rst
 	signoff run $(OUTLIERS_CONFIG) --only design,bench -j $(CORES) -D build=$(BUILD) --out $(OUTLIERS)/signoff/function
+
+# ECO CELL PICTURE
+$(OUTLIERS)/outliers_cells.png: $(OUTLIERS)/15_repair.odb scripts/outliers_picture.py
+	$(PYTHON_EXE) scripts/outliers_picture.py $(OUTLIERS)/15_repair.def $@ --lefs $(OUTLIERS_LEFS) \
+	    > $(OUTLIERS)/logs/outliers_picture.log 2>&1 || { tail -20 $(OUTLIERS)/logs/outliers_picture.log; exit 1; }
