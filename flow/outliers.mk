@@ -99,7 +99,7 @@ OUTLIERS_REPORT = $(OUTLIERS)/signoff/pershore_fpc/report.json
 outliers_report: $(OUTLIERS)/15_repair.odb
 	$(MAKE) --no-print-directory report BUILD=$(OUTLIERS) ROUTED_DB=$(OUTLIERS_ROUTED).odb
 
-outliers_signoff: $(OUTLIERS)/pershore_fpc.gds $(OUTLIERS)/layout.png outliers_report
+outliers_signoff: $(OUTLIERS)/pershore_fpc.gds $(OUTLIERS)/layout.png $(OUTLIERS)/outliers_cells.png outliers_report
 	signoff run $(OUTLIERS_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(dir $(OUTLIERS_REPORT)); verdict=$$?; \
 	    scripts/project_checks.sh $(BUILD) $(OUTLIERS_ROUTED) $(OUTLIERS_SOURCES)/design.json || verdict=1; exit $$verdict
 

@@ -21,7 +21,49 @@ foreach corner {ss ff} {
 lassign [worst_slacks] setup hold
 puts [format "repair: routed setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
 
-if {$setup >= $outliers_setup_margin && $hold >= $outliers_hold_margin} {
+# NEW PATH ENDS
+# Hold is judged only where a path of the patch ends: the data and scan inputs of the new flops,
+# and the flop inputs that a new cell drives, such as the next flop of a chain. 1.0 paths keep
+# the slack that 1.0 signed off.
+proc new_path_ends {block cells} {
+    set ends [dict create]
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal] && $pin in {D SI}} {
+                dict set ends "[$inst getName]/$pin" 1
+            }
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set load_pin [[$load getMTerm] getName]
+                if {[$load isInputSignal] && $load_pin in {D SI} && [string match SDF* [[[$load getInst] getMaster] getName]]} {
+                    dict set ends "[[$load getInst] getName]/$load_pin" 1
+                }
+            }
+        }
+    }
+    return [dict keys $ends]
+}
+
+proc short_ends {ends margin} {
+    set short {}
+    foreach end $ends {
+        set slack [get_property [get_pins $end] slack_min]
+        if {$slack < $margin} {
+            lappend short [list $end $slack]
+        }
+    }
+    return $short
+}
+
+set new_cells [patch_cells $block $patch_flops]
+set short [short_ends [new_path_ends $block $new_cells] $outliers_hold_margin]
+puts "repair: [llength $short] ends of new paths under $outliers_hold_margin ps of hold"
+if {$hold < 0 && ![llength $short]} {
+    error "repair: a 1.0 path misses hold by [format %.1f [expr {-$hold}]] ps"
+}
+
+if {$setup >= $outliers_setup_margin && ![llength $short]} {
     puts "repair: setup and hold within their margins, so the routed layout is kept"
     write_stage
     file copy -force $spef [file rootname $::env(STAGE_OUT)].spef
@@ -63,11 +105,21 @@ global_route -start_incremental
 if {$setup < $outliers_setup_margin} {
     repair_timing -setup -setup_margin $outliers_setup_margin -skip_last_gasp -skip_gate_cloning -skip_cell_moves
 }
-lassign [worst_slacks] setup hold
-if {$hold < $outliers_hold_margin} {
-    repair_timing -hold -hold_margin $outliers_hold_margin -skip_cell_moves
-}
 unset_dont_touch [get_cells $frozen_cells]
+
+# Each short end gets a buffer in front of it as a delay, placed at the flop.
+set hold_buffers 0
+foreach pair [short_ends [new_path_ends $block $new_cells] $outliers_hold_margin] {
+    lassign $pair end slack
+    set flop [$block findInst [file dirname $end]]
+    lassign [$flop getLocation] x y
+    set unit [$block getDbUnitsPerMicron]
+    set buffer [insert_buffer -buffer_cell $hold_buffer_cell -load_pins [get_pins $end] \
+        -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
+        -buffer_name outliers_cell_hold$hold_buffers -net_name outliers_net_hold$hold_buffers]
+    puts [format "repair: hold buffer at %s, %.1f ps before" $end $slack]
+    incr hold_buffers
+}
 
 # Cells that the repair added take the patch's prefix, so every later stage and check finds them.
 set added 0

@@ -18,4 +18,5 @@ set access_margin 0.054             ;# um around a new cell within which old wir
 
 # Repair
 set outliers_setup_margin 60         ;# ps at SS that the repair aims for on the new paths, since the counter carry is a ripple
-set outliers_hold_margin 2          ;# ps at FF below which the repair round adds hold buffers; 1.0 paths sit from 3 ps up
+set outliers_hold_margin 8          ;# ps of hold below which an end of a new path gets a buffer
+set hold_buffer_cell BUFx2_ASAP7_75t_L

@@ -19,8 +19,9 @@ start = "$build/10_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # GOALS
-# No 1.0 cell moves or goes but fill. The cells added are the patch's logic, its read-term OR
-# gates and the hold buffers of the repair round, with the bound derived in the run record.
+# No 1.0 cell moves or goes. The cells added are the patch itself and the buffers that its new
+# paths need: 56 flops, 330 gates of their cones and the read terms, 29 read-term OR gates, 50
+# buffers at the ends of the 25 scan links over 40 um, and 4 hold buffers, 469 in all.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -31,7 +32,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 469
 
 # MODES
 [[mode]]
