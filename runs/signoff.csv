@@ -14,3 +14,18 @@ pershore_fpc,setup_slack_ns,0.261997
 pershore_fpc,synth_cells,77280
 pershore_fpc,timed_endpoints,82674
 pershore_fpc,wire_length_um,504466
+pershore_fpc-outliers,bench_chunk_stall_cycles,39
+pershore_fpc-outliers,bench_values_per_kcycle,1998
+pershore_fpc-outliers,cell_area_um2,14355.2
+pershore_fpc-outliers,core_area_um2,26296.1
+pershore_fpc-outliers,die_area_um2,27754.6
+pershore_fpc-outliers,excepted_endpoints,476
+pershore_fpc-outliers,exceptions,16
+pershore_fpc-outliers,hold_slack_ns,0.006183
+pershore_fpc-outliers,max_delays_ns,1.25
+pershore_fpc-outliers,period_ns,1.25
+pershore_fpc-outliers,power_mw,40.7481
+pershore_fpc-outliers,setup_slack_ns,0.088028
+pershore_fpc-outliers,synth_cells,77624
+pershore_fpc-outliers,timed_endpoints,82898
+pershore_fpc-outliers,wire_length_um,524262

@@ -5,6 +5,7 @@ build="$(cd "${1:?usage: scripts/project_checks.sh BUILD [ROUTED DESIGN]}" && pw
 # extension, and DESIGN the design file of its RTL. Its hand-off report lies in the reports
 # folder beside it.
 routed="${2:-$build/10_eco}"
+routed="$(cd "$(dirname "$routed")" && pwd -P)/$(basename "$routed")"
 design="${3:-design.json}"
 report="$(dirname "$routed")/reports/handoff_report.txt"
 checks="$(dirname "$routed")/checks"
