@@ -3,10 +3,12 @@ Pershore-FPC integration notes
 
 Pershore-FPC goes into the chip as a hard macro, ``pershore_fpc``, one flat ASAP7 block that closes at 800 MHz at SS (0.63 V, 100 C, 5% OCV). The die measures 209.36 x 132.57 um, the outline fixed at RTL freeze. Signals use M1 to M7, and the block's power mesh takes M8 and M9. Every port is driven by a flop or captured in a flop next to its pin, except the clocks, the resets, ``scan_en`` and ``test_mode``. The ports, registers and stream format are specified in *Pershore-FPC interface*, and the floorplan and clocking in *Pershore-FPC design plan*.
 
+These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
+
 Views
 -----
 
-We build every view with ``make views`` into ``build/views/`` from the routed database that ``make signoff`` judges, so the views and the sign-off verdict describe the same layout.
+We build every view of release 1.1 with ``make outliers_views`` into ``build/outliers/views/`` from the ECO's routed database that ``make outliers_signoff`` judges, so the views and the sign-off verdict describe the same layout. Release 1.0's views come the same way from ``make signoff`` and ``make views`` into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -34,12 +36,12 @@ We build every view with ``make views`` into ``build/views/`` from the routed da
    * - Constraints of scan shift
      - ``pershore_fpc_shift.sdc``
 
-``make report`` writes ``build/reports/handoff_report.txt`` with the recursion slack of each lane and the insertion delay range of each clock at SS and at FF.
+``make outliers_report`` writes ``build/outliers/reports/handoff_report.txt`` with the recursion slack of each lane and the insertion delay range of each clock at SS and at FF (``make report`` does the same for 1.0 into ``build/reports/``).
 
 Pins
 ----
 
-The input stream enters on the west edge and the output stream leaves on the east edge. The clocks, resets, test pins and register port sit on the south edge, east of lane 1's SRAMs, and the north edge has no pins. Along each edge the pins are spread evenly and alternate between two layers, M4 and M6 on the west and east edges and M5 and M7 on the south edge. The table is read from the signed-off layout of run 11.
+The input stream enters on the west edge and the output stream leaves on the east edge. The clocks, resets, test pins and register port sit on the south edge, east of lane 1's SRAMs, and the north edge has no pins. Along each edge the pins are spread evenly and alternate between two layers, M4 and M6 on the west and east edges and M5 and M7 on the south edge. The table is read from the signed-off layout of run 11, whose pins and pin order the release 1.1 ECO keeps, as its sign-off's ``frozen`` check shows.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +154,7 @@ Clocks
 
 ``reg_clk`` is asynchronous to ``clk`` in both modes, and the chip needs no timing between them. Inside the block the crossings are four-phase handshakes on two-flop synchronizers, bounded to one core period (1.25 ns) without a hold check. In shift the two clocks come from separate tester pins and stay asynchronous.
 
-The block's tree may take up to 350 ps at SS from the clock pin to every flop and SRAM clock pin, and the chip balances its flops against that insertion delay. The figures of run 11 are under Figures. The hand-off report gives the worst and the best insertion delay of each clock at SS and at FF, each with its pin, and the chip should balance against that range.
+The block's tree may take up to 350 ps at SS from the clock pin to every flop and SRAM clock pin, and the chip balances its flops against that insertion delay. The figures of run 13 are under Figures. The hand-off report gives the worst and the best insertion delay of each clock at SS and at FF, each with its pin, and the chip should balance against that range.
 
 Resets
 ------
@@ -183,6 +185,8 @@ Register port
 The register port runs on ``reg_clk`` with four-phase request and acknowledge handshakes. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds them until ``reg_ack`` rises, then lowers ``reg_req``. The block lowers ``reg_ack`` one or more cycles later, and the next request can be raised once it is low. Accesses to the core registers (0x0010 and up) cross into ``clk`` and take a few more cycles than the local ones. The register map and the full protocol are in *Pershore-FPC interface*, sections Registers and Register port protocol.
 
 Three input groups are never read: ``s_axis_tlast``, ``reg_addr[1:0]`` and ``reg_wdata[31:16]``.
+
+In release 1.1 ``ID`` reads 0x5046_0112, whose bits 7:4 give the release, and each lane's ``OUTLIERS`` at 0x0110 + 0x20 L gives the outliers of its current or last job. A 1.0 block reads 0x5046_0102 and 0 at those addresses, so a driver must check the release field before it reads a count.
 
 Scan
 ----
@@ -243,7 +247,7 @@ Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` (pin ``Y``), and 
 Power
 -----
 
-The block's VDD and VSS pins are its M9 straps. They run east-west across the core (x = 2.16 um to 207.20 um) and are 1.6 um wide, with one strap of each net every 10.8 um and the two nets interleaved 5.4 um apart. In run 11's layout each net has 12 straps, VDD centred from y = 9.56 um to 128.36 um and VSS from y = 4.16 um to 122.96 um. The vertical M8 straps and the M1 and M2 rails below them are internal to the block.
+The block's VDD and VSS pins are its M9 straps. They run east-west across the core (x = 2.16 um to 207.20 um) and are 1.6 um wide, with one strap of each net every 10.8 um and the two nets interleaved 5.4 um apart. In run 11's layout, whose grid the ECO leaves as it is, each net has 12 straps, VDD centred from y = 9.56 um to 128.36 um and VSS from y = 4.16 um to 122.96 um. The vertical M8 straps and the M1 and M2 rails below them are internal to the block.
 
 The feed that the block's IR analysis assumes is a requirement on the chip:
 
@@ -262,7 +266,7 @@ The SRAM power is an estimate of 5 mW for each plane SRAM and 2 mW for each hist
 Figures
 -------
 
-The figures below come from run 11, the whole sign-off of commit ``28ac6b4``, and from the hand-off report of the same layout (``runs/11_handoff_report.txt``).
+The figures below come from run 13, the whole sign-off of the release 1.1 ECO from a clean checkout of commit ``21606c9``, and from the hand-off report of the same layout (``runs/13_handoff_report.txt``). The run record is ``runs/13_outliers_eco.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -271,28 +275,28 @@ The figures below come from run 11, the whole sign-off of commit ``28ac6b4``, an
      - Value
      - Limit
    * - Latest insertion delay of ``clk`` at SS
-     - 317.2 ps at ``gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk``
+     - 318.7 ps at ``gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk``
      - 350 ps
    * - Earliest insertion delay of ``clk`` at SS
-     - 184.9 ps at ``u_builder.code_length[1][167]$_DFFE_PP_/CLK``
+     - 185.2 ps at ``u_builder.code_length[1][167]$_DFFE_PP_/CLK``
      -
    * - Insertion delay of ``clk`` at FF
-     - 118.0 ps to 197.7 ps
+     - 118.4 ps to 198.6 ps
      -
    * - Insertion delay of ``reg_clk`` at SS
-     - 55.3 ps to 70.3 ps
+     - 55.6 ps to 71.1 ps
      -
    * - Insertion delay of ``reg_clk`` at FF
-     - 33.8 ps to 43.9 ps
+     - 34.0 ps to 44.3 ps
      -
    * - Recursion slack at SS
-     - lane 0 +313.2 ps, lane 1 +301.8 ps
+     - lane 0 +303.6 ps, lane 1 +299.6 ps
      -
    * - Setup slack at SS, hold slack at FF
-     - +262.0 ps, +6.2 ps
+     - +88.0 ps (the new outlier counter), +6.2 ps
      -
    * - Scan chain length
-     - 1355 flops on chains 0, 3, 6, 9 and 12, 1356 on the other chains on ``clk``, 103 on chain 15
+     - 1359 flops on chains 0, 3, 6, 9 and 12, 1360 on chains 1, 2, 4, 5, 7, 8, 10, 11 and 13, 1356 on chain 14, 103 on chain 15
      -
    * - Inverting scan chains
      - 0, 3, 6, 9, 12 and 15
@@ -301,26 +305,28 @@ The figures below come from run 11, the whole sign-off of commit ``28ac6b4``, an
      - 40.75 mW, with the SRAM estimates
      -
    * - Static IR drop from the M9 pins, the block's share
-     - VDD 1.49% (9.39 mV), VSS 1.54% (9.71 mV), both at a histogram SRAM
+     - VDD 1.49% (9.37 mV), VSS 1.54% (9.70 mV), at histogram SRAMs
      - 2%
 
 Rebuilding the views
 --------------------
 
-The views must come from the routed database that sign-off judged, so they are built after ``make signoff`` in the same build folder:
+The views must come from the routed database that sign-off judged, so they are built after the sign-off in the same build folder:
 
 .. code-block:: sh
 
-   make signoff
-   make views
-   make report
+   make outliers_signoff
+   make outliers_views
+
+For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``.
 
 Open items
 ----------
 
-The block is signed off (run 11, ``SIGNOFF PASS``), and ``signoff/pending`` is empty. What the chip team should still know:
+Release 1.1 is signed off (run 13, ``SIGNOFF PASS``), and no item is open. What the chip team should still know:
 
-- Hold at FF is +6.2 ps inside the block, and flat timing at the top may read a few ps less.
+- Hold at FF is +6.2 ps inside the block, on a 1.0 scan path, and flat timing at the top may read a few ps less.
+- Setup at SS is +88.0 ps, on the new outlier counter, where 1.0 had +262 ps.
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as it does any cell's.
 - Shift mode is not read back from the models, because the clock gates pass no edge with ``test_mode`` at 1 in the models' timer. Sign-off timed shift on the block itself.
 - The abstract has not yet been placed in a top, and the physical netlist has not been through LVS at the top.
