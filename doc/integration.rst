@@ -323,7 +323,7 @@ For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``
 Open items
 ----------
 
-Release 1.1 is signed off (run 13, ``SIGNOFF PASS``), and no item is open. What the chip team should still know:
+Release 1.1 is signed off (run 13, ``SIGNOFF PASS``, and the release run 14 from a clean checkout of commit ``fda3087``), and no item is open. Its views read back clean (``runs/14_outliers_release.rst``). What the chip team should still know:
 
 - Hold at FF is +6.2 ps inside the block, on a 1.0 scan path, and flat timing at the top may read a few ps less.
 - Setup at SS is +88.0 ps, on the new outlier counter, where 1.0 had +262 ps.

@@ -13,3 +13,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 11_release_signoff,signoff,262.0,0.0,6.2,0,0,14298
 12_release,release,262.0,0.0,6.2,0,0,14297
 13_outliers_eco,signoff,88.0,0.0,6.2,0,0,14355
+14_outliers_release,release,88.0,0.0,6.2,0,0,14355
