@@ -4,7 +4,7 @@ Pershore-FPC is the error-bounded FP32 compressor of the storage offload process
 
 ![Routed layout](doc/layout.png)
 
-The signed-off block of run 11 (drawn by `make layout_picture`), whose placement release 1.1 keeps cell for cell: lane 0's plane and histogram SRAMs against the north edge and lane 1's, mirrored, against the south edge, input pins on the west edge, output pins on the east edge, register, clock and test pins on the south edge. The M8/M9 power mesh covers the core. The 469 cells that release 1.1 adds are drawn in `doc/outliers_cells.png`.
+The signed-off block of run 11 (drawn by `make layout_picture`), whose placement release 1.1 keeps cell for cell: lane 0's plane and histogram SRAMs against the north edge and lane 1's, mirrored, against the south edge, input pins on the west edge, output pins on the east edge, register, clock and test pins on the south edge. The M8/M9 power mesh covers the core. The 469 cells that release 1.1 adds are drawn over run 13's layout in `doc/outliers_cells.png` (by `scripts/outliers_picture.py`, a target of `flow/outliers.mk`).
 
 The specification is in `doc/` (the plan with floorplan and clocking, the interface with every port, register and the stream format, and the design review), with the integration notes for the chip that takes the block as a hard macro. The runs that decided something are recorded in `runs/`.
 
@@ -74,7 +74,7 @@ The project needs the machine's installed tools: the `signoff` sign-off command,
 | `python3 model/gen_cases.py` | regenerates the bench's vectors in `tests/cases/` | 5 s |
 | `make outliers_signoff` | release 1.1: the 1.0 flow to its ECO stage, the patched sources in `build/outliers/src/` (`eco/*.patch` on a copy of the frozen 1.0 sources), their synthesis, the ECO stages (`flow/outliers_*.tcl`: logic, placement, scan, routing, repair), the GDS, the pictures and the hand-off report, then the whole `signoff run signoff/pershore_fpc_outliers.toml` and the project's checks on the ECO layout | 32 min |
 | `make outliers_test` | the patched model's tests, its vectors against their generator, and the patched bench | 2 min |
-| `make outliers_views` | the hand-off views of the ECO layout in `build/outliers/views/`, with their read-back check | 3 min |
+| `make outliers_views` | the hand-off views of the ECO layout in `build/outliers/views/`, with their read-back check | 2 min |
 | `make views` | the hand-off views of the routed block in `build/views/`, then their read-back check (`scripts/check_views.py`); `ROUTED_DB` names the routed database and `SIGNOFF_REPORT` the sign-off report to compare with | 3 min |
 
 `build/` is a working folder; on a development machine it is a link to a folder under /var/cache.
