@@ -20,8 +20,9 @@ include tools/flow.mk
 # CONTENT STAMPS
 # A stage reruns when the content of its script, the shared flow files or the constraints
 # changes, not when a file is only touched.
-COMMON := flow/load.tcl flow/settings.tcl $(SDC) $(SHIFT_SDC)
-$(BUILD)/stamps/synth.sha: INPUTS = $(SYNTHESIS_SCRIPT) flow/settings.tcl $(SDC) $(RTL_FILES)
+SETTINGS_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS))
+COMMON := flow/load.tcl $(SETTINGS_FILES) $(SDC) $(SHIFT_SDC) constraints/grade.tcl
+$(BUILD)/stamps/synth.sha: INPUTS = $(SYNTHESIS_SCRIPT) $(SETTINGS_FILES) $(SDC) constraints/grade.tcl $(RTL_FILES)
 $(BUILD)/stamps/%.sha: INPUTS = flow/$*.tcl $(COMMON)
 $(BUILD)/stamps/%.sha: FORCE
 	@mkdir -p $(@D)

@@ -1,7 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 1250 [get_ports clk]
+source constraints/grade.tcl
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
-set_clock_uncertainty -setup 37.5 [get_clocks clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 10 [get_clocks reg_clk]
@@ -33,8 +34,8 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # CLOCK DOMAIN CROSSINGS
 # clk and reg_clk are asynchronous. The handshake synchronizers take one core period of wire
 # and logic at most, which bounds the delay without a hold check across the crossing.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -86,5 +87,5 @@ set_input_delay {*}$core_arrival -max 0 [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
 set_input_delay {*}$register_arrival -max 0 [get_ports reg_rst_n]
 set_input_delay {*}$register_arrival -min 0 [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -1,4 +1,5 @@
 # CLOCKS
+source constraints/grade.tcl
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 300 [all_clocks]
@@ -31,8 +32,8 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # CLOCK DOMAIN CROSSINGS
 # Both clocks come from separate tester pins, so they stay asynchronous in shift. No chain
 # crosses, and the functional crossings keep the bound of functional mode.
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 1250 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
@@ -68,5 +69,5 @@ set_input_delay {*}$core_arrival -max 0 [get_ports rst_n]
 set_input_delay {*}$core_arrival -min 0 [get_ports rst_n]
 set_input_delay {*}$register_arrival -max 0 [get_ports reg_rst_n]
 set_input_delay {*}$register_arrival -min 0 [get_ports reg_rst_n]
-set_max_delay -ignore_clock_latency 1250 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

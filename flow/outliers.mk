@@ -6,7 +6,7 @@ OUTLIERS = $(BUILD)/outliers
 OUTLIERS_SOURCES = $(OUTLIERS)/src
 OUTLIERS_PATCHES = $(sort $(wildcard eco/*.patch))
 FROZEN_SOURCES = rtl tb model tests sim design.json
-OUTLIERS_COMMON = flow/load.tcl flow/settings.tcl flow/outliers_settings.tcl $(SDC) $(SHIFT_SDC)
+OUTLIERS_COMMON = flow/load.tcl flow/settings.tcl flow/outliers_settings.tcl $(SDC) $(SHIFT_SDC) constraints/grade.tcl
 OUTLIERS_STAGE_ENV = FLOW_SETTINGS=$(FLOW_SETTINGS) OUTLIERS_SETTINGS=flow/outliers_settings.tcl
 
 .PHONY: outliers_sources outliers_synth outliers_logic outliers_place outliers_scan outliers_route outliers_repair outliers_gds outliers_report outliers_signoff outliers_views outliers_test
@@ -29,7 +29,7 @@ outliers_sources: $(OUTLIERS)/design.json
 
 # SYNTHESIS
 OUTLIERS_RTL = $(sort $(wildcard $(OUTLIERS_SOURCES)/rtl/*.sv))
-$(OUTLIERS)/stamps/synth.sha: INPUTS = $(SYNTHESIS_SCRIPT) flow/settings.tcl $(SDC) $(OUTLIERS)/design.json $(OUTLIERS_RTL)
+$(OUTLIERS)/stamps/synth.sha: INPUTS = $(SYNTHESIS_SCRIPT) flow/settings.tcl $(SDC) constraints/grade.tcl $(OUTLIERS)/design.json $(OUTLIERS_RTL)
 $(OUTLIERS)/synth.v: $(OUTLIERS)/design.json $(OUTLIERS)/stamps/synth.sha
 	@mkdir -p $(OUTLIERS)/logs $(OUTLIERS)/reports
 	RTL_FILES="$(sort $(wildcard $(OUTLIERS_SOURCES)/rtl/*.sv))" NETLIST=$@ STAGES=$(OUTLIERS)/synth_stages \
