@@ -110,8 +110,9 @@ placed_check: global_place
 # CONTINUOUS INTEGRATION
 # The model's own tests, the committed vectors against their generator, the bench with its
 # coverage and mutants, the flow through stitched global placement with its checks, equivalence
-# of that netlist with the RTL, the early sign-off of the placed layout, and the release 1.1
-# model and bench on the patched sources.
+# of that netlist with the RTL, the early sign-off of the placed layout, the release 1.1
+# model and bench on the patched sources, and the 1 GHz grade through stitched global placement
+# with its floorplan and scan check and its early sign-off.
 SIGNOFF_CONFIG := signoff/pershore_fpc.toml
 CORES ?= 8
 
@@ -124,6 +125,7 @@ test:
 	$(MAKE) equivalence
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_scan_stitch.def -j $(CORES) --out $(BUILD)/signoff/early
 	$(MAKE) outliers_test
+	$(MAKE) grade_1g_early
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
@@ -150,3 +152,4 @@ include scripts/checks.mk
 include flow/report.mk
 include flow/views.mk
 include flow/outliers.mk
+include flow/grade_1g.mk

@@ -36,6 +36,20 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+
+# A grade that must fit a given slot takes the die and the pins of that slot's routed DEF, whose
+# table PIN_TABLE holds, in place of an outline sized from the cells.
+if {[info exists ::env(PIN_TABLE)]} {
+    source $::env(PIN_TABLE)
+    if {$pin_table_units != $dbu} {
+        error "floorplan: the pin table counts $pin_table_units units a micron, the database $dbu"
+    }
+    lassign $pin_table_die die_left die_bottom die_right die_top
+    set core_width [expr {double($die_right - $die_left) / $pin_table_units - 2 * $die_margin}]
+    set core_height [expr {double($die_top - $die_bottom) / $pin_table_units - 2 * $die_margin}]
+    puts [format "floorplan: fixed outline, %.1f%% of the core at the start of placement" \
+        [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height]
 
@@ -207,11 +221,24 @@ lappend south_pins reg_clk reg_rst_n reg_req reg_we reg_ack
 lappend south_pins {*}[bus_bits reg_addr 16] {*}[bus_bits reg_wdata 32] {*}[bus_bits reg_rdata 32]
 lappend south_pins "scan_in\[$register_chain\]" "scan_out\[$register_chain\]"
 
-set core_right [expr {$core_left + $core_width}]
-place_edge $input_stream west $core_bottom $core_top $pin_layers_horizontal
-place_edge $output_stream east $core_bottom $core_top $pin_layers_horizontal
-set south_first [expr {double([[[dict get $macros $histogram_master 1] getBBox] xMax]) / $dbu + $south_pin_gap}]
-place_edge $south_pins south $south_first $core_right $pin_layers_vertical
+if {[info exists ::env(PIN_TABLE)]} {
+    set tech [ord::get_db_tech]
+    foreach {name layer box} $pin_table {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: pin $name of the table is no port"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+        $bpin setPlacementStatus FIRM
+    }
+} else {
+    set core_right [expr {$core_left + $core_width}]
+    place_edge $input_stream west $core_bottom $core_top $pin_layers_horizontal
+    place_edge $output_stream east $core_bottom $core_top $pin_layers_horizontal
+    set south_first [expr {double([[[dict get $macros $histogram_master 1] getBBox] xMax]) / $dbu + $south_pin_gap}]
+    place_edge $south_pins south $south_first $core_right $pin_layers_vertical
+}
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -10,6 +10,7 @@ design="${3:-design.json}"
 report="$(dirname "$routed")/reports/handoff_report.txt"
 checks="$(dirname "$routed")/checks"
 pending=tb/pending
+settings="${FLOW_SETTINGS:-flow/settings.tcl}"
 failed=0
 open=0
 
@@ -36,7 +37,7 @@ last_line() {
 mkdir -p "$checks"
 
 # FLOORPLAN AND SCAN TARGETS
-python3 scripts/check_placed.py --settings flow/settings.tcl --pending "$pending" --start "$build/4_scan_swap.def" \
+python3 scripts/check_placed.py --settings "$settings" --pending "$pending" --start "$build/4_scan_swap.def" \
     --placed "$build/7_detail_place.def" > "$checks/floorplan.log" 2>&1
 judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$checks/floorplan.log" | tr '\n' ' ')"
 
@@ -44,7 +45,7 @@ judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$checks/
 # Both come from the hand-off report of the final layout, timed one corner a session.
 insertion=$(awk '$1 == "SS" && $4 == "latest" { print $2, $5, $6 }' "$report" 2>/dev/null)
 worst=$(awk 'BEGIN { worst = -1 } { if ($2 > worst) worst = $2 } END { print worst }' <<< "$insertion")
-limit=$(tclsh <<< 'source flow/settings.tcl; puts $insertion_limit')
+limit=$(tclsh <<< "source $settings; puts \$insertion_limit")
 if [ "$(wc -l <<< "$insertion")" -eq 2 ] && awk -v worst="$worst" -v limit="$limit" 'BEGIN { exit !(worst >= 0 && worst <= limit) }'; then status=0; else status=1; fi
 judge pershore_fpc_insertion_delay $status "$(tr '\n' ';' <<< "$insertion") worst $worst (limit $limit)"
 recursion=$(sed -n '/^LANE RECURSION/,/^SESSIONS/p' "$report" 2>/dev/null | awk '$1 ~ /^[0-9]+$/ { print "lane", $1, $2 }')
