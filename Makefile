@@ -42,6 +42,7 @@ $(BUILD)/synth.v: $(BUILD)/stamps/synth.sha
 	RTL_FILES="$(RTL_FILES)" NETLIST=$@ STAGES=$(BUILD)/synth_stages REPORTS=$(BUILD)/reports \
 	    $(SYNTHESIZE) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
 
+$(BUILD)/stamps/floorplan.sha: INPUTS = flow/floorplan.tcl $(COMMON) $(PIN_TABLE)
 $(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan.sha $(BUILD)/synth.v
 	$(call stage,floorplan,,$@,NETLIST=$(BUILD)/synth.v)
 
