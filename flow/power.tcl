@@ -121,6 +121,129 @@ foreach net_name {VDD VSS} {
 }
 puts "power: $replaced single V5 cuts replaced by [array size multi_cut] multi-cut vias"
 
+# SRAM FEEDS
+# An SRAM that only one M9 strap of a supply crosses draws that supply's current through one
+# row of V8 cuts. Its M8 straps of that supply are carried past the SRAM's edge to the next M9
+# strap of the same supply, and get a V8 array there. An extension stops short of any M8 shape
+# that it would run beside within the M8 spacing of long straps.
+if {[info exists sram_feed_masters] && [llength $sram_feed_masters]} {
+    set m8_layer [$tech findLayer M8]
+    set m9_layer [$tech findLayer M9]
+    set v8_layer [$tech findLayer V8]
+    set m8_spacing [expr {round($m8_long_spacing * [$block getDbUnitsPerMicron])}]
+    set m8_boxes {}
+    set m9_boxes {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set shape [list $net_name $swire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                switch [[$box getTechLayer] getName] {
+                    M8 { lappend m8_boxes $shape }
+                    M9 { lappend m9_boxes $shape }
+                }
+            }
+        }
+    }
+
+    proc feed_via {block width height} {
+        set name "via8_9_feed_${width}_$height"
+        set via [$block findVia $name]
+        if {$via ne "NULL"} {
+            return $via
+        }
+        set tech [ord::get_db_tech]
+        set cut 40
+        set pitch 114
+        set columns [expr {($width - 2 * 62 + $pitch - $cut) / $pitch}]
+        set rows [expr {($height - 2 * 39 + $pitch - $cut) / $pitch}]
+        if {$columns < 1 || $rows < 1} {
+            return NULL
+        }
+        set via [odb::dbVia_create $block $name]
+        set x0 [expr {-($columns * $pitch - $pitch + $cut) / 2}]
+        set y0 [expr {-($rows * $pitch - $pitch + $cut) / 2}]
+        for {set row 0} {$row < $rows} {incr row} {
+            for {set column 0} {$column < $columns} {incr column} {
+                set x [expr {$x0 + $column * $pitch}]
+                set y [expr {$y0 + $row * $pitch}]
+                odb::dbBox_create $via [$tech findLayer V8] $x $y [expr {$x + $cut}] [expr {$y + $cut}]
+            }
+        }
+        odb::dbBox_create $via [$tech findLayer M8] [expr {-$width / 2}] [expr {-$height / 2}] [expr {$width / 2}] [expr {$height / 2}]
+        odb::dbBox_create $via [$tech findLayer M9] [expr {-$width / 2}] [expr {-$height / 2}] [expr {$width / 2}] [expr {$height / 2}]
+        return $via
+    }
+
+    set feeds 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $sram_feed_masters} continue
+        set macro [$inst getBBox]
+        set macro_y1 [$macro yMin]
+        set macro_y2 [$macro yMax]
+        foreach net_name {VDD VSS} {
+            set inside {}
+            set outside {}
+            foreach strap $m9_boxes {
+                lassign $strap net swire x1 y1 x2 y2
+                if {$net ne $net_name || $x1 > [$macro xMin] || $x2 < [$macro xMax]} continue
+                if {$y1 >= $macro_y1 && $y2 <= $macro_y2} {
+                    lappend inside $strap
+                } else {
+                    lappend outside $strap
+                }
+            }
+            if {[llength $inside] != 1} continue
+
+            # The nearest strap of the net beyond either edge of the SRAM
+            set best ""
+            set best_gap inf
+            foreach strap $outside {
+                lassign $strap net swire x1 y1 x2 y2
+                set gap [expr {$y1 >= $macro_y2 ? $y1 - $macro_y2 : ($y2 <= $macro_y1 ? $macro_y1 - $y2 : inf)}]
+                if {$gap < $best_gap} {
+                    set best $strap
+                    set best_gap $gap
+                }
+            }
+            if {$best eq ""} continue
+            lassign $best net m9_swire m9_x1 m9_y1 m9_x2 m9_y2
+            set upward [expr {$m9_y1 >= $macro_y2}]
+
+            foreach strap $m8_boxes {
+                lassign $strap net swire x1 y1 x2 y2
+                if {$net ne $net_name || $x1 < [$macro xMin] || $x2 > [$macro xMax]} continue
+                if {$y1 < $macro_y1 || $y2 > $macro_y2} continue
+                if {$upward} {
+                    set from $y2
+                    set to $m9_y2
+                } else {
+                    set from $m9_y1
+                    set to $y1
+                }
+                foreach other $m8_boxes {
+                    lassign $other other_net other_swire ox1 oy1 ox2 oy2
+                    if {$other eq $strap || $ox1 >= $x2 + $m8_spacing || $ox2 <= $x1 - $m8_spacing} continue
+                    if {$oy2 <= $from || $oy1 >= $to} continue
+                    if {$upward} {
+                        set to [expr {min($to, $oy1 - 1)}]
+                    } else {
+                        set from [expr {max($from, $oy2 + 1)}]
+                    }
+                }
+                set landing_y1 [expr {max($from, $m9_y1)}]
+                set landing_y2 [expr {min($to, $m9_y2)}]
+                set via [feed_via $block [expr {$x2 - $x1}] [expr {$landing_y2 - $landing_y1}]]
+                if {$via eq "NULL"} continue
+                odb::dbSBox_create $swire $m8_layer $x1 $from $x2 $to STRIPE
+                odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($landing_y1 + $landing_y2) / 2}] STRIPE
+                incr feeds
+            }
+        }
+    }
+    puts "power: $feeds SRAM straps carried on to a second M9 strap of their supply"
+}
+
 # CHECKS
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
