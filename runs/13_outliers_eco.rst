@@ -144,7 +144,7 @@ Setup at SS, func                        +262.0 ps                  +88.0 ps (ne
 Hold at FF, func and shift               +6.2 ps                    +6.2 ps (1.0 scan path)
 Insertion delay at SS                    317.2 ps, histogram SRAM   318.7 ps, same pin
 Recursion slack at SS, lane 0 and 1      +313.2, +301.8 ps          +303.6, +299.6 ps
-Power in the workload run at SS          40.75 mW                   40.75 mW
+Power in the workload run at SS          40.75 mW (40.7498)         40.75 mW (40.7481), see below
 Static IR drop, VDD and VSS              1.49%, 1.54%               1.49%, 1.54%
 Synthesized cells                        77,280                     77,624 (patched RTL)
 Placed logic cells                       91,067                     91,536
@@ -164,6 +164,41 @@ The wire length grew by 19,796 um (3.9%), measured net by net in the two DEFs:
 - 17,349 um on the 469 new nets, of which 5,055 um is on the buffered scan links, 2,992 um on
   the 28 read-term nets to the south edge and 2,364 um on the 56 count bits
 - 2,447 um more on the 821 rerouted 1.0 nets whose wires changed
+
+Power against release 1.0
+-------------------------
+
+Run 13 reads 40.7481 mW against run 11's 40.7498 mW, 1.7 uW less, although the ECO added 469
+cells and 19,796 um of wire. The two figures are right, but they do not show that 1.1 draws the
+same power as 1.0. We reran the power check of both releases from one checkout of ``f9acb21``
+(``signoff run ... --only power``, signoff 1.6d), which repeated 40.7498 mW on the 1.0 layout and
+gave an instance table and activity for 1.1 identical to run 13's. ``scripts/compare_power.py``
+then split the two ``power/instances.tsv`` files, with the added cells taken from the two DEFs:
+
+=====================================================  ==========
+Part of the change (uW, SS)                            Total
+=====================================================  ==========
+469 new cells                                          +48.6
+1.0 cells: SRAMs                                       -32.8
+1.0 cells: flops                                       -18.6
+1.0 cells: clock tree and other logic                  +1.2
+Whole block                                            -1.7
+=====================================================  ==========
+
+The new cells carry activity. The workload's escape counts are 1,247 on lane 0 and 964 on lane 1,
+which the bench reads back from the counters and checks against the model. The counters run on
+the lane's gated branch, which is open for 84.5% of the run, and most of their 39.4 uW is the
+internal power of the 56 flops' clock pins. The 14 clock leaf buffers that now drive them gain
+7.6 uW.
+
+The 1.0 cells lose power because the run is longer, not because they switch less. The 1.1 bench
+reads ``OUTLIERS`` after each ``START``, during each job and at the end, which makes its workload
+run 487.9 ns (0.335%) longer while the lanes' clock gates are closed. The lanes' toggles stay
+the same and are averaged over a longer run. The SRAMs' Liberty power, divided by the longer run,
+predicts -33.0 uW, as measured. We estimate that over the same run length 1.1 reads about
+40.82 mW, 0.07 mW (0.17%) above 1.0. That estimate scales each 1.0 cell's power by its toggle
+counts and was not measured by a power run over aligned windows. The 40.75 mW stands as the
+figure of 1.1's own workload run. The energy of the workload rose by 19.6 nJ (0.33%).
 
 Bench, coverage and mutants
 ---------------------------
