@@ -112,3 +112,38 @@ Release 1.1 adds an outlier count to each lane as a functional ECO on the routed
      - low
      - A few new flops go into each core chain that already runs through the lane's half.
      - the scan flush through every chain on the ECO layout, with the chain lengths in its run record
+
+The 1 GHz grade
+---------------
+
+The grade implements release 1.1 again at 1.0 ns in the 1.0 outline and pins. Its plan was read against the requirements, the whole plan and the project as built, looking for budget faults across boundaries, corners and modes. Four faults were found (G1 to G4) and the plan and limits were fixed for each. The input, register-port and shift budgets, the 1.0 ns crossing bound, the 32-cycle reset stretch at 1 GHz, the recursion projection, the SRAM power scaling and the IR projection were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - 1.0 starts placement at 53.3% of the 26,296 um2 core, and 1.1's cells bring it to about 53.5%. The floorplan check allows 53% plus or minus 1.5 points, so synthesis at 1.0 ns may grow the cells by only about 260 um2 (2%). A cell ceiling raised to 155,000 would need about 103% of the core and could never fail.
+     - high
+     - The ceiling stays at 1.0's 100,000 cells. The plan states the area budget, and timing closes first by Vt swaps, which keep the footprint, and by sizing after the start of placement.
+     - the grade's floorplan check at the start of placement (53.4% in run 15) and the ``size`` check
+   * - G2
+     - The 1.0 floorplan places the first south pin 4.0 um east of lane 1's histogram SRAM and spreads the 121 south pins to the east end. Moving that SRAM moves every south pin and its pitch, and ``frozen`` fails on pins and pin order.
+     - medium
+     - The grade takes every pin from the pin table of the 1.0 routed DEF (``scripts/pin_table.py``), never from macro places.
+     - ``frozen`` with ports, pins, pin order and outline against the 1.0 routed DEF
+   * - G3
+     - Port delays count from the mean clock arrival, not from an ideal clock at the pin. Putting the port registers on early branches to help output setup gives about -21 ps of output hold at FF on a 118 ps branch against the 158 ps mean, on each of the 133 ``clk`` outputs.
+     - medium
+     - The budget counts from the reference with the derate, and the port registers stay within the clock check's window of the mean. No early branch is built.
+     - the ``clocks`` check and output setup and hold in ``slack`` at SS and FF
+   * - G4
+     - Release 1.1 signed off at +88.0 ps on the outlier counter's ripple carry, a path of about 1,125 ps, which at 1.0 ns would be about -155 ps.
+     - low
+     - The budget names the counter as a path that synthesis at 1.0 ns must rebuild.
+     - its slack in the first placement's record (+142.0 ps in run 15) and the sign-off ``slack`` check

@@ -226,3 +226,82 @@ The ECO is signed off with its own configuration, ``signoff/pershore_fpc_outlier
 - goals of no 1.0 cell moved, no 1.0 cell removed other than fill, no more cells added than the patch's logic plus its hold and scan buffers, and every 1.0 limit met in both modes
 
 The bound on added cells is derived in the ECO's run record, with the other figures of the run.
+
+The 1 GHz grade
+---------------
+
+The chip's faster part takes the block at 1 GHz in the same slot. The grade is release 1.1's function, RTL and bench, implemented again from synthesis with ``clk`` at 1.0 ns, in the 1.0 outline with the same ports, pins, pin order and M9 supply straps, so the chip can take either grade without a floorplan change. Releases 1.0 and 1.1 stay as they are and keep rebuilding to the same routed DEFs. The faults found in the first version of this section (G1 to G4) are in the design review, section The 1 GHz grade.
+
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's limits are those of 1.0 with the core clock at 1.0 ns, its setup uncertainty at 30 ps (3%), crossings bounded by one core period (1.0 ns), and the SRAM power estimates scaled with the clock to 6.25 mW a plane SRAM and 2.5 mW a histogram SRAM. These stay as in 1.0:
+
+- ``reg_clk`` at 5 ns, scan shift at 10 ns, hold uncertainty 10 ps at FF
+- port budgets of 500 ps on the input stream, 560 ps on the output stream and 2.5 ns on the register port, counted from the mean clock arrival at the registers
+- insertion delay of at most 350 ps to every flop and SRAM, SLVT at most 32% of cells, signals on M1 to M7 and power on M8 and M9, static IR drop at most 2% a rail fed over the M9 pins
+- the outline (die 209.36 x 132.57 um, core 205.04 x 128.25 um), the floorplan's data flow and macro places, the clock root at the south centre with its trunk on the centre line, and the 16 scan chains
+- the registers and ``ID``, since the grade is the same function as release 1.1
+
+The core reset stretch of 32 core cycles is 32 ns at 1 GHz, which still outlasts the register block's view of the reset and the withdrawal of an open request (about 23 ns).
+
+The speed grade is a property of the constraints only. ``constraints/grade.tcl`` holds the core period, its setup uncertainty and the crossing bound of each grade, and both modes' constraints read them, with ``GRADE=1g`` for this grade. The flow runs the same stage scripts on the grade's own build folder, with the grade's settings (``flow/grade_1g_settings.tcl``) read after the flow's own.
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+The budgets below start from release 1.1's signed-off figures at 800 MHz (run 13). Port budgets count from the mean clock arrival at the registers, so a port register near that mean keeps the whole budget less the derate on the part of the tree that it does not share with the reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 800 MHz
+     - 1 GHz
+     - Consequence
+   * - Output port, 560 ps outside
+     - 652 ps
+     - 410 ps for clock-to-Q, port buffer and wire (about 137 ps derated) and the derate on the unshared tree (about 25 ps)
+     - about +250 ps with the port registers within the clock check's window of the mean; an early branch would cost about 21 ps of output hold at FF
+   * - Input port, 500 ps outside
+     - 712 ps
+     - 470 ps
+     - met by the input flops next to the pins
+   * - Lane recursion
+     - loop of about 909 ps, +303.6 ps
+     - 970 ps less skew
+     - about +60 ps with 1.1's cells; the loop takes SLVT and is placed tight
+   * - Outlier counter
+     - ripple carry of about 1,125 ps, +88.0 ps
+     - 970 ps less skew
+     - about -155 ps as placed in 1.1, so synthesis at 1.0 ns must build a faster incrementer
+   * - Worst other path
+     - about 950 ps (+262 ps in 1.0)
+     - 970 ps less skew
+     - closed by synthesis at 1.0 ns, SLVT within its share and placement; the sink spread of 134 ps is budgeted
+   * - Crossings
+     - 1.25 ns
+     - 1.0 ns
+     - qualified data paths stay next to their synchronizers
+   * - Cell area at the start of placement
+     - 53.5% with 1.1's cells
+     - 53% plus or minus 1.5 points
+     - about 260 um2 (2%) for synthesis to grow
+   * - Power at SS, workload
+     - 40.75 mW
+     - about 51 mW plus the leakage of added SLVT
+     - reported
+   * - Static IR drop, worst rail
+     - 1.54%
+     - about 1.93% if the drop scales with the current
+     - the grid below M9 is strengthened at the histogram SRAMs
+
+Area and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so the cells may grow by only about 260 um2 before placement starts above 54.5%. Timing is therefore closed first by Vt swaps, which keep the footprint, and by sizing only after the start of placement. SLVT goes first to the clock tree, the recursion, the lookups and the code swap, then to paths that still miss at 1.0 ns, ahead of upsizing. An SLVT NAND2 leaks about six times an LVT one, so every swap shows in the power and IR figures, and the share is measured on the grade's layout.
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+The pins are taken from the pin table of release 1.0's routed DEF, never recomputed from macro places, because the 1.0 floorplan spaces the south pins from the east edge of lane 1's histogram SRAM. Macro places, halos and placement density may then change where the grade's paths ask for it, with the pins unchanged. The sign-off configuration ``signoff/pershore_fpc_1g.toml`` holds ports, pins, pin order and outline against the 1.0 routed DEF in its ``[frozen]`` table.
