@@ -60,9 +60,11 @@ grade_1g_report: grade_1g_sources
 
 # SIGN-OFF
 # The grade's configuration, then the project's checks on the grade's layout, whatever the verdict.
+# The four-state run finds the RTL through release 1.1's design file in the patched sources,
+# whose paths count from its own folder; the grade's copy differs only in the clock period.
 grade_1g_signoff: grade_1g_gds grade_1g_report
 	signoff run $(GRADE_1G_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(dir $(GRADE_1G_REPORT)); verdict=$$?; \
-	    GRADE=1g FLOW_SETTINGS=$(GRADE_1G_SETTINGS) scripts/project_checks.sh $(GRADE_1G) $(GRADE_1G)/10_eco $(GRADE_1G)/design.json \
+	    GRADE=1g FLOW_SETTINGS=$(GRADE_1G_SETTINGS) scripts/project_checks.sh $(GRADE_1G) $(GRADE_1G)/10_eco $(OUTLIERS_SOURCES)/design.json \
 	    || verdict=1; exit $$verdict
 
 # The early sign-off of the grade's stitched global placement, which CI runs.
