@@ -29,3 +29,18 @@ pershore_fpc-outliers,setup_slack_ns,0.088028
 pershore_fpc-outliers,synth_cells,77624
 pershore_fpc-outliers,timed_endpoints,82898
 pershore_fpc-outliers,wire_length_um,524262
+pershore_fpc_1g,bench_chunk_stall_cycles,39
+pershore_fpc_1g,bench_values_per_kcycle,1998
+pershore_fpc_1g,cell_area_um2,14229.7
+pershore_fpc_1g,core_area_um2,26296.1
+pershore_fpc_1g,die_area_um2,27754.6
+pershore_fpc_1g,excepted_endpoints,476
+pershore_fpc_1g,exceptions,16
+pershore_fpc_1g,hold_slack_ns,0.007369
+pershore_fpc_1g,max_delays_ns,1
+pershore_fpc_1g,period_ns,1
+pershore_fpc_1g,power_mw,50.4119
+pershore_fpc_1g,setup_slack_ns,0.094731
+pershore_fpc_1g,synth_cells,77294
+pershore_fpc_1g,timed_endpoints,82898
+pershore_fpc_1g,wire_length_um,516206
