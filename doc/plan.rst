@@ -305,3 +305,8 @@ Pins and macros
 ~~~~~~~~~~~~~~~
 
 The pins are taken from the pin table of release 1.0's routed DEF, never recomputed from macro places, because the 1.0 floorplan spaces the south pins from the east edge of lane 1's histogram SRAM. Macro places, halos and placement density may then change where the grade's paths ask for it, with the pins unchanged. The sign-off configuration ``signoff/pershore_fpc_1g.toml`` holds ports, pins, pin order and outline against the 1.0 routed DEF in its ``[frozen]`` table.
+
+Power grid
+~~~~~~~~~~
+
+The M9 straps are the block's supply pins and stay exactly as in 1.0. They alternate between VDD and VSS every 5.4 um, so each 16.8 um histogram SRAM is crossed by two straps of one supply and one of the other, VSS once over lane 0's and VDD once over lane 1's. At 2.5 mW a histogram SRAM, the supply with one crossing takes 4 mA through one row of V8 cuts and up to 8 um of M8, which the projection puts at about 1.9%. The grade's grid therefore carries that supply's M8 straps over each histogram SRAM past the SRAM's edge to the next M9 strap of the same supply, 0.4 to 0.6 um away, and adds a V8 array there. Everything else in the grid stays as in 1.0, and the change is in the grade's settings only, so 1.0 and 1.1 keep their grid.
