@@ -14,3 +14,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 12_release,release,262.0,0.0,6.2,0,0,14297
 13_outliers_eco,signoff,88.0,0.0,6.2,0,0,14355
 14_outliers_release,release,88.0,0.0,6.2,0,0,14355
+15_grade_first_layout,detail_place,71.9,0.0,3.3,0,,
+16_grade_power_grid,signoff power and ir,,,,,0,14230
+17_grade_signoff,signoff,94.7,0.0,7.4,0,0,14230
+18_grade_release,release,94.7,0.0,7.4,0,0,14230
