@@ -3,7 +3,7 @@ Pershore-FPC integration notes
 
 Pershore-FPC goes into the chip as a hard macro, ``pershore_fpc``, one flat ASAP7 block that closes at 800 MHz at SS (0.63 V, 100 C, 5% OCV). The die measures 209.36 x 132.57 um, the outline fixed at RTL freeze. Signals use M1 to M7, and the block's power mesh takes M8 and M9. Every port is driven by a flop or captured in a flop next to its pin, except the clocks, the resets, ``scan_en`` and ``test_mode``. The ports, registers and stream format are specified in *Pershore-FPC interface*, and the floorplan and clocking in *Pershore-FPC design plan*.
 
-These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
+These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``, and its 1 GHz grade in a section of its own. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
 
 Views
 -----
@@ -308,6 +308,46 @@ The figures below come from run 13, the whole sign-off of the release 1.1 ECO fr
      - VDD 1.49% (9.37 mV), VSS 1.54% (9.70 mV), at histogram SRAMs
      - 2%
 
+The 1 GHz grade
+---------------
+
+The 1 GHz grade is release 1.1 implemented again from synthesis with ``clk`` at 1.0 ns, for the chip's faster part. It has the same function, registers and ``ID`` (0x5046_0112) as release 1.1, and it fits the same slot, so the chip can take either grade without a floorplan change.
+
+These are the same as in release 1.1:
+
+- the die (209.36 x 132.57 um), the ports, every pin's layer, shape and place, and the pin order, which sign-off's ``frozen`` check holds equal to release 1.0's routed DEF
+- the M9 supply straps, which are the supply pins, and the feed requirement under Power
+- the registers, the reset behaviour, the scan ports and the 16 chains, and the port budgets in ps with the same driver and load
+
+These differ at the chip:
+
+- The timing models are the grade's own (``build/1g/views/``). Paths inside the block were rebuilt, so every arc differs from release 1.1's, and the top must not mix the two grades' views.
+- ``clk`` is 1.0 ns with 30 ps of setup uncertainty, and the reset pins and the crossings are bounded to 1.0 ns inside the block. The grade is signed off at 1 GHz only. It has not been timed at 800 MHz, where its setup margins can only grow.
+- Output ports have +283.1 ps of setup at SS and +40.2 ps of hold at FF, against +380.7 ps and +41.6 ps in release 1.1. The port registers lie within 7.1 ps of the mean clock arrival.
+- Power in the workload run at SS is 50.41 mW, with SRAM estimates of 6.25 mW a plane SRAM and 2.5 mW a histogram SRAM at 1 GHz. Leakage is 1.94 mW, as in release 1.1.
+- The block's share of static IR drop is 1.57% on VDD and 1.56% on VSS, from the M9 pins. Below M9 the grid differs from release 1.1's only over the histogram SRAMs, where two M8 straps of one supply run on to a second M9 strap.
+- SLVT is 1.69% of the placed logic cells, against 1.67% in release 1.1, so the chip's leakage budget for the block hardly changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 17)
+     - Value
+   * - Setup slack at SS, hold slack at FF
+     - +94.7 ps (through a histogram SRAM, an estimate), +7.4 ps
+   * - Insertion delay of ``clk`` at SS
+     - 183.5 ps to 313.5 ps, latest at ``gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk``
+   * - Insertion delay of ``clk`` at FF
+     - 116.2 ps to 192.9 ps
+   * - Insertion delay of ``reg_clk`` at SS, FF
+     - 48.5 ps to 60.7 ps, 31.0 ps to 38.2 ps
+   * - Recursion slack at SS
+     - lane 0 +121.8 ps, lane 1 +145.2 ps
+   * - Worst clock-to-output in the SS model
+     - 392.0 ps at ``scan_out[1]`` (``clk``), 233.4 ps at ``reg_rdata[23]`` (``reg_clk``)
+
+The grade's views read back +94.7 ps of setup at SS and +7.4 ps of hold at FF, as at sign-off (``runs/18_grade_release.rst``).
+
 Rebuilding the views
 --------------------
 
@@ -318,7 +358,7 @@ The views must come from the routed database that sign-off judged, so they are b
    make outliers_signoff
    make outliers_views
 
-For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``.
+For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, and for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``.
 
 Open items
 ----------
