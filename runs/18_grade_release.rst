@@ -33,6 +33,16 @@ The same checkout then ran ``make outliers_repair``, which builds release 1.1's 
 
 The first two are the 1.0 and 1.1 layouts of runs 11, 13 and 14, so the grade's changes to the constraints, the floorplan and the power stage leave them as they were. The third is the grade's layout, bit for bit the one that run 17 signed off on the development build.
 
+Constraints of releases 1.0 and 1.1
+-----------------------------------
+
+The constraints now read the core period, its uncertainty and the crossing bound from ``constraints/grade.tcl``. On the same checkout, ``signoff run --only sdc,exceptions,constrained`` of ``signoff/pershore_fpc.toml`` (on the 1.0 layout) and of ``signoff/pershore_fpc_outliers.toml`` (on the 1.1 layout), each with its own ``--out``, passed all three checks. Both read ``clk`` at 1.25 ns with 37.5 ps of setup uncertainty, and their figures equal the recorded ones of runs 11 and 13:
+
+.. code-block:: text
+
+   pershore_fpc           timed_endpoints=82674 exceptions=16 excepted_endpoints=476 max_delays_ns=1.25
+   pershore_fpc-outliers  timed_endpoints=82898 exceptions=16 excepted_endpoints=476 max_delays_ns=1.25
+
 Views
 -----
 
