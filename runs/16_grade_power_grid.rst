@@ -50,5 +50,5 @@ The two rails now read alike, and the margin to 2% is 0.43 points. The next wors
 Not checked
 -----------
 
-- The sign-off DRC ran on 59 of the die's 294 windows, and none of them holds the four extensions. ``grid`` passed (7 items), and the extensions keep the widths, spacings and via rules of the grid builder's own straps, but the deck has not seen them.
+- The sign-off DRC runs on 59 of the die's 294 windows. Over five draws (runs 17 and 18, which draw alike, and ``signoff run --only drc --seed 1``, ``2`` and ``3`` on run 18's layout, each passing), only one window took in an extension, lane 0's M8 shape at x = 99.35 um, and none took in a feed via or the end of the core strap that the extension at x = 99.35 um clears. ``grid`` passed (7 items), and the extensions keep the widths, spacings and via rules of the grid builder's own straps, but the deck has not seen the vias or that spacing.
 - The SRAM currents are the specification's estimates, so the drop is an estimate too.

@@ -56,6 +56,6 @@ The power rises by the clock ratio in the cells (26.75 to 32.91 mW) and by the s
 Not checked
 -----------
 
-- The sign-off DRC ran on 59 of the die's 294 windows, and the draw did not include the windows that hold run 16's four strap extensions.
+- The sign-off DRC ran on 59 of the die's 294 windows. The draw took in one of run 16's four strap extensions as a shape but none of their V8 arrays (``runs/16_grade_power_grid.rst``).
 - The SRAM timing views are typical only and the SRAM power is the specification's estimate, so the worst setup path, the power and the IR drop are estimates.
 - The grade's views have not been tried in a top.

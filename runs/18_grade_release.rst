@@ -64,6 +64,6 @@ Each corner's model was written in a session of its own. The models' clock-to-ou
 Not checked
 -----------
 
-- The sign-off DRC sampled 59 of the 294 windows, the same draw as run 17, which holds none of the strap extensions of run 16.
+- The sign-off DRC sampled 59 of the 294 windows, the same draw as run 17. Three more draws (``--only drc --seed 1``, ``2`` and ``3``, each with its own ``--out``) passed, and none of the four draws took in the V8 arrays of run 16's strap extensions.
 - The views have not been tried in a top.
 - Release 1.0's whole sign-off (``make signoff``) and release 1.1's (``make outliers_signoff``) were not run again. Their routed DEFs are bit for bit those that runs 11, 13 and 14 signed off.

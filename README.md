@@ -59,7 +59,7 @@ What remains weak or unchecked:
 - In release 1.1, 25 of the 56 new flops join a chain over a link of more than 40 um, up to 143 um, because the chains are vertical strips. Each such link is buffered at both ends.
 - The SRAM timing views are typical only, and the SRAM power is the specification's estimate, so paths through the SRAMs, the power and the IR drop are estimates.
 - The IR figure is the block's share, fed over its M9 pins. The chip must tie to every M9 strap along its length and keep its own share of the drop (`doc/integration.rst`).
-- The sign-off DRC samples 59 of the die's 294 windows, and the other windows were not checked. In the grade, none of the sampled windows holds the four M8 strap extensions that run 16 added at the histogram SRAMs.
+- The sign-off DRC samples 59 of the die's 294 windows, and the other windows were not checked. In the grade, three more draws (`--seed 1` to `3`) passed too, but no draw took in the V8 arrays of the four M8 strap extensions that run 16 added at the histogram SRAMs (`runs/16_grade_power_grid.rst`).
 - Five mutants of 1.0 survive and are argued equivalent, not proved (`runs/09_mutants.rst`). No drawn mutant falls in the release 1.1 logic, and three hand-made ones there survive as equivalent by construction (`runs/13_outliers_eco.rst`).
 - The timing models' clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as any cell's (`runs/08_views.rst`). No release's views have been tried in a top.
 - Release 1.1's power figure is lower than 1.0's although its new cells draw 48.6 uW, because its bench's workload run is 0.335% longer. The corrected comparison is an estimate (`runs/13_outliers_eco.rst`).
