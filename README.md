@@ -131,7 +131,7 @@ The RTL is frozen at commit `44a4107`, and since release 1.0 every RTL change is
 | `tests/cases/` | the generated vectors |
 | `constraints/` | the SDC of the `func` and `shift` modes, and the period and crossing bound of each speed grade |
 | `flow/` | one Tcl script a stage, and the settings by stage; `outliers_*` are the release 1.1 ECO stages, and `grade_1g*` the 1 GHz grade's make targets and settings |
-| `scripts/` | the project's own checks, and the helpers of the ECO and the grade (patch, pin table, design files, power comparison) |
+| `scripts/` | the project's own checks, and the scripts that the ECO and the grade run (patch, pin table, design files) and the power comparison |
 | `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO and of the 1 GHz grade, and the locked limits of 1.0 and of the grade |
 | `tools/` | the tool commands, the synthesis script and the tool notes |
 | `runs/` | the runs table, `signoff.csv` and a record of each run that decided something |
