@@ -12,7 +12,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan taps power scan_swap global_place scan_stitch detail_place timing check placed_check test picture layout_picture cts route eco gds signoff equivalence views clean FORCE
+.PHONY: all synth floorplan taps power scan_swap global_place spares scan_stitch detail_place timing check placed_check test picture layout_picture cts route eco gds signoff equivalence views clean FORCE
 all: timing check
 
 include tools/flow.mk
@@ -58,8 +58,15 @@ $(BUILD)/4_scan_swap.odb: $(BUILD)/stamps/scan_swap.sha $(BUILD)/3_power.odb
 $(BUILD)/5_global_place.odb: $(BUILD)/stamps/global_place.sha $(BUILD)/4_scan_swap.odb
 	$(call stage,global_place,$(BUILD)/4_scan_swap.odb,$@)
 
-$(BUILD)/6_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha $(BUILD)/5_global_place.odb
-	$(call stage,scan_stitch,$(BUILD)/5_global_place.odb,$@)
+# A layout with spare cells puts them in after global placement, from SPARES_IN, and stitches
+# the chains from STITCH_IN, the spare stage's database.
+SPARES_IN ?= $(BUILD)/5_global_place.odb
+STITCH_IN ?= $(BUILD)/5_global_place.odb
+$(BUILD)/5_spares.odb: $(BUILD)/stamps/spares.sha $(SPARES_IN)
+	$(call stage,spares,$(SPARES_IN),$@)
+
+$(BUILD)/6_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.sha $(STITCH_IN)
+	$(call stage,scan_stitch,$(STITCH_IN),$@)
 
 $(BUILD)/7_detail_place.odb: $(BUILD)/stamps/detail_place.sha $(BUILD)/6_scan_stitch.odb
 	$(call stage,detail_place,$(BUILD)/6_scan_stitch.odb,$@)
@@ -91,6 +98,7 @@ taps: $(BUILD)/2_taps.odb
 power: $(BUILD)/3_power.odb
 scan_swap: $(BUILD)/4_scan_swap.odb
 global_place: $(BUILD)/6_scan_stitch.odb
+spares: $(BUILD)/5_spares.odb
 scan_stitch: $(BUILD)/6_scan_stitch.odb
 detail_place: $(BUILD)/7_detail_place.odb
 timing: $(BUILD)/reports/placed_func_summary.txt $(BUILD)/reports/placed_shift_summary.txt
@@ -100,13 +108,18 @@ eco: $(BUILD)/10_eco.odb
 gds: $(BUILD)/pershore_fpc.gds
 
 # CHECKS
+# START_DEF is the layout at the start of placement, which a layout that begins from another
+# build's global placement names.
+# SPARE_PATTERN names spare cells, whose area is counted beside it.
+START_DEF ?= $(BUILD)/4_scan_swap.def
+SPARE_PATTERN ?=
+CHECK_PLACED = python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending tb/pending \
+    --start $(START_DEF) $(if $(SPARE_PATTERN),--spares '$(SPARE_PATTERN)')
 check: $(BUILD)/7_detail_place.odb scripts/check_placed.py
-	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending tb/pending \
-	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/7_detail_place.def
+	$(CHECK_PLACED) --placed $(BUILD)/7_detail_place.def
 
 placed_check: global_place
-	python3 scripts/check_placed.py --settings $(FLOW_SETTINGS) --pending tb/pending \
-	    --start $(BUILD)/4_scan_swap.def --placed $(BUILD)/6_scan_stitch.def --global-only
+	$(CHECK_PLACED) --placed $(BUILD)/6_scan_stitch.def --global-only
 
 # CONTINUOUS INTEGRATION
 # The model's own tests, the committed vectors against their generator, the bench with its
@@ -150,7 +163,9 @@ signoff: $(BUILD)/pershore_fpc.gds $(BUILD)/layout.png
 clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
+include scripts/spares.mk
 include flow/report.mk
 include flow/views.mk
 include flow/outliers.mk
 include flow/grade_1g.mk
+include flow/grade_1g_spares.mk

@@ -17,12 +17,13 @@ SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 POWER_LAYERS = {"M1", "M2", "M8", "M9"}
 
 
-def read_settings(path):
-    script = f"source {path}\n" + "".join(f'puts "{name}\\t[set {name}]"\n' for name in SETTINGS)
+def read_settings(path, names=SETTINGS):
+    # A list written over several lines, such as a group of cells with counts, reads as one line.
+    script = f"source {path}\n" + "".join(f'puts "{name}\\t[string map {{\\n {{ }}}} [set {name}]]"\n' for name in names)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = dict(line.split("\t", 1) for line in result.stdout.splitlines())
-    if set(settings) != set(SETTINGS):
-        raise SystemExit(f"settings: missing {sorted(set(SETTINGS) - set(settings))}")
+    if set(settings) != set(names):
+        raise SystemExit(f"settings: missing {sorted(set(names) - set(settings))}")
     return settings
 
 
@@ -146,7 +147,7 @@ def lane_of(name):
     return int(match.group(1)) if match else None
 
 
-def check_floorplan(checker, settings, start, placed, cells, legalized):
+def check_floorplan(checker, settings, start, placed, cells, legalized, spares=None):
     margin = float(settings["die_margin"])
     die = placed["die"]
     core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
@@ -160,6 +161,20 @@ def check_floorplan(checker, settings, start, placed, cells, legalized):
     target = float(settings["target_utilization"])
     print(f"utilization at the start of placement {100 * utilization:.1f}% (target {100 * target:.0f}%)")
     checker.check(abs(utilization - target) <= 0.015, f"utilization {100 * utilization:.1f}% is not within 1.5 points of {100 * target:.0f}%")
+
+    # Spare cells are placed after the start of placement and are counted beside it.
+    if spares:
+        spare_area = 0.0
+        count = 0
+        for name, component in placed["components"].items():
+            if fnmatch.fnmatchcase(name, spares):
+                size = cells[component["cell"]]["size"]
+                spare_area += size[0] * size[1]
+                count += 1
+        with_spares = (area + spare_area) / (width * height)
+        print(f"utilization with {count} spare cells ({spare_area:.1f} um2) {100 * with_spares:.1f}%")
+        checker.check(count > 0, f"no placed cell matches the spare pattern {spares}")
+        checker.check(abs(with_spares - target) <= 0.015, f"utilization with spares {100 * with_spares:.1f}% is not within 1.5 points of {100 * target:.0f}%")
 
     ratio = width / height
     print(f"core {width:.2f} x {height:.2f} um, aspect ratio {ratio:.3f}")
@@ -228,53 +243,38 @@ def check_floorplan(checker, settings, start, placed, cells, legalized):
     checker.check(not few, f"power vias with under {settings['min_stack_cuts']} cuts: {few[:3]}", "pershore_fpc_stack_cuts")
 
 
-def check_chains(checker, settings, placed, cells):
-    components = placed["components"]
-    loads = {}
-    driver = {}
+def index_nets(placed, cells):
+    """Net of every connected pin, and the driving pin of every net."""
     net_of = {}
+    driver = {}
     for net, connections in placed["nets"].items():
         for instance, pin in connections:
             net_of[(instance, pin)] = net
             if instance == "PIN":
                 continue
-            direction = cells[components[instance]["cell"]]["pins"][pin]["direction"]
-            if direction == "OUTPUT":
+            if cells[placed["components"][instance]["cell"]]["pins"][pin]["direction"] == "OUTPUT":
                 driver[net] = (instance, pin)
-            else:
-                loads.setdefault(net, []).append((instance, pin))
+    return net_of, driver
 
-    def clock_port(instance):
-        net = net_of.get((instance, "CLK"))
-        for _ in range(64):
-            if net is None:
-                break
-            ports = [pin for instance_name, pin in placed["nets"][net] if instance_name == "PIN"]
-            if ports:
-                return ports[0]
-            source = driver.get(net)
-            if source is None:
-                break
-            net = net_of.get((source[0], "CLK")) or net_of.get((source[0], "A"))
-        return None
+
+def walk_chains(placed, net_of, chains, passable=r"(BUF|HB)"):
+    """Flops of each chain from scan_in[i] on, and whether the chain reaches scan_out[i]."""
+    components = placed["components"]
 
     def reachable(net, seen):
-        """SI pins and ports behind this net, through buffers that repair added."""
+        """SI pins and ports behind this net, through the buffers, or other passable cells, that repair added."""
         found = []
         for instance, pin in placed["nets"].get(net, []):
             if instance == "PIN":
                 found.append(("PIN", pin))
             elif pin == "SI":
                 found.append((instance, pin))
-            elif re.match(r"(BUF|HB)", components[instance]["cell"]) and instance not in seen:
+            elif re.match(passable, components[instance]["cell"]) and instance not in seen:
                 seen.add(instance)
                 found += reachable(net_of.get((instance, "Y")), seen)
         return found
 
-    chained = set()
-    chains = int(settings["scan_chains"])
-    register_chain = int(settings["register_chain"])
-    lengths = {}
+    walks = {}
     for chain in range(chains):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         end = ("PIN", f"scan_out[{chain}]")
@@ -290,6 +290,32 @@ def check_chains(checker, settings, placed, cells):
                 break
             flops.append(nexts[0])
             net = net_of.get((nexts[0], "QN"))
+        walks[chain] = (flops, complete)
+    return walks
+
+
+def check_chains(checker, settings, placed, cells):
+    components = placed["components"]
+    net_of, driver = index_nets(placed, cells)
+
+    def clock_port(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            if net is None:
+                break
+            ports = [pin for instance_name, pin in placed["nets"][net] if instance_name == "PIN"]
+            if ports:
+                return ports[0]
+            source = driver.get(net)
+            if source is None:
+                break
+            net = net_of.get((source[0], "CLK")) or net_of.get((source[0], "A"))
+        return None
+
+    chained = set()
+    register_chain = int(settings["register_chain"])
+    lengths = {}
+    for chain, (flops, complete) in walk_chains(placed, net_of, int(settings["scan_chains"])).items():
         checker.check(complete and flops, f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
         wanted = settings["register_clock"] if chain == register_chain else settings["core_clock"]
         domains = {clock_port(flop) for flop in flops}
@@ -311,6 +337,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--global-only", action="store_true", help="the placed DEF is not legalized yet, so cells in halos are not judged")
+    parser.add_argument("--spares", help="name pattern of spare cells, counted beside the start of placement")
     parser.add_argument("--pending", help="the pending list, whose keys without a colon are open items of this check")
     arguments = parser.parse_args()
 
@@ -321,7 +348,7 @@ def main():
     placed = read_def(arguments.placed)
 
     checker = Checker(read_pending(arguments.pending))
-    check_floorplan(checker, settings, start, placed, cells, not arguments.global_only)
+    check_floorplan(checker, settings, start, placed, cells, not arguments.global_only, arguments.spares)
     check_chains(checker, settings, placed, cells)
     print(f"{checker.passes} passed, {len(checker.failures)} failed, {len(checker.open)} open")
     return 1 if checker.failures else 0

@@ -11,6 +11,10 @@ report="$(dirname "$routed")/reports/handoff_report.txt"
 checks="$(dirname "$routed")/checks"
 pending=tb/pending
 settings="${FLOW_SETTINGS:-flow/settings.tcl}"
+# START_DEF is the layout at the start of placement, and SPARE_PATTERN names spare cells, which
+# then have a check of their own.
+start="${START_DEF:-$build/4_scan_swap.def}"
+spares="${SPARE_PATTERN:-}"
 failed=0
 open=0
 
@@ -37,13 +41,13 @@ last_line() {
 mkdir -p "$checks"
 
 # FLOORPLAN AND SCAN TARGETS
-python3 scripts/check_placed.py --settings "$settings" --pending "$pending" --start "$build/4_scan_swap.def" \
-    --placed "$build/7_detail_place.def" > "$checks/floorplan.log" 2>&1
+python3 scripts/check_placed.py --settings "$settings" --pending "$pending" --start "$start" \
+    --placed "$build/7_detail_place.def" ${spares:+--spares "$spares"} > "$checks/floorplan.log" 2>&1
 judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$checks/floorplan.log" | tr '\n' ' ')"
 
 # INSERTION DELAY AND RECURSION SLACK
 # Both come from the hand-off report of the final layout, timed one corner a session.
-insertion=$(awk '$1 == "SS" && $4 == "latest" { print $2, $5, $6 }' "$report" 2>/dev/null)
+insertion=$(awk '$1 == "SS" && $4 == "latest" { print $2, $5, $6, "sinks", $3 }' "$report" 2>/dev/null)
 worst=$(awk 'BEGIN { worst = -1 } { if ($2 > worst) worst = $2 } END { print worst }' <<< "$insertion")
 limit=$(tclsh <<< "source $settings; puts \$insertion_limit")
 if [ "$(wc -l <<< "$insertion")" -eq 2 ] && awk -v worst="$worst" -v limit="$limit" 'BEGIN { exit !(worst >= 0 && worst <= limit) }'; then status=0; else status=1; fi
@@ -61,6 +65,13 @@ make --no-print-directory scan_flush BUILD="$build" CHECKS_BUILD="$checks" NETLI
 judge pershore_fpc_scan_flush $? "$(grep -E 'PASS|FAIL' "$checks/scan_flush.log" | tail -1)"
 make --no-print-directory xcheck BUILD="$build" CHECKS_BUILD="$checks" NETLIST="$routed.v" XCHECK_DESIGN="$design" > "$checks/xcheck.log" 2>&1
 judge pershore_fpc_xcheck $? "$(grep -E 'PASS|FAIL' "$checks/xcheck.log" | tail -1)"
+
+# SPARE CELLS
+if [ -n "$spares" ]; then
+    make --no-print-directory spares_check BUILD="$build" FLOW_SETTINGS="$settings" SPARES_ROUTED_DEF="$routed.def" \
+        > "$checks/spares.log" 2>&1
+    judge pershore_fpc_spares $? "$(grep -E 'PASS|FAIL' "$checks/spares.log" | tail -1)"
+fi
 
 echo "project checks: $failed failed, $open open"
 [ "$failed" -eq 0 ]
