@@ -125,8 +125,9 @@ placed_check: global_place
 # The model's own tests, the committed vectors against their generator, the bench with its
 # coverage and mutants, the flow through stitched global placement with its checks, equivalence
 # of that netlist with the RTL, the early sign-off of the placed layout, the release 1.1
-# model and bench on the patched sources, and the 1 GHz grade through stitched global placement
-# with its floorplan and scan check and its early sign-off.
+# model and bench on the patched sources, the 1 GHz grade through stitched global placement
+# with its floorplan and scan check and its early sign-off, and the grade's revision B through its
+# spare stage and scan stitching with the same check and its own early sign-off.
 SIGNOFF_CONFIG := signoff/pershore_fpc.toml
 CORES ?= 8
 
@@ -140,6 +141,7 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_scan_stitch.def -j $(CORES) --out $(BUILD)/signoff/early
 	$(MAKE) outliers_test
 	$(MAKE) grade_1g_early
+	$(MAKE) grade_1g_spares_early
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
@@ -169,3 +171,4 @@ include flow/views.mk
 include flow/outliers.mk
 include flow/grade_1g.mk
 include flow/grade_1g_spares.mk
+include flow/spares_picture.mk

@@ -46,7 +46,7 @@ grade_1g_spares_eco: grade_1g_spares_sources
 	$(GRADE_1G_SPARES_MAKE) eco
 
 grade_1g_spares_gds: grade_1g_spares_sources
-	$(GRADE_1G_SPARES_MAKE) gds layout_picture
+	$(GRADE_1G_SPARES_MAKE) gds spares_picture
 
 grade_1g_spares_picture: grade_1g_spares_sources
 	$(GRADE_1G_SPARES_MAKE) picture
@@ -75,5 +75,7 @@ grade_1g_spares_early: grade_1g_spares_placed_check
 	    --out $(GRADE_1G_SPARES)/signoff/early
 
 # HAND-OFF VIEWS
+# With the views goes the table of spare cells that the spare check writes from the routed layout.
 grade_1g_spares_views: grade_1g_spares_gds
-	$(GRADE_1G_SPARES_MAKE) views SIGNOFF_REPORT=$(GRADE_1G_SPARES_REPORT)
+	$(GRADE_1G_SPARES_MAKE) views spares_check SIGNOFF_REPORT=$(GRADE_1G_SPARES_REPORT)
+	cp $(GRADE_1G_SPARES)/reports/spare_cells.tsv $(GRADE_1G_SPARES)/views/pershore_fpc_spares.tsv
