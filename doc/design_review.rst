@@ -147,3 +147,33 @@ The grade implements release 1.1 again at 1.0 ns in the 1.0 outline and pins. It
      - low
      - The budget names the counter as a path that synthesis at 1.0 ns must rebuild.
      - its slack in the first placement's record (+142.0 ps in run 15) and the sign-off ``slack`` check
+
+Revision B: spare cells
+-----------------------
+
+Revision B lays the grade out again with 96 groups of spare cells. Its plan was read against the requirements, the whole plan, the project as built and the sign-off tool's notes on spares, for faults in normal operation, at limits and across modes and budgets. Three faults were found (numbered S1 to S3 within this section) and the plan was fixed for each. The grid pitch and group count, the distance to a group after the four moved grid points, the leakage, the SLVT share, the tie load, the insertion headroom and the capacity of two groups for a 4-flop fix were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare flops with their clock pins on a low tie are unclocked registers. The flow's constraint check after detailed placement, the clock tree, routing and the ECO stage stops on them (192 pins), and so would the hand-off report.
+     - high
+     - Spare flops are clocked on the ungated core clock and balanced by the tree builder with the other sinks. No clock pin sits on a tie.
+     - the flow's constraint check in every stage, the ``clocks`` check, and the project's insertion delay check, whose sink count includes the 192 spare flops
+   * - S2
+     - Spare SDFH flops left off the chains fail the floorplan check's rule that every scan flop is chained (192 flops in no chain). Plain spare flops would pass it, but a fix that used one would add a flop that no metal change can chain and no check would report.
+     - high
+     - Spare flops are SDFHx1, created before scan stitching and stitched into the chain of their strip, with D on the group's low tie, so a fix that uses one changes only its D connection.
+     - the floorplan check and the scan flush through every chain on revision B's layout, with the chain lengths in the run record
+   * - S3
+     - The cell rules bar every xp and x1p cell, so a group of the planned mix is about 2.65 um2 in LVT, not 1.5 um2, and the 96 groups take 255 um2. Counted at the start of placement that is about 54.4%, 0.1 point inside the floorplan check's window.
+     - low
+     - The plan gives 2.65 um2 and 255 um2. The floorplan check stays at the start of placement, before the spares, and reports the utilization with the spares counted beside it.
+     - the floorplan check and revision B's first placement record

@@ -310,3 +310,74 @@ Power grid
 ~~~~~~~~~~
 
 The M9 straps are the block's supply pins and stay exactly as in 1.0. They alternate between VDD and VSS every 5.4 um, so each 16.8 um histogram SRAM is crossed by two straps of one supply and one of the other, VSS once over lane 0's and VDD once over lane 1's. At 2.5 mW a histogram SRAM, the supply with one crossing takes 4 mA through one row of V8 cuts and up to 8 um of M8, which the projection puts at about 1.9%. The grade's grid therefore carries that supply's M8 straps over each histogram SRAM past the SRAM's edge to the next M9 strap of the same supply, 0.4 to 0.6 um away, and adds a V8 array there. Everything else in the grid stays as in 1.0, and the change is in the grade's settings only, so 1.0 and 1.1 keep their grid.
+
+Revision B: spare cells
+-----------------------
+
+No released layout carries spare cells, so a change after masks would need new base layers. Revision B of the 1 GHz grade carries groups of spare cells through the core, so that the next release (1.2) can change a few gates and flops in the metal and via layers alone. Its RTL, synthesized netlist, constraints, outline, pins, pin order, M9 straps and grid are the grade's. Only placement onward is new: the spare stage takes the grade's global placement, and scan stitching, detailed placement, the clock tree, routing and the ECO stage run again in ``build/1g_spares``.
+
+Groups
+~~~~~~
+
+A group holds the cells a late fix most often needs, in LVT at the smallest drive that the cell rules allow (every xp and x1p cell is barred):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - SDFHx1
+     - 2
+     - a new register, already clocked and in a chain
+   * - NAND2x1, NOR2x1
+     - 4 each
+     - general logic
+   * - INVx1, BUFx2
+     - 2 each
+     - polarity and a short drive
+   * - AOI22x1, OAI22x1
+     - 2 each
+     - a two-way select, or the hold term of an enabled register
+   * - XOR2x2
+     - 2
+     - parity and compare (an XNOR is an XOR and a spare inverter)
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the low tie holds every spare input, the high tie is kept for the fix
+
+A group is 22 cells, 9.83 um of row and 2.65 um2. The 96 groups take 254.7 um2, 1.8% of the grade's 14,230 um2 of placed cells.
+
+Grid and reach
+~~~~~~~~~~~~~~
+
+The groups stand on a grid of 12 columns by 8 rows over the core, 17.09 um apart east to west and 16.03 um north to south, each at the free stretch of row nearest its grid point. A cell anywhere in the core is then at most 8.5 + 8.0 um from a grid point, and half of each kind's cells lie in either half of the group, so every placed logic cell should be within about 17 um (Manhattan) of a spare of every kind. The spare check holds this to 20 um on the routed layout.
+
+Four grid points fall on lane SRAMs or on the hold room beside the histogram SRAMs' pins (columns 4 and 5 of the first and last grid rows). These groups may fold into up to three stacked rows, and all four then fit in the 4.7 um channel between a lane's plane SRAM halo and the hold room of its histogram SRAM, where the hold buffers of the SRAM pins also stand.
+
+Ties, outputs and flops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every spare gate input and every spare flop's D is on its group's low tie. A fix cuts one tie connection and routes the new net. Gate outputs and the high tie are left open.
+- Spare gates and ties are ``dont_touch`` and their low tie net too, so repair neither sizes, removes nor buffers them. Every spare is placed FIRM by the spare stage and never moves.
+- Spare flops are clocked on the ungated core clock and the tree builder balances them with the other sinks, so the 350 ps insertion limit and the clock checks cover them and a fix needs no clock change. They are not ``dont_touch``, because the tree builder stops on a flop that it may not touch.
+- Spare flops are SDFHx1, created before scan stitching, so each is stitched into the chain of its strip like any other flop. The 192 flops add about 13 to each core chain.
+- No clock pin is tied, so the flow's unclocked-register check, the insertion check and the scan flush need no exception.
+
+Cost
+~~~~
+
+- Area: 254.7 um2. The floorplan check still reads the start of placement, before the spares (53.4%), and reports the utilization with the spares beside it (54.4%, inside the same window of 53% plus or minus 1.5 points).
+- Clock power: 192 more ungated sinks, about 1 uW each at 1 GHz, so about 0.2 mW (0.4%).
+- Leakage: about 0.02 mW for the 2,112 LVT cells at SS.
+- Timing: no path runs through a spare gate. The spare flops' only paths are their scan links in shift mode.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix of up to about 20 gates and 4 flops takes two neighbouring groups. The new cells are taken by cutting their inputs from the group's low tie and routing them to the new nets, and their outputs are routed to the loads. A register with an enable cannot reach a clock gate in metal, so it holds its value through a spare AOI22 or OAI22 ahead of a spare flop's D. The change is made on revision B's routed database, and its sign-off keeps the base layers (``[frozen]`` ``base_layers``) and the M8 and M9 supply layers. ``reports/spare_cells.tsv`` in the build folder lists every spare with its master, group and place.
+
+Sign-off
+~~~~~~~~
+
+``signoff/pershore_fpc_1g_spares.toml`` includes the grade's limits, so every grade target holds as it stands, and keeps ports, pins, pin order and outline against the 1.0 routed DEF. The project's checks run on revision B's layout with the spare check among them. Releases 1.0 and 1.1 and the grade's first layout still rebuild from the same checkout to their recorded routed DEFs.
