@@ -44,3 +44,18 @@ pershore_fpc_1g,setup_slack_ns,0.094731
 pershore_fpc_1g,synth_cells,77294
 pershore_fpc_1g,timed_endpoints,82898
 pershore_fpc_1g,wire_length_um,516206
+pershore_fpc_1g-spares,bench_chunk_stall_cycles,39
+pershore_fpc_1g-spares,bench_values_per_kcycle,1998
+pershore_fpc_1g-spares,cell_area_um2,14527.8
+pershore_fpc_1g-spares,core_area_um2,26296.1
+pershore_fpc_1g-spares,die_area_um2,27754.6
+pershore_fpc_1g-spares,excepted_endpoints,476
+pershore_fpc_1g-spares,exceptions,16
+pershore_fpc_1g-spares,hold_slack_ns,0.007371
+pershore_fpc_1g-spares,max_delays_ns,1
+pershore_fpc_1g-spares,period_ns,1
+pershore_fpc_1g-spares,power_mw,50.9388
+pershore_fpc_1g-spares,setup_slack_ns,0.111328
+pershore_fpc_1g-spares,synth_cells,77294
+pershore_fpc_1g-spares,timed_endpoints,83282
+pershore_fpc_1g-spares,wire_length_um,520272
