@@ -3,7 +3,7 @@ Pershore-FPC integration notes
 
 Pershore-FPC goes into the chip as a hard macro, ``pershore_fpc``, one flat ASAP7 block that closes at 800 MHz at SS (0.63 V, 100 C, 5% OCV). The die measures 209.36 x 132.57 um, the outline fixed at RTL freeze. Signals use M1 to M7, and the block's power mesh takes M8 and M9. Every port is driven by a flop or captured in a flop next to its pin, except the clocks, the resets, ``scan_en`` and ``test_mode``. The ports, registers and stream format are specified in *Pershore-FPC interface*, and the floorplan and clocking in *Pershore-FPC design plan*.
 
-These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``, and its 1 GHz grade in a section of its own. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
+These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``, and its 1 GHz grade and the grade's revision B in sections of their own. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
 
 Views
 -----
@@ -348,6 +348,46 @@ These differ at the chip:
 
 The grade's views read back +94.7 ps of setup at SS and +7.4 ps of hold at FF, as at sign-off (``runs/18_grade_release.rst``).
 
+Revision B of the 1 GHz grade
+-----------------------------
+
+Revision B is the 1 GHz grade laid out again with 96 groups of spare cells through the core, so that a later fix can be made in the metal and via layers alone. The chip takes it in the same slot as the grade's first layout.
+
+These are the same as in the grade's first layout:
+
+- the function, the RTL, the registers and ``ID`` (0x5046_0112), and the synthesized netlist
+- the die, the ports, every pin's layer, shape and place, and the pin order (``frozen`` against release 1.0's routed DEF)
+- the M9 supply straps and the grid below them, and the feed requirement under Power
+- the reset behaviour, the scan ports and the 16 chains, and the port budgets
+
+These differ at the chip:
+
+- The timing models are revision B's own (``build/1g_spares/views/``), since every cell was placed again, and the top must not mix them with the first layout's.
+- The core chains are 1,372 or 1,373 flops long, 13 more than in the first layout, because the 192 spare flops are chained. A scan pattern set for the first layout does not fit revision B.
+- Output ports have +283.5 ps of setup at SS and +35.9 ps of hold at FF, against +283.1 ps and +40.2 ps. The port registers lie within 3.6 ps of the mean clock arrival.
+- Power in the workload run at SS is 50.94 mW, 0.53 mW more, mostly in the clock tree and the spare flops' clock pins. Leakage is 1.97 mW. The IR drop is unchanged at 1.57% on VDD and 1.56% on VSS.
+- ``build/1g_spares/views/pershore_fpc_spares.tsv`` lists every spare cell with its master, group and place, for a metal-only fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 20)
+     - Value
+   * - Setup slack at SS, hold slack at FF
+     - +111.3 ps, +7.4 ps
+   * - Insertion delay of ``clk`` at SS
+     - 191.2 ps to 327.3 ps, latest at ``gen_lane[0].u_lane.u_histogram.u_hist_ram.u_sram/wclk``
+   * - Insertion delay of ``clk`` at FF
+     - 122.9 ps to 205.2 ps
+   * - Insertion delay of ``reg_clk`` at SS, FF
+     - 47.5 ps to 59.6 ps, 30.1 ps to 37.4 ps
+   * - Recursion slack at SS
+     - lane 0 +124.2 ps, lane 1 +145.6 ps
+   * - Worst clock-to-output in the SS model
+     - 404.6 ps at ``scan_out[1]`` (``clk``), 232.5 ps at ``reg_rdata[23]`` (``reg_clk``)
+
+Revision B's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF, against +111.3 ps and +7.4 ps at sign-off.
+
 Rebuilding the views
 --------------------
 
@@ -358,7 +398,7 @@ The views must come from the routed database that sign-off judged, so they are b
    make outliers_signoff
    make outliers_views
 
-For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, and for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``.
+For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, and for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``.
 
 Open items
 ----------

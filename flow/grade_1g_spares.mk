@@ -60,6 +60,10 @@ grade_1g_spares_report: grade_1g_spares_sources
 grade_1g_spares_check: grade_1g_spares_eco
 	$(GRADE_1G_SPARES_MAKE) spares_check
 
+# Two broken copies of the routed layout, on which the check must fail. Run by hand.
+grade_1g_spares_check_broken: grade_1g_spares_eco
+	$(GRADE_1G_SPARES_MAKE) spares_check_broken
+
 # SIGN-OFF
 # Revision B's configuration, then the project's checks on its layout, the spare check among
 # them, whatever the verdict.

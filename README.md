@@ -1,6 +1,6 @@
 # Pershore-FPC
 
-Pershore-FPC is the error-bounded FP32 compressor of the storage offload processor, built as an ASAP7 hard macro at 800 MHz. Two lanes each take 16 x 16 x 16 blocks of FP32 values on a 128-bit AXI4-Stream input, one value per lane per cycle, convert them to fixed point with an LSB of a sixteenth of the job's bound, predict each value with the 3D Lorenzo predictor from reconstructed neighbours, quantize the residual, and send the codes out on a 128-bit AXI4-Stream output as bit-packed packets under a per-chunk canonical Huffman code of at most 15 bits. Every value comes back within its bound 2^k. A request and acknowledge register port on its own 200 MHz clock starts the jobs. Release 1.1 adds a count of each job's outliers, the values sent verbatim, as a functional ECO on the signed-off 1.0 layout. The 1 GHz grade is release 1.1 implemented again from synthesis with the core clock at 1.0 ns, in the same outline and with the same pins, for the chip's faster part.
+Pershore-FPC is the error-bounded FP32 compressor of the storage offload processor, built as an ASAP7 hard macro at 800 MHz. Two lanes each take 16 x 16 x 16 blocks of FP32 values on a 128-bit AXI4-Stream input, one value per lane per cycle, convert them to fixed point with an LSB of a sixteenth of the job's bound, predict each value with the 3D Lorenzo predictor from reconstructed neighbours, quantize the residual, and send the codes out on a 128-bit AXI4-Stream output as bit-packed packets under a per-chunk canonical Huffman code of at most 15 bits. Every value comes back within its bound 2^k. A request and acknowledge register port on its own 200 MHz clock starts the jobs. Release 1.1 adds a count of each job's outliers, the values sent verbatim, as a functional ECO on the signed-off 1.0 layout. The 1 GHz grade is release 1.1 implemented again from synthesis with the core clock at 1.0 ns, in the same outline and with the same pins, for the chip's faster part. Its revision B is the same grade laid out again with 96 groups of spare cells through the core, so that the next release can be a change in the metal and via layers alone.
 
 ![Routed layout](doc/layout.png)
 
@@ -10,39 +10,44 @@ The signed-off block of run 11 (drawn by `make layout_picture`), whose placement
 
 The 1 GHz grade's signed-off layout of run 17 (drawn by `make grade_1g_gds`, with `flow/picture.tcl`): the same floorplan, pins and M9 straps as release 1.0, with its cells placed anew.
 
+![Revision B](doc/grade_1g_spares_layout.png)
+
+Revision B's signed-off layout of run 20 (drawn by `make grade_1g_spares_gds`, with `flow/spares_picture.tcl`), with its 96 spare groups framed and named. The groups stand on a grid of 12 by 8, and the four whose grid points fall on the SRAMs or the hold room fold into three rows in the channels between each lane's SRAMs.
+
 The specification is in `doc/` (the plan with floorplan and clocking, the interface with every port, register and the stream format, and the design review), with the integration notes for the chip that takes the block as a hard macro. The runs that decided something are recorded in `runs/`.
 
 ## Targets
 
-The 1 GHz grade's figures come from run 17, its whole sign-off (`make grade_1g_signoff SIGNOFF_FLAGS=--record` on commit `e38e49b`, `runs/17_grade_signoff.rst`), whose layout the release run 18 rebuilt bit for bit from a clean checkout. The release 1.1 figures come from run 13, the whole sign-off of the ECO (`make outliers_signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `21606c9`, `runs/13_outliers_eco.rst`). The release 1.0 figures come from run 11, the whole sign-off of commit `28ac6b4` (`runs/11_release_signoff.rst`). All three are recorded in `runs/signoff.csv`. A cell that names no figure holds as in the column to its left. SS is 0.63 V and 100 C, with 5% OCV, and the SRAM timing views are typical only, so paths through the SRAMs are estimates.
+Revision B's figures come from run 20, its whole sign-off (`make grade_1g_spares_signoff SIGNOFF_FLAGS=--record` on commit `39fb83e`, `runs/20_spares_signoff.rst`). The 1 GHz grade's figures come from run 17, its whole sign-off (`make grade_1g_signoff SIGNOFF_FLAGS=--record` on commit `e38e49b`, `runs/17_grade_signoff.rst`), whose layout the release run 18 rebuilt bit for bit from a clean checkout. The release 1.1 figures come from run 13, the whole sign-off of the ECO (`make outliers_signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit `21606c9`, `runs/13_outliers_eco.rst`). The release 1.0 figures come from run 11, the whole sign-off of commit `28ac6b4` (`runs/11_release_signoff.rst`). All four are recorded in `runs/signoff.csv`. A cell that names no figure holds as in the column to its left. SS is 0.63 V and 100 C, with 5% OCV, and the SRAM timing views are typical only, so paths through the SRAMs are estimates.
 
-| Target | Limit | 1 GHz grade (run 17) | Release 1.1 (run 13) | Release 1.0 (run 11) | Verdict |
-|---|---|---|---|---|---|
-| Core clock `clk`, setup at SS | 1.25 ns (800 MHz), for the grade 1.0 ns (1 GHz); 3% uncertainty | +94.7 ps, through a histogram SRAM (an estimate); all 36 setup and hold items pass in `func` and `shift` at SS, TT and FF | +88.0 ps, at the new outlier counter; all 36 items pass | +262 ps | met |
-| Register clock `reg_clk` | 5 ns, asynchronous; crossings bounded by one core period | crossings bounded to 1.0 ns | crossings bounded to 1.25 ns | same | met |
-| Hold at FF | 10 ps uncertainty | +7.4 ps (a lane 1 code table path) | +6.2 ps (a 1.0 scan path) | +6.2 ps | met |
-| Scan shift | 10 ns | setup +437 ps at SS, hold +7.4 ps at FF | +499 ps, +6.2 ps | +598 ps, +6.2 ps | met |
-| Port budgets | 500 ps in, 560 ps out, 2.5 ns register port | held by `sdc` and `slack`; output setup +283 ps at SS, output hold +40 ps at FF | held; +381 ps, +42 ps | held | met |
-| Insertion delay to every flop and SRAM | at most 350 ps at SS | 313.5 ps at `gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk` | 318.7 ps, same pin | 317.2 ps, same pin | met |
-| Skew at the port registers | 5% of the period or 30 ps | 7.1 ps | 5.4 ps | 5.4 ps | met |
-| Clock slew at TT | at most 60 ps | 31.2 ps | 32.3 ps | 32.3 ps | met |
-| SLVT share | at most 32% of cells | 1.69% of placed logic cells | 1.67% | 1.66% | met |
-| Outline | 1.6:1, long side east-west, 53% at the start of placement | the 1.0 outline, 53.4% at the start of placement | core 205.04 x 128.25 um (1.599), 53.3%; die 27,755 um2 against the goal of 27,755 um2 | same as 1.1 | met |
-| Pins | input west, output east, register port, clocks and test south | ports, pins, pin order and outline equal to the 1.0 routed DEF (`frozen`) | unchanged by the ECO (`frozen`) | as required | met |
-| Layers | signals M1 to M7, power M8 and M9 | signals routed on M2 to M7, power on M8 and M9; at least four cuts on every level of every power stack | same | same | met |
-| Static IR drop | at most 2% on each rail, from the block's M9 pins | VDD 1.57% (9.88 mV), VSS 1.56% (9.85 mV), at histogram SRAMs | 1.49% (9.37 mV), 1.54% (9.70 mV) | same as 1.1 | met |
-| DRC | no class beyond a stock block's | no marker in a judged rule (59 of 294 windows sampled) | same | same | met |
-| LVS, routing, antennas | clean | clean; ASAP7 has no antenna rules and no LVS deck | same | same | met |
-| ECO: 1.0 cells moved or removed | 0 | not an ECO | 0 moved, 0 removed, 0 resized | | met |
-| ECO: cells added | the patch's logic with its hold and scan buffers, 469 | not an ECO | 469 (56 flops, 330 gates, 29 OR gates, 50 scan and 4 hold buffers); 1,451 nets rerouted | | met |
-| Throughput | at least 1996 values per kcycle | 1998 (2.0 Gvalues/s) | 1998 (1.6 Gvalues/s) | 1998 | met |
-| Chunk-end stall | at most 47 cycles | 39 | 39 | 39 | met |
-| Bit-exact against the model | every bench run | seven runs of the 1.1 bench pass on the RTL and, in `gatesim`, on the grade's synthesized and final netlists | the same on 1.1's netlists | seven runs of the 1.0 bench | met |
-| Recursion slack at SS | reported | lane 0 +121.8 ps, lane 1 +145.2 ps | +303.6 ps, +299.6 ps | +313.2 ps, +301.8 ps | reported |
-| Size | about 50,000 placed cells | 77,294 cells synthesized, 89,850 placed | 77,624, 91,536 | 77,280, 91,067 | over plan |
-| Coverage | 90% of lines and branches | 100% and 99.8% | same | same | met |
-| Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20; survivors argued equivalent (`runs/09_mutants.rst`, `runs/13_outliers_eco.rst`) | same | same | met |
-| Power | reported | 50.41 mW in the workload run at SS, SRAMs as estimates (6.25 mW and 2.5 mW each) | 40.75 mW in 1.1's workload run; the new cells draw 0.05 mW, which 1.1's longer run hides in the average (about 40.82 mW over 1.0's run, `runs/13_outliers_eco.rst`) | 40.75 mW | reported |
+| Target | Limit | Revision B (run 20) | 1 GHz grade (run 17) | Release 1.1 (run 13) | Release 1.0 (run 11) | Verdict |
+|---|---|---|---|---|---|---|
+| Core clock `clk`, setup at SS | 1.25 ns (800 MHz), for the grade 1.0 ns (1 GHz); 3% uncertainty | +111.3 ps (lane 1 predictor); all 36 setup and hold items pass in `func` and `shift` at SS, TT and FF | +94.7 ps, through a histogram SRAM (an estimate); all 36 setup and hold items pass in `func` and `shift` at SS, TT and FF | +88.0 ps, at the new outlier counter; all 36 items pass | +262 ps | met |
+| Register clock `reg_clk` | 5 ns, asynchronous; crossings bounded by one core period | crossings bounded to 1.0 ns | crossings bounded to 1.0 ns | crossings bounded to 1.25 ns | same | met |
+| Hold at FF | 10 ps uncertainty | +7.4 ps (a spare flop's scan link) | +7.4 ps (a lane 1 code table path) | +6.2 ps (a 1.0 scan path) | +6.2 ps | met |
+| Scan shift | 10 ns | setup +437 ps at SS, hold +7.4 ps at FF | setup +437 ps at SS, hold +7.4 ps at FF | +499 ps, +6.2 ps | +598 ps, +6.2 ps | met |
+| Port budgets | 500 ps in, 560 ps out, 2.5 ns register port | held by `sdc` and `slack`; output setup +284 ps at SS, output hold +36 ps at FF | held by `sdc` and `slack`; output setup +283 ps at SS, output hold +40 ps at FF | held; +381 ps, +42 ps | held | met |
+| Insertion delay to every flop and SRAM | at most 350 ps at SS | 327.3 ps at `gen_lane[0].u_lane.u_histogram.u_hist_ram.u_sram/wclk`, spare flops among the 20,593 sinks | 313.5 ps at `gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk` | 318.7 ps, same pin | 317.2 ps, same pin | met |
+| Skew at the port registers | 5% of the period or 30 ps | 3.6 ps | 7.1 ps | 5.4 ps | 5.4 ps | met |
+| Clock slew at TT | at most 60 ps | 30.9 ps | 31.2 ps | 32.3 ps | 32.3 ps | met |
+| SLVT share | at most 32% of cells | 1.71% | 1.69% of placed logic cells | 1.67% | 1.66% | met |
+| Outline | 1.6:1, long side east-west, 53% at the start of placement | the 1.0 outline, 53.4% at the start of placement, 54.4% with the spares | the 1.0 outline, 53.4% at the start of placement | core 205.04 x 128.25 um (1.599), 53.3%; die 27,755 um2 against the goal of 27,755 um2 | same as 1.1 | met |
+| Pins | input west, output east, register port, clocks and test south | ports, pins, pin order and outline equal to the 1.0 routed DEF (`frozen`) | ports, pins, pin order and outline equal to the 1.0 routed DEF (`frozen`) | unchanged by the ECO (`frozen`) | as required | met |
+| Layers | signals M1 to M7, power M8 and M9 | signals routed on M2 to M7, power on M8 and M9, the grade's grid | signals routed on M2 to M7, power on M8 and M9; at least four cuts on every level of every power stack | same | same | met |
+| Static IR drop | at most 2% on each rail, from the block's M9 pins | VDD 1.57% (9.88 mV), VSS 1.56% (9.85 mV), at histogram SRAMs | VDD 1.57% (9.88 mV), VSS 1.56% (9.85 mV), at histogram SRAMs | 1.49% (9.37 mV), 1.54% (9.70 mV) | same as 1.1 | met |
+| DRC | no class beyond a stock block's | no marker in a judged rule (59 of 294 windows sampled) | no marker in a judged rule (59 of 294 windows sampled) | same | same | met |
+| LVS, routing, antennas | clean | clean; ASAP7 has no antenna rules and no LVS deck | clean; ASAP7 has no antenna rules and no LVS deck | same | same | met |
+| ECO: 1.0 cells moved or removed | 0 | not an ECO | not an ECO | 0 moved, 0 removed, 0 resized | | met |
+| ECO: cells added | the patch's logic with its hold and scan buffers, 469 | not an ECO | not an ECO | 469 (56 flops, 330 gates, 29 OR gates, 50 scan and 4 hold buffers); 1,451 nets rerouted | | met |
+| Spare cells | 96 groups of 22 LVT cells; every placed logic cell within 20 um of a spare of every kind | 96 groups, 2,112 cells, 254.7 um2, worst reach 16.6 um; ties, open outputs, clocks, chains and places checked on the routed layout | none | none | none | met |
+| Throughput | at least 1996 values per kcycle | 1998 (2.0 Gvalues/s) | 1998 (2.0 Gvalues/s) | 1998 (1.6 Gvalues/s) | 1998 | met |
+| Chunk-end stall | at most 47 cycles | 39 | 39 | 39 | 39 | met |
+| Bit-exact against the model | every bench run | seven runs of the 1.1 bench pass on the RTL and, in `gatesim`, on the grade's synthesized netlist and revision B's final netlist | seven runs of the 1.1 bench pass on the RTL and, in `gatesim`, on the grade's synthesized and final netlists | the same on 1.1's netlists | seven runs of the 1.0 bench | met |
+| Recursion slack at SS | reported | lane 0 +124.2 ps, lane 1 +145.6 ps | lane 0 +121.8 ps, lane 1 +145.2 ps | +303.6 ps, +299.6 ps | +313.2 ps, +301.8 ps | reported |
+| Size | about 50,000 placed cells | 77,294 synthesized, 92,423 placed (2,112 spares) | 77,294 cells synthesized, 89,850 placed | 77,624, 91,536 | 77,280, 91,067 | over plan |
+| Coverage | 90% of lines and branches | 100% and 99.8% | 100% and 99.8% | same | same | met |
+| Mutants | 85% of all, 70% in control | 29 of 30, 16 of 20 | 29 of 30, 16 of 20; survivors argued equivalent (`runs/09_mutants.rst`, `runs/13_outliers_eco.rst`) | same | same | met |
+| Power | reported | 50.94 mW in the workload run at SS, SRAMs as estimates; the spares cost 0.53 mW, mostly in the clock tree | 50.41 mW in the workload run at SS, SRAMs as estimates (6.25 mW and 2.5 mW each) | 40.75 mW in 1.1's workload run; the new cells draw 0.05 mW, which 1.1's longer run hides in the average (about 40.82 mW over 1.0's run, `runs/13_outliers_eco.rst`) | 40.75 mW | reported |
 
 ## Status
 
@@ -72,7 +77,7 @@ The project needs the machine's installed tools: the `signoff` sign-off command,
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | what CI runs (`.ci/run`): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, `make outliers_test`, and `make grade_1g_early` | 17 min |
+| `make test` | what CI runs (`.ci/run`): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, `make outliers_test`, `make grade_1g_early` and `make grade_1g_spares_early` | 21 min |
 | `make route` | synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in `build/` and reruns only when its inputs' content changes | 5 min |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`), which repairs setup or hold and reroutes the touched nets when the routed slack asks for it, and otherwise keeps the routed layout | 1 min |
 | `make signoff` | the above, the ECO stage, the GDS, the layout picture and the hand-off report, then the whole `signoff run signoff/pershore_fpc.toml` and the project's own checks (`scripts/project_checks.sh`) | 40 min |
@@ -83,6 +88,10 @@ The project needs the machine's installed tools: the `signoff` sign-off command,
 | `make outliers_views` | the hand-off views of the ECO layout in `build/outliers/views/`, with their read-back check | 2 min |
 | `make grade_1g_signoff` | the 1 GHz grade: release 1.0's routed DEF for the pin table (`scripts/pin_table.py`), release 1.1's patched sources, then the flow's own stages in `build/1g/` with `GRADE=1g` (constraints at 1.0 ns from `constraints/grade.tcl`) and the grade's settings (`flow/grade_1g_settings.tcl`), the GDS, the picture and the hand-off report, then the whole `signoff run signoff/pershore_fpc_1g.toml` and the project's checks on the grade's layout | 42 min |
 | `make grade_1g_early` | the grade through stitched global placement with its floorplan and scan check, and its early sign-off | 6 min |
+| `make grade_1g_spares_signoff` | revision B: the grade's sources and global placement, then the spare stage (`flow/spares.tcl`, settings in `flow/grade_1g_spares_settings.tcl`) and the flow's own stages from scan stitching in `build/1g_spares/`, the GDS, the picture with the spares marked and the hand-off report, then the whole `signoff run signoff/pershore_fpc_1g_spares.toml` and the project's checks on revision B's layout, the spare check (`scripts/check_spares.py`) among them | 30 min |
+| `make grade_1g_spares_early` | revision B through its spare stage and scan stitching with the floorplan and scan check, and its early sign-off | 4 min |
+| `make grade_1g_spares_views` | revision B's hand-off views in `build/1g_spares/views/` with their read-back check, and the table of spare cells | 2 min |
+| `make grade_1g_spares_check_broken` | run by hand: the spare check on two broken copies of revision B's routed DEF (one group removed, one input moved to another group's tie), which must both fail | 1 min |
 | `make grade_1g_views` | the grade's hand-off views in `build/1g/views/`, with their read-back check | 2 min |
 | `make views` | the hand-off views of the routed block in `build/views/`, then their read-back check (`scripts/check_views.py`); `ROUTED_DB` names the routed database and `SIGNOFF_REPORT` the sign-off report to compare with | 3 min |
 
@@ -90,7 +99,7 @@ The project needs the machine's installed tools: the `signoff` sign-off command,
 
 ## Hand-off views
 
-The top takes the block as a hard macro. `make grade_1g_views` writes these views of the 1 GHz grade's layout into `build/1g/views/`, `make outliers_views` those of the release 1.1 layout into `build/outliers/views/`, and `make views` those of release 1.0 into `build/views/`. The run record "First hand-off views" (run 08) has their first build.
+The top takes the block as a hard macro. `make grade_1g_spares_views` writes these views of revision B's layout into `build/1g_spares/views/`, with `pershore_fpc_spares.tsv`, the table of spare cells (instance, master, group, grid column and row, place and orientation) for a metal-only fix. `make grade_1g_views` writes them for the 1 GHz grade's first layout into `build/1g/views/`, `make outliers_views` those of the release 1.1 layout into `build/outliers/views/`, and `make views` those of release 1.0 into `build/views/`. The run record "First hand-off views" (run 08) has their first build.
 
 | File | Contents |
 |---|---|
@@ -101,7 +110,7 @@ The top takes the block as a hard macro. `make grade_1g_views` writes these view
 | `pershore_fpc.v`, `pershore_fpc_physical.v` | final netlist without and with taps and fill, the second with supply connections |
 | `pershore_fpc_func.sdc`, `pershore_fpc_shift.sdc` | the constraints the block was closed to, written from the routed design |
 
-The models' setup and hold arcs include the block's 5% derates and leave out clock uncertainty. Their clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as it does any cell's. From run 17's layout the grade's views read back +94.7 ps of setup at SS and +7.4 ps of hold at FF, as at sign-off (`runs/18_grade_release.rst`). From the layout of run 14 the release 1.1 views read back +87.8 ps of setup at SS and +6.2 ps of hold at FF, against +88.0 ps and +6.2 ps at sign-off (`runs/14_outliers_release.rst`). Release 1.0's read back +261.8 ps and +6.2 ps (`runs/12_release.rst`).
+The models' setup and hold arcs include the block's 5% derates and leave out clock uncertainty. Their clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as it does any cell's. From run 20's layout revision B's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF, against +111.3 ps and +7.4 ps at sign-off. From run 17's layout the grade's views read back +94.7 ps of setup at SS and +7.4 ps of hold at FF, as at sign-off (`runs/18_grade_release.rst`). From the layout of run 14 the release 1.1 views read back +87.8 ps of setup at SS and +6.2 ps of hold at FF, against +88.0 ps and +6.2 ps at sign-off (`runs/14_outliers_release.rst`). Release 1.0's read back +261.8 ps and +6.2 ps (`runs/12_release.rst`).
 
 ## Release
 
@@ -130,9 +139,9 @@ The RTL is frozen at commit `44a4107`, and since release 1.0 every RTL change is
 | `model/` | the Python reference model, its decoder and tests, and the vector generator |
 | `tests/cases/` | the generated vectors |
 | `constraints/` | the SDC of the `func` and `shift` modes, and the period and crossing bound of each speed grade |
-| `flow/` | one Tcl script a stage, and the settings by stage; `outliers_*` are the release 1.1 ECO stages, and `grade_1g*` the 1 GHz grade's make targets and settings |
-| `scripts/` | the project's own checks, and the scripts that the ECO and the grade run (patch, pin table, design files) and the power comparison |
-| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO and of the 1 GHz grade, and the locked limits of 1.0 and of the grade |
+| `flow/` | one Tcl script a stage, and the settings by stage; `outliers_*` are the release 1.1 ECO stages, `grade_1g*` the 1 GHz grade's make targets and settings, `grade_1g_spares*` revision B's, and `spares.tcl` its spare stage |
+| `scripts/` | the project's own checks (the spare check among them), and the scripts that the ECO and the grade run (patch, pin table, design files) and the power comparison |
+| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1 GHz grade and of its revision B, and the locked limits of 1.0 and of the grade |
 | `tools/` | the tool commands, the synthesis script and the tool notes |
 | `runs/` | the runs table, `signoff.csv` and a record of each run that decided something |
 | `doc/` | the specification and the integration notes |
