@@ -80,7 +80,7 @@ After detailed placement 83,394 logic cells are placed (81,270 in the grade, plu
 First route
 -----------
 
-The same run went on to the ECO stage with no change. The router ended with no violation.
+The same run went on to the ECO stage with no change. The router ended with no violation and no overflow, and the congestion report lists 6 gcell edges over the adjusted capacity (8 in the grade's first route).
 
 .. code-block:: text
 

@@ -18,3 +18,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 16_grade_power_grid,signoff power and ir,,,,,0,14230
 17_grade_signoff,signoff,94.7,0.0,7.4,0,0,14230
 18_grade_release,release,94.7,0.0,7.4,0,0,14230
+19_spares_first_layout,detail_place,71.8,0.0,3.3,0,,
+20_spares_signoff,signoff,111.3,0.0,7.4,0,0,14528
+21_spares_release,release,111.3,0.0,7.4,0,0,14528

@@ -51,11 +51,18 @@ Revision B's figures come from run 20, its whole sign-off (`make grade_1g_spares
 
 ## Status
 
-The 1 GHz grade is **signed off**. Run 17 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g.toml` with 29 checks passing, `frozen` (ports, pins, pin order and outline against release 1.0's routed DEF) and the three goals among them. The project's own checks (`scripts/project_checks.sh`) failed there once, because the four-state run was handed the grade's design file and could not find the RTL. With release 1.1's design file handed over instead, all six pass on run 17's layout. Run 18, one `make grade_1g_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `d88db65` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 17's recorded figures compared), and every project check passed in it. The same checkout rebuilt release 1.0's and release 1.1's routed DEFs with the SHA-256 values recorded before the grade's work began, and the grade's views read back clean (`runs/18_grade_release.rst`). The power grid at the grade's 50.41 mW is in `runs/16_grade_power_grid.rst`, and no other closure step was needed after the first layout (`runs/15_grade_first_layout.rst`).
+Revision B of the 1 GHz grade is **signed off**. Run 20 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g_spares.toml` with 29 checks passing, `frozen` (ports, pins, pin order and outline against release 1.0's routed DEF) and the three goals among them, and all seven project checks passed on its layout, the spare check among them (`runs/20_spares_signoff.rst`). Run 21, one `make grade_1g_spares_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `8c35f6a` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 20's recorded figures compared) with every project check passing. The same checkout rebuilt the routed DEFs of releases 1.0 and 1.1 and of the grade's first layout with their recorded SHA-256 values and revision B's bit for bit, and revision B's views read back clean (`runs/21_spares_release.rst`). The spare stage needed one change after its first try, recorded with the first placement (`runs/19_spares_first_layout.rst`).
+
+The 1 GHz grade's first layout is **signed off** as well. Run 17 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g.toml` with 29 checks passing, `frozen` (ports, pins, pin order and outline against release 1.0's routed DEF) and the three goals among them. The project's own checks (`scripts/project_checks.sh`) failed there once, because the four-state run was handed the grade's design file and could not find the RTL. With release 1.1's design file handed over instead, all six pass on run 17's layout. Run 18, one `make grade_1g_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `d88db65` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 17's recorded figures compared), and every project check passed in it. The same checkout rebuilt release 1.0's and release 1.1's routed DEFs with the SHA-256 values recorded before the grade's work began, and the grade's views read back clean (`runs/18_grade_release.rst`). The power grid at the grade's 50.41 mW is in `runs/16_grade_power_grid.rst`, and no other closure step was needed after the first layout (`runs/15_grade_first_layout.rst`).
 
 Release 1.1 stays signed off as runs 13 and 14 record it (`runs/14_outliers_release.rst`), and release 1.0 as run 11 and `runs/12_release.rst` record it. `make outliers_signoff` and `make signoff` rebuild them. `tb/pending` holds only the locked row that allows later releases to list items of the 1.0 bench, and no item is open.
 
 What remains weak or unchecked:
+
+- Revision B's spares have not been used: no metal-only fix has been made or timed on its database, and the spare gates carry no timing path.
+- The plan put two of the four kept-out groups in the channels between a lane's SRAMs. The spare stage puts all four there, folded into three rows, because a one-row group does not fit a channel and the groups moved along the rows left 22 cells beyond the 20 um reach (run 19).
+- Revision B's spares cost 0.53 mW of power, against about 0.22 mW in the plan, mostly in the clock tree that drives the 192 spare flops, and 13.8 ps of insertion delay (327.3 ps against 350 ps), whose cause was not traced.
+- Revision B's core chains are 13 flops longer than the first layout's, so a scan pattern set made for one does not fit the other.
 
 - The block is about 80% above the planned 50,000 placed cells with two lanes, mostly the two 64-entry code tables of each lane and the builder's storage (`runs/00_first_synthesis.rst`). Three lanes would be further off, so `LANES` stays 2.
 - Hold at FF is +7.4 ps in the grade and +6.2 ps in releases 1.0 and 1.1. Flat timing at the top may read a few ps less.
@@ -114,15 +121,17 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 
 ## Release
 
-The 1 GHz grade is commit `d88db65`, the checkout of run 18. Its layout is rebuilt from a clean checkout by `make grade_1g_signoff` into `build/1g/` (`build/1g/pershore_fpc.gds`, the routed database `10_eco.odb` with its DEF, and the hand-off report `build/1g/reports/handoff_report.txt`, whose release copy is `runs/17_handoff_report.txt`), and its views by `make grade_1g_views`. Its RTL and bench are release 1.1's, which make patches in `build/outliers/src/`. The commits after `d88db65` change only documents and run records.
+Revision B of the 1 GHz grade is commit `8c35f6a`, the checkout of run 21. Its layout is rebuilt from a clean checkout by `make grade_1g_spares_signoff` into `build/1g_spares/` (`build/1g_spares/pershore_fpc.gds`, the routed database `10_eco.odb` with its DEF, the picture `spares_layout.png`, and the hand-off report `build/1g_spares/reports/handoff_report.txt`, whose release copy is `runs/20_handoff_report.txt`), and its views and table of spare cells by `make grade_1g_spares_views`. It reuses the grade's synthesized netlist and global placement in `build/1g/`. The commits after `8c35f6a` change documents and run records and add the hand-run target `grade_1g_spares_check_broken`, none of which enters a layout.
+
+The first layout of the 1 GHz grade is commit `d88db65`, the checkout of run 18. Its layout is rebuilt from a clean checkout by `make grade_1g_signoff` into `build/1g/` (`build/1g/pershore_fpc.gds`, the routed database `10_eco.odb` with its DEF, and the hand-off report `build/1g/reports/handoff_report.txt`, whose release copy is `runs/17_handoff_report.txt`), and its views by `make grade_1g_views`. Its RTL and bench are release 1.1's, which make patches in `build/outliers/src/`. The commits after `d88db65` change only documents and run records.
 
 Release 1.1 is commit `fda3087`, the checkout of run 14. Its layout is rebuilt from a clean checkout by `make outliers_signoff` into `build/outliers/` (`build/outliers/pershore_fpc.gds`, the routed database `15_repair.odb` with its DEF, and the hand-off report `build/outliers/reports/handoff_report.txt`, whose release copy is `runs/13_handoff_report.txt`), and its views by `make outliers_views`. The RTL and bench of 1.1 are the frozen 1.0 sources with `eco/outliers_rtl.patch` and `eco/outliers_bench.patch` applied, which make does in `build/outliers/src/`.
 
 Release 1.0 is commit `a0e1a92` (tagged `v1.0` where the tag was kept). Its layout is the one that run 11 signed off, rebuilt from a clean checkout by `make signoff`, and its views come from that layout with `make views`, both into `build/` (`build/pershore_fpc.gds`, `build/views/`, and the hand-off report `build/reports/handoff_report.txt`, whose release copy is `runs/11_handoff_report.txt`). `signoff run signoff/pershore_fpc.toml --release` passed on it (SIGNOFF PASS, 29 checks), as `runs/12_release.rst` records.
 
-Since those releases, `rtl/`, `eco/`, `model/`, `tests/` and the bench are unchanged (`tb/` gained only the locked pending list). The constraints now read the core period, its uncertainty and the crossing bound from `constraints/grade.tcl`, and the floorplan and power stages gained steps that only the grade's settings turn on. A clean checkout of `d88db65` rebuilds release 1.0's routed DEF and release 1.1's with the SHA-256 values of runs 11, 13 and 14 (`runs/18_grade_release.rst`).
+Since those releases, `rtl/`, `eco/`, `model/`, `tests/` and the bench are unchanged (`tb/` gained only the locked pending list). The constraints now read the core period, its uncertainty and the crossing bound from `constraints/grade.tcl`, the floorplan and power stages gained steps that only the grade's settings turn on, and the spare stage runs only in revision B's build. A clean checkout of `d88db65` rebuilds release 1.0's routed DEF and release 1.1's with the SHA-256 values of runs 11, 13 and 14 (`runs/18_grade_release.rst`).
 
-The integration notes for the chip, `doc/integration.rst`, describe release 1.1 and, in a section of their own, the 1 GHz grade.
+The integration notes for the chip, `doc/integration.rst`, describe release 1.1 and, in sections of their own, the 1 GHz grade and its revision B. A clean checkout of `8c35f6a` rebuilds the routed DEFs of releases 1.0 and 1.1 and of the grade's first layout with the SHA-256 values of runs 11 to 18 (`runs/21_spares_release.rst`).
 
 ## RTL freeze
 
