@@ -29,6 +29,8 @@ The project's checks, the spare check among them, passed on the same layout:
    PASS  pershore_fpc_spares  PASS spare check: 6 of 6 passed, 11.8 s
    project checks: 0 failed, 0 open
 
+A query of the routed database (``10_eco.odb``) found the 1,920 spare gates and ties and the 96 low-tie nets ``dont_touch``, no spare flop ``dont_touch``, and all 2,112 spares FIRM, as the spare stage left them. The DEF that the spare check reads carries no ``dont_touch``, so the check itself does not see that attribute.
+
 The insertion check's 20,593 ``clk`` sinks are the grade's 20,401 and the 192 spare flops (S1), and the scan flush shifted through all 20,686 chained flops (S2).
 
 The new checks were seen to fail on bad inputs. ``make grade_1g_spares_check_broken`` runs the spare check on two broken copies of this routed DEF, and both failed where they must:
