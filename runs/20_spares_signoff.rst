@@ -73,7 +73,7 @@ The spares add 2,112 of the 2,573 more placed cells and 254.7 of the 298 um2. Th
 
 Power rose by 0.53 mW (1.0%), against about 0.22 mW estimated in the plan. The clock network draws 0.32 mW more (4.86 to 5.18 mW) and the sequential cells 0.20 mW more (10.76 to 10.96 mW), and leakage rose by 0.03 mW (1.940 to 1.968 mW). The estimate counted the spare flops' clock pins but not the tree buffers that drive them. The IR drop is unchanged to the reported digit: its worst points sit at the histogram SRAMs, whose estimated current sets them.
 
-The insertion delay rose by 13.8 ps, to 22.7 ps below the 350 ps limit. The tree builder built the tree anew with the 192 more sinks, and the latest pin moved from lane 1's histogram SRAM to lane 0's. The cause of the 13.8 ps was not traced further.
+The insertion delay rose by 13.8 ps, to 22.7 ps below the 350 ps limit. The tree builder built the tree anew with the 192 more sinks (563 tree buffers against 541), and the latest pin moved from lane 1's histogram SRAM to lane 0's. Traced back from lane 0's histogram SRAM clock pin, that branch has one more buffer level below its clock gate than in the grade (nine cells from the port against eight), and its leaf net carries 50 loads against 40. The mean clock arrival at sign-off rose by 8 ps (209.9 to 217.9 ps at SS), so the whole tree is a little deeper, not only that branch.
 
 Not checked
 -----------

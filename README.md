@@ -61,7 +61,7 @@ What remains weak or unchecked:
 
 - Revision B's spares have not been used: no metal-only fix has been made or timed on its database, and the spare gates carry no timing path.
 - The plan put two of the four kept-out groups in the channels between a lane's SRAMs. The spare stage puts all four there, folded into three rows, because a one-row group does not fit a channel and the groups moved along the rows left 22 cells beyond the 20 um reach (run 19).
-- Revision B's spares cost 0.53 mW of power, against about 0.22 mW in the plan, mostly in the clock tree that drives the 192 spare flops, and 13.8 ps of insertion delay (327.3 ps against 350 ps), whose cause was not traced.
+- Revision B's spares cost 0.53 mW of power, against about 0.22 mW in the plan, mostly in the clock tree that drives the 192 spare flops, and 13.8 ps of insertion delay (327.3 ps against 350 ps): the tree builder gave the branch to lane 0's histogram SRAM one more buffer level with the 192 more sinks (`runs/20_spares_signoff.rst`).
 - Revision B's core chains are 13 flops longer than the first layout's, so a scan pattern set made for one does not fit the other.
 
 - The block is about 80% above the planned 50,000 placed cells with two lanes, mostly the two 64-entry code tables of each lane and the builder's storage (`runs/00_first_synthesis.rst`). Three lanes would be further off, so `LANES` stays 2.
