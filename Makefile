@@ -126,8 +126,9 @@ placed_check: global_place
 # coverage and mutants, the flow through stitched global placement with its checks, equivalence
 # of that netlist with the RTL, the early sign-off of the placed layout, the release 1.1
 # model and bench on the patched sources, the 1 GHz grade through stitched global placement
-# with its floorplan and scan check and its early sign-off, and the grade's revision B through its
-# spare stage and scan stitching with the same check and its own early sign-off.
+# with its floorplan and scan check and its early sign-off, the grade's revision B through its
+# spare stage and scan stitching with the same check and its own early sign-off, and the release
+# 1.2 model and bench on their patched sources.
 SIGNOFF_CONFIG := signoff/pershore_fpc.toml
 CORES ?= 8
 
@@ -142,6 +143,7 @@ test:
 	$(MAKE) outliers_test
 	$(MAKE) grade_1g_early
 	$(MAKE) grade_1g_spares_early
+	$(MAKE) drop_clear_test
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
@@ -171,4 +173,5 @@ include flow/views.mk
 include flow/outliers.mk
 include flow/grade_1g.mk
 include flow/grade_1g_spares.mk
+include flow/drop_clear.mk
 include flow/spares_picture.mk

@@ -4,7 +4,7 @@
 # routed database. A stage reruns when the content of its inputs changes.
 OUTLIERS = $(BUILD)/outliers
 OUTLIERS_SOURCES = $(OUTLIERS)/src
-OUTLIERS_PATCHES = $(sort $(wildcard eco/*.patch))
+OUTLIERS_PATCHES = eco/outliers_bench.patch eco/outliers_rtl.patch
 FROZEN_SOURCES = rtl tb model tests sim design.json
 OUTLIERS_COMMON = flow/load.tcl flow/settings.tcl flow/outliers_settings.tcl $(SDC) $(SHIFT_SDC) constraints/grade.tcl
 OUTLIERS_STAGE_ENV = FLOW_SETTINGS=$(FLOW_SETTINGS) OUTLIERS_SETTINGS=flow/outliers_settings.tcl
