@@ -20,6 +20,8 @@ PASSABLE = r"(BUF|HB|INV|CKINV)"
 INVERTER = re.compile(r"(INV|CKINV)")
 SWAPPED = {"E", "W", "FE", "FW"}
 EXAMPLES = 10
+PATCH_COLUMNS = ["gate", "kind", "instance", "pin", "net"]
+MOVE = "move"
 
 
 def read_layout(path):
@@ -68,6 +70,25 @@ def read_layout(path):
     return {"components": components, "nets": nets}
 
 
+def read_patch(path):
+    """Rows of the ECO stage's patch table by line number, and the lines that do not read as a row."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"FAIL spare check: {error}")
+    if not lines or lines[0].split("\t") != PATCH_COLUMNS:
+        raise SystemExit(f"FAIL spare check: {path} does not begin with the header {' '.join(PATCH_COLUMNS)}")
+    rows = []
+    unread = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(PATCH_COLUMNS) or not all(fields) or any(re.search(r"\s", field) for field in fields):
+            unread.append(f"line {number} of {path} is unread: {line[:120]!r}")
+        else:
+            rows.append((number, dict(zip(PATCH_COLUMNS, fields))))
+    return rows, unread
+
+
 def report(name, failures, figure):
     print(f"{'FAIL' if failures else 'PASS'} spare {name}: {figure}")
     for failure in failures[:EXAMPLES]:
@@ -83,8 +104,11 @@ def main():
     parser.add_argument("--routed", required=True, help="routed DEF")
     parser.add_argument("--spares", required=True, help="DEF written by the spare stage")
     parser.add_argument("--table", required=True, help="spare cell table to write")
+    parser.add_argument("--patch", help="patch table of the ECO stage, read only")
     arguments = parser.parse_args()
     started = time.monotonic()
+    if arguments.patch and pathlib.Path(arguments.patch).resolve() == pathlib.Path(arguments.table).resolve():
+        raise SystemExit(f"FAIL spare check: the spare cell table would overwrite the patch table {arguments.patch}")
 
     try:
         settings = read_settings(arguments.settings, SETTINGS)
@@ -99,7 +123,9 @@ def main():
     unknown = sorted({item["cell"] for item in components.values()} - set(cells))
     if unknown:
         raise SystemExit(f"FAIL spare check: masters without a LEF: {unknown[:EXAMPLES]}")
-    print(f"spares of {arguments.routed} against {arguments.spares}")
+    print(f"spares of {arguments.routed} against {arguments.spares}" +
+          (f" with the patch {arguments.patch}" if arguments.patch else ""))
+    net_of, driver = index_nets(routed, cells)
 
     def pins(cell, direction):
         return [pin for pin, item in cells[cell]["pins"].items() if item["direction"] == direction]
@@ -139,6 +165,53 @@ def main():
         failures.insert(0, f"{len(whole)} whole groups, not {columns * rows}")
     verdicts["groups"] = report("groups", failures, figure)
 
+    # PATCH TABLE
+    # Rows on a spare give the pins of a used spare, the other rows the pins of ordinary cells
+    # that the patch moved. The rule itself is reported after the reach.
+    used_spares = {}
+    listed = {}
+    patch_failures = []
+    if arguments.patch:
+        rows, patch_failures = read_patch(arguments.patch)
+        if not rows:
+            patch_failures.append(f"no rows in {arguments.patch}")
+        for number, row in rows:
+            gate, kind, name, pin, net = (row[column] for column in PATCH_COLUMNS)
+            where = f"line {number}, {name} {pin}"
+            if name not in components:
+                patch_failures.append(f"{where}: no such instance")
+                continue
+            cell = components[name]["cell"]
+            if pin not in pins(cell, "INPUT") + pins(cell, "OUTPUT"):
+                patch_failures.append(f"{where}: {cell} has no signal pin {pin}")
+                continue
+            if (name, pin) in listed:
+                patch_failures.append(f"{where}: listed again")
+                continue
+            listed[(name, pin)] = net
+            if name in spares and name not in present:
+                patch_failures.append(f"{where}: {name} is no spare of the settings")
+            elif name in present and cell.startswith("TIELO"):
+                patch_failures.append(f"{where}: the low tie of {present[name]['group']} stays on its tie net")
+            elif name in present:
+                if cell.startswith("SDFH") and pin not in ("D", "QN"):
+                    patch_failures.append(f"{where}: a spare flop gives the patch only D and QN")
+                if gate == MOVE:
+                    patch_failures.append(f"{where}: a used spare is listed under its gate, not {MOVE}")
+                if kind.lower() not in (cell.lower(), cell.removesuffix(suffix).lower()):
+                    patch_failures.append(f"{where}: listed as {kind}, is {cell}")
+                if used_spares.setdefault(name, gate) != gate:
+                    patch_failures.append(f"{where}: listed under {gate} and {used_spares[name]}")
+            else:
+                if gate != MOVE:
+                    patch_failures.append(f"{where}: a moved pin is listed under {MOVE}, not {gate}")
+                if kind != cell:
+                    patch_failures.append(f"{where}: listed as {kind}, is {cell}")
+    listed_on = {}
+    for (name, pin), net in listed.items():
+        listed_on.setdefault(net, set()).add((name, pin))
+    unused = "unused " if arguments.patch else ""
+
     # REACH
     # Centre to centre, Manhattan. The grid's bucket is the reach, so the nearest spare within
     # reach always lies in the 3 x 3 buckets around a cell, and only a cell out of reach is
@@ -155,21 +228,6 @@ def main():
     def bucket(x, y):
         return int(x // reach), int(y // reach)
 
-    kinds = {kind + suffix: [] for kind in mix}
-    grid = {cell: {} for cell in kinds}
-    for name, item in spares.items():
-        if item["cell"] in kinds and item["at"] is not None:
-            x, y = centre(item)
-            kinds[item["cell"]].append((x, y, name))
-            grid[item["cell"]].setdefault(bucket(x, y), []).append((x, y))
-    around = {cell: {} for cell in kinds}
-
-    def candidates(cell, key):
-        if key not in around[cell]:
-            around[cell][key] = [spot for dx in (-1, 0, 1) for dy in (-1, 0, 1)
-                                 for spot in grid[cell].get((key[0] + dx, key[1] + dy), [])]
-        return around[cell][key]
-
     left_out = {}
     logic = []
     unplaced = []
@@ -183,18 +241,40 @@ def main():
             unplaced.append(name)
         else:
             logic.append((name, *centre(item)))
-    worst = {cell: (0.0, None) for cell in kinds}
-    far = {cell: [] for cell in kinds}
-    for name, x, y in logic:
-        key = bucket(x, y)
-        for cell, spots in kinds.items():
-            distance = min((abs(x - spot_x) + abs(y - spot_y) for spot_x, spot_y in candidates(cell, key)), default=math.inf)
-            if distance > reach:
-                distance = min((abs(x - spot_x) + abs(y - spot_y) for spot_x, spot_y, _ in spots), default=math.inf)
-            if distance > worst[cell][0]:
-                worst[cell] = (distance, name)
-            if distance > reach + 1e-6:
-                far[cell].append(name)
+
+    def measure(names):
+        """Spares of each kind among these, and the worst distance to them and the cells out of reach."""
+        kinds = {kind + suffix: [] for kind in mix}
+        grid = {cell: {} for cell in kinds}
+        for name in names:
+            item = spares[name]
+            if item["cell"] in kinds and item["at"] is not None:
+                x, y = centre(item)
+                kinds[item["cell"]].append((x, y, name))
+                grid[item["cell"]].setdefault(bucket(x, y), []).append((x, y))
+        around = {cell: {} for cell in kinds}
+        worst = {cell: (0.0, None) for cell in kinds}
+        far = {cell: [] for cell in kinds}
+        for name, x, y in logic:
+            key = bucket(x, y)
+            for cell, spots in kinds.items():
+                if key not in around[cell]:
+                    around[cell][key] = [spot for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                                         for spot in grid[cell].get((key[0] + dx, key[1] + dy), [])]
+                distance = min((abs(x - spot_x) + abs(y - spot_y) for spot_x, spot_y in around[cell][key]),
+                               default=math.inf)
+                if distance > reach:
+                    distance = min((abs(x - spot_x) + abs(y - spot_y) for spot_x, spot_y, _ in spots), default=math.inf)
+                if distance > worst[cell][0]:
+                    worst[cell] = (distance, name)
+                if distance > reach + 1e-6:
+                    far[cell].append(name)
+        return kinds, worst, far
+
+    kinds, worst, far = measure([name for name in spares if name not in used_spares])
+    if arguments.patch:
+        _, worst_all, _ = measure(spares)
+        used_kind = {cell: sum(1 for name in used_spares if spares[name]["cell"] == cell) for cell in kinds}
 
     failures = [f"{name} is not placed" for name in unplaced]
     if not logic:
@@ -202,18 +282,24 @@ def main():
     lines = []
     for cell, (distance, name) in worst.items():
         if far[cell]:
-            failures.append(f"{len(far[cell])} cells more than {reach:g} um from every {cell}")
-        if name is None:
-            lines.append(f"    {cell:<22} no spare of the kind")
-            continue
-        x, y = next((x, y) for cell_name, x, y in logic if cell_name == name)
-        nearest = min(kinds[cell], key=lambda spot: abs(x - spot[0]) + abs(y - spot[1]))[2]
-        lines.append(f"    {cell:<22} worst {distance:6.3f} um at {name} ({components[name]['cell']}, centre "
-                     f"{x:.3f} {y:.3f}), nearest {nearest}")
+            failures.append(f"{len(far[cell])} cells more than {reach:g} um from every {unused}{cell}")
+        if name is None or not kinds[cell]:
+            lines.append(f"    {cell:<22} no {unused}spare of the kind")
+        else:
+            x, y = next((x, y) for cell_name, x, y in logic if cell_name == name)
+            nearest = min(kinds[cell], key=lambda spot: abs(x - spot[0]) + abs(y - spot[1]))[2]
+            lines.append(f"    {cell:<22} worst {distance:6.3f} um at {name} ({components[name]['cell']}, centre "
+                         f"{x:.3f} {y:.3f}), nearest {nearest}")
+        if arguments.patch:
+            lines.append(f"    {'':<22} worst {worst_all[cell][0]:6.3f} um counting the used spares, "
+                         f"{used_kind[cell]} used, {len(kinds[cell])} left")
     worst_cell = max(worst, key=lambda cell: worst[cell][0])
     beyond = {name for names in far.values() for name in names}
-    figure = (f"{len(logic)} placed logic cells, {len(beyond)} beyond {reach:g} um of a spare of some kind, "
-              f"worst {worst[worst_cell][0]:.3f} um ({worst_cell})")
+    figure = (f"{len(logic)} placed logic cells, {len(beyond)} beyond {reach:g} um of {'an unused' if arguments.patch else 'a'} "
+              f"spare of some kind, worst {worst[worst_cell][0]:.3f} um ({worst_cell})")
+    if arguments.patch:
+        worst_all_cell = max(worst_all, key=lambda cell: worst_all[cell][0])
+        figure += f", {worst_all[worst_all_cell][0]:.3f} um ({worst_all_cell}) counting the {len(used_spares)} used spares"
     verdicts["reach"] = report("reach", failures, figure)
     print("\n".join(lines))
     if beyond:
@@ -222,13 +308,69 @@ def main():
     print(f"    (the tap {settings['tap_master']}, the filler cells {settings['filler_cells']}, "
           f"DECAP*, TIEHI*, TIELO* and the macros {' '.join(sorted(macro_cells))})")
 
+    # PATCH
+    # A used gate's output drives a net of the patch alone, so every other pin on it must be in
+    # the table. A used flop's QN keeps its place in the scan chain, so SI pins, the buffers and
+    # inverters of the chain and a scan_out port need no row there.
+    if arguments.patch:
+        failures = patch_failures
+        for name in sorted(used_spares):
+            cell = spares[name]["cell"]
+            signals = ["D", "QN"] if cell.startswith("SDFH") else pins(cell, "INPUT") + pins(cell, "OUTPUT")
+            for pin in signals:
+                if (name, pin) not in listed:
+                    failures.append(f"{name} {pin} is on {net_of.get((name, pin), 'no net')}, not in the table")
+
+        spare_pins = moved_pins = off = 0
+        for (name, pin), net in sorted(listed.items()):
+            if name in used_spares:
+                spare_pins += 1
+            else:
+                moved_pins += 1
+            found = net_of.get((name, pin))
+            if found != net:
+                off += 1
+                failures.append(f"{name} {pin} is on {found or 'no net'}, not {net}")
+            elif net not in driver and not any(other == "PIN" for other, _ in nets[net]):
+                failures.append(f"{net} has no driver for {name} {pin}")
+
+        for name in sorted(used_spares):
+            cell = spares[name]["cell"]
+            for pin in pins(cell, "OUTPUT"):
+                net = net_of.get((name, pin))
+                if net is None or listed.get((name, pin)) != net:
+                    continue
+                sources = [(other, other_pin) for other, other_pin in nets[net]
+                           if other != "PIN" and other_pin in pins(components[other]["cell"], "OUTPUT")]
+                if len(sources) > 1:
+                    failures.append(f"{net} has {len(sources)} drivers: "
+                                    + " ".join(f"{other} {other_pin}" for other, other_pin in sources))
+                for other, other_pin in nets[net]:
+                    if (other, other_pin) in sources or listed.get((other, other_pin)) == net:
+                        continue
+                    if other == "PIN":
+                        chain = other_pin.startswith("scan_out")
+                    else:
+                        chain = other_pin == "SI" or re.match(PASSABLE, components[other]["cell"])
+                    if cell.startswith("SDFH") and chain:
+                        continue
+                    failures.append(f"{net}, driven by {name} {pin}, carries {other} {other_pin}, which is not in the table")
+
+        counts = {}
+        for name in used_spares:
+            kind = spares[name]["cell"].removesuffix(suffix)
+            counts[kind] = counts.get(kind, 0) + 1
+        figure = (f"{len(used_spares)} used spares for {len(set(used_spares.values()))} gates of the patch ("
+                  + ", ".join(f"{kind} {counts[kind]}" for kind in mix if kind in counts) +
+                  f"), {spare_pins} of their pins and {moved_pins} moved pins checked, {off} off their listed net")
+        verdicts["patch"] = report("patch", failures, figure)
+
     # TIES
-    net_of, _ = index_nets(routed, cells)
     by_group = {}
     for name, item in present.items():
         by_group.setdefault(item["group"], []).append(name)
     failures = []
-    gate_inputs = flop_inputs = off = foreign = 0
+    gate_inputs = flop_inputs = off = foreign = carried = 0
     for group, members in by_group.items():
         tie = f"spare_{group}_tielox1_1"
         net = net_of.get((tie, "L"))
@@ -239,6 +381,8 @@ def main():
             failures.append(f"{tie} L drives {net}, not spare_{group}_tie_lo")
         wanted = {(tie, "L")}
         for name in members:
+            if name in used_spares:
+                continue
             cell = spares[name]["cell"]
             if cell.startswith("SDFH"):
                 wanted.add((name, "D"))
@@ -247,16 +391,20 @@ def main():
                 wanted.update((name, pin) for pin in pins(cell, "INPUT"))
                 gate_inputs += len(pins(cell, "INPUT"))
         connected = set(nets[net])
+        allowed = listed_on.get(net, set())
         off += len(wanted - connected)
-        foreign += len(connected - wanted)
+        foreign += len(connected - wanted - allowed)
+        carried += len(connected & allowed)
         for name, pin in sorted(wanted - connected):
             failures.append(f"{name} {pin} is on {net_of.get((name, pin), 'no net')}, not {net}")
-        for name, pin in sorted(connected - wanted):
+        for name, pin in sorted(connected - wanted - allowed):
             where = "port" if name == "PIN" else "driver" if pin in pins(components[name]["cell"], "OUTPUT") else \
                 "pin of the group" if name in members else "pin outside the group"
             failures.append(f"{net} has another {where}: {name} {pin}")
     figure = (f"{len(by_group)} low tie nets for {gate_inputs} gate inputs and {flop_inputs} flop D pins, {off} of "
               f"these pins off their own group's net, {foreign} other pins or drivers on the nets")
+    if arguments.patch:
+        figure += f", {carried} pins of the patch table on the nets, {len(used_spares)} used spares left to the patch"
     verdicts["ties"] = report("ties", failures, figure)
 
     # OPEN OUTPUTS
@@ -264,7 +412,7 @@ def main():
     alone = floating = 0
     for name in present:
         cell = spares[name]["cell"]
-        if cell.startswith("SDFH") or cell.startswith("TIELO"):
+        if cell.startswith("SDFH") or cell.startswith("TIELO") or name in used_spares:
             continue
         for pin in pins(cell, "OUTPUT"):
             net = net_of.get((name, pin))
@@ -275,6 +423,9 @@ def main():
             else:
                 failures.append(f"{name} {pin} drives {net} with {len(nets[net]) - 1} other pins")
     figure = f"{floating + alone + len(failures)} gate and high tie outputs, {floating} without a net, {alone} alone on a net"
+    if arguments.patch:
+        gates = sum(1 for name in used_spares if not spares[name]["cell"].startswith("SDFH"))
+        figure += f", the outputs of {gates} used gates left to the patch"
     verdicts["outputs"] = report("outputs", failures, figure)
 
     # FLOPS
@@ -375,11 +526,12 @@ def main():
     order = sorted((name for name in present if spares[name]["at"] is not None),
                    key=lambda name: (present[name]["row"], present[name]["column"], spares[name]["at"][0]))
     with open(table, "w") as out:
-        out.write("instance\tmaster\tgroup\tcolumn\trow\tx_um\ty_um\torient\n")
+        out.write("instance\tmaster\tgroup\tcolumn\trow\tx_um\ty_um\torient" + ("\tused" if arguments.patch else "") + "\n")
         for name in order:
             item = spares[name]
             out.write(f"{name}\t{item['cell']}\t{present[name]['group']}\t{present[name]['column']}\t"
-                      f"{present[name]['row']}\t{item['at'][0]:.3f}\t{item['at'][1]:.3f}\t{item['orient']}\n")
+                      f"{present[name]['row']}\t{item['at'][0]:.3f}\t{item['at'][1]:.3f}\t{item['orient']}" +
+                      (f"\t{used_spares.get(name, '')}" if arguments.patch else "") + "\n")
     print(f"{len(order)} spare cells written to {table}")
 
     failed = [name for name, verdict in verdicts.items() if not verdict]

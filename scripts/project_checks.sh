@@ -12,9 +12,11 @@ checks="$(dirname "$routed")/checks"
 pending=tb/pending
 settings="${FLOW_SETTINGS:-flow/settings.tcl}"
 # START_DEF is the layout at the start of placement, and SPARE_PATTERN names spare cells, which
-# then have a check of their own.
+# then have a check of their own. After a metal-only patch, SPARES_PATCH names its table of
+# used spares.
 start="${START_DEF:-$build/4_scan_swap.def}"
 spares="${SPARE_PATTERN:-}"
+spares_patch="${SPARES_PATCH:-}"
 failed=0
 open=0
 
@@ -69,7 +71,7 @@ judge pershore_fpc_xcheck $? "$(grep -E 'PASS|FAIL' "$checks/xcheck.log" | tail 
 # SPARE CELLS
 if [ -n "$spares" ]; then
     make --no-print-directory spares_check BUILD="$build" FLOW_SETTINGS="$settings" SPARES_ROUTED_DEF="$routed.def" \
-        > "$checks/spares.log" 2>&1
+        SPARES_TABLE="$(dirname "$routed")/reports/spare_cells.tsv" SPARES_PATCH="$spares_patch" > "$checks/spares.log" 2>&1
     judge pershore_fpc_spares $? "$(grep -E 'PASS|FAIL' "$checks/spares.log" | tail -1)"
 fi
 
