@@ -175,3 +175,24 @@ drop_clear_views: drop_clear_gds drop_clear_masks drop_clear_spares_check
 	cp $(DROP_CLEAR)/reports/changed_masks.tsv $(DROP_CLEAR)/views/pershore_fpc_masks.tsv
 	$(GRADE_1G_SPARES_MAKE) $(GRADE_1G_SPARES)/views/pershore_fpc.lef
 	cmp $(DROP_CLEAR)/views/pershore_fpc.lef $(GRADE_1G_SPARES)/views/pershore_fpc.lef
+
+# DRC OF THE CHANGED WINDOWS
+# The sign-off's DRC checks a draw of 59 of the die's 294 windows, so further draws with other
+# seeds, each in its own folder, are run until every window that the changed nets' wires touch
+# has been checked. DROP_CLEAR_SEEDS lists the seeds that the release needed.
+include scripts/drc_windows.mk
+DROP_CLEAR_SEEDS ?= 1
+DROP_CLEAR_DRAWS = seed0=$(DROP_CLEAR)/signoff/pershore_fpc/drc \
+    $(foreach seed,$(DROP_CLEAR_SEEDS),seed$(seed)=$(DROP_CLEAR)/signoff/drc_seed$(seed)/drc)
+
+.PHONY: drop_clear_drc_draws drop_clear_drc_windows
+
+drop_clear_drc_draws: drop_clear_gds
+	for seed in $(DROP_CLEAR_SEEDS); do \
+	    signoff run $(DROP_CLEAR_CONFIG) --only drc --seed $$seed -j $(CORES) -D build=$(BUILD) \
+	        --out $(DROP_CLEAR)/signoff/drc_seed$$seed || exit 1; \
+	done
+
+drop_clear_drc_windows:
+	$(DRC_WINDOWS) --def $(DROP_CLEAR)/13_final.def --nets $(DROP_CLEAR)/reports/changed_nets.txt \
+	    --table $(DROP_CLEAR)/reports/drc_windows.tsv $(DROP_CLEAR_DRAWS)

@@ -81,7 +81,12 @@ report_checks -path_delay max -corner ss -through $through -group_path_count 5 -
     > ${prefix}_new_setup_ss.txt
 report_checks -path_delay min -corner ff -through $through -group_path_count 5 -digits 1 > ${prefix}_new_hold_ff.txt
 foreach {check corner} {max ss min ff} {
-    set path [lindex [find_timing_paths -path_delay $check -corner $corner -through $through] 0]
-    puts [format "final: new paths, worst %s slack %.1f ps at %s, to %s" $check [sta::time_sta_ui [$path slack]] \
-        [string toupper $corner] [get_full_name [$path pin]]]
+    set worst ""
+    foreach path [find_timing_paths -path_delay $check -corner $corner -through $through -group_path_count 5] {
+        if {$worst eq "" || [$path slack] < [$worst slack]} {
+            set worst $path
+        }
+    }
+    puts [format "final: new paths, worst %s slack %.1f ps at %s in group %s, to %s" $check \
+        [sta::time_sta_ui [$worst slack]] [string toupper $corner] [$worst path_group] [get_full_name [$worst pin]]]
 }

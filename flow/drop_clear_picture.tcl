@@ -38,6 +38,8 @@ dict for {name gate} $used {
     set frame [list [expr {[$box xMin] / $dbu - 0.4}] [expr {[$box yMin] / $dbu - 0.3}] \
         [expr {[$box xMax] / $dbu + 0.4}] [expr {[$box yMax] / $dbu + 0.3}]]
     dict set frames $name $frame
+    lappend spare_xs [lindex $frame 0] [lindex $frame 2]
+    lappend spare_ys [lindex $frame 1] [lindex $frame 3]
     lappend spare_markers "{\"comment\": \"$gate $name\", \"visible\": \"true\", \"shape\": \[[box_shape $frame]\]}"
 }
 # The changed nets' shapes come from the final stage, since this session has no wire iterator.
@@ -60,38 +62,64 @@ if {[llength $net_markers] != [llength $changed]} {
 }
 set marker_file [file rootname $::env(PICTURE)].json
 set file [open $marker_file w]
-puts $file "{\"Changed nets\": {\"violations\": \[\n[join $net_markers ,\n]\n\]},"
-puts $file " \"Used spares\": {\"violations\": \[\n[join $spare_markers ,\n]\n\]}}"
+puts $file "{\"Release 1.2\": {\"violations\": \[\n[join [concat $net_markers $spare_markers] ,\n]\n\]}}"
 close $file
 set chip [$block getChip]
 odb::dbMarkerCategory_fromJSON $chip $marker_file
-foreach {category count} [list "Changed nets" [llength $changed] "Used spares" [dict size $used]] {
-    set found [$chip findMarkerCategory $category]
-    if {$found eq "NULL" || [$found getMarkerCount] != $count} {
-        error "$category: markers read back do not match the $count expected"
-    }
-    gui::select_marker_category $found
+set category [$chip findMarkerCategory "Release 1.2"]
+if {$category eq "NULL" || [$category getMarkerCount] != [llength $changed] + [dict size $used]} {
+    error "markers read back do not match the [llength $changed] changed nets and [dict size $used] used spares"
 }
+gui::select_marker_category $category
 
 # LABELS
+# One label a group, naming the gates it gives, since the used cells of a group stand side by side.
+set group_gates {}
+set group_frames {}
 dict for {name frame} $frames {
-    lassign $frame x0 y0 x1 y1
-    gui::add_label [expr {($x0 + $x1) / 2}] [expr {$y1 + 0.2}] [dict get $used $name] "bottom center" white 9
+    regexp {^spare_(g\d+)_} $name -> group
+    dict lappend group_gates $group [dict get $used $name]
+    dict lappend group_frames $group $frame
+}
+set below 0
+foreach group [lsort [dict keys $group_gates]] {
+    set gates [dict get $group_gates $group]
+    set x0 {}
+    set y0 {}
+    set y1 {}
+    foreach frame [dict get $group_frames $group] {
+        lappend x0 [lindex $frame 0] [lindex $frame 2]
+        lappend y0 [lindex $frame 1]
+        lappend y1 [lindex $frame 3]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$x0] + [tcl::mathfunc::max {*}$x0]) / 2}]
+    set text "$group: [join [lsort $gates] {, }]"
+    if {$below} {
+        gui::add_label $x [expr {[tcl::mathfunc::min {*}$y0] - 0.3}] $text "top center" white 10
+    } else {
+        gui::add_label $x [expr {[tcl::mathfunc::max {*}$y1] + 0.3}] $text "bottom center" white 10
+    }
+    set below [expr {!$below}]
 }
 
+# Routing and supply layers are hidden, so the changed nets' markers stand out over the cells.
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+
 # IMAGES
-# The whole die, and the part that the changed nets span. A failed write is only a warning, so
+# The whole die, and the area around the used spares. A failed write is only a warning, so
 # old pictures are removed first and the new ones looked for after.
 set die [$block getDieArea]
 set margin 4.0
-set detail_margin 6.0
+set detail_margin 12.0
 foreach {picture area width} [list \
     $::env(PICTURE) [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin}] \
         [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin}]] 720 \
-    $::env(DETAIL_PICTURE) [list [expr {[tcl::mathfunc::min {*}$xs] - $detail_margin}] \
-        [expr {[tcl::mathfunc::min {*}$ys] - $detail_margin}] \
-        [expr {[tcl::mathfunc::max {*}$xs] + $detail_margin}] \
-        [expr {[tcl::mathfunc::max {*}$ys] + $detail_margin}]] 900] {
+    $::env(DETAIL_PICTURE) [list [expr {[tcl::mathfunc::min {*}$spare_xs] - $detail_margin}] \
+        [expr {[tcl::mathfunc::min {*}$spare_ys] - $detail_margin}] \
+        [expr {[tcl::mathfunc::max {*}$spare_xs] + $detail_margin}] \
+        [expr {[tcl::mathfunc::max {*}$spare_ys] + $detail_margin}]] 900] {
     file delete $picture
     save_image -area $area -width $width $picture
     if {![file exists $picture]} {

@@ -1,0 +1,1 @@
+DRC_WINDOWS = python3 scripts/drc_windows.py
