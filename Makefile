@@ -128,7 +128,7 @@ placed_check: global_place
 # model and bench on the patched sources, the 1 GHz grade through stitched global placement
 # with its floorplan and scan check and its early sign-off, the grade's revision B through its
 # spare stage and scan stitching with the same check and its own early sign-off, and the release
-# 1.2 model and bench on their patched sources.
+# 1.2 model and bench on their patched sources with the bench's hand-made mutants of the clear.
 SIGNOFF_CONFIG := signoff/pershore_fpc.toml
 CORES ?= 8
 
@@ -144,6 +144,7 @@ test:
 	$(MAKE) grade_1g_early
 	$(MAKE) grade_1g_spares_early
 	$(MAKE) drop_clear_test
+	$(MAKE) drop_clear_mutants
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
@@ -174,4 +175,5 @@ include flow/outliers.mk
 include flow/grade_1g.mk
 include flow/grade_1g_spares.mk
 include flow/drop_clear.mk
+include flow/drop_clear_mutants.mk
 include flow/spares_picture.mk

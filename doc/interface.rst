@@ -1,7 +1,7 @@
 Pershore-FPC interface
 ======================
 
-Pershore-FPC compresses blocks of 16 x 16 x 16 FP32 values with a bound on the absolute error of every value. Blocks arrive on a 128-bit AXI4-Stream input, leave as bit-packed packets on a 128-bit AXI4-Stream output, and software sets up each job through a request and acknowledge register port. This note gives what is seen at the ports and registers of release 1.1, and the stream format, in enough detail to build a decoder and to verify the block against the reference model in ``model/``.
+Pershore-FPC compresses blocks of 16 x 16 x 16 FP32 values with a bound on the absolute error of every value. Blocks arrive on a 128-bit AXI4-Stream input, leave as bit-packed packets on a 128-bit AXI4-Stream output, and software sets up each job through a request and acknowledge register port. This note gives what is seen at the ports and registers of release 1.2, and the stream format, in enough detail to build a decoder and to verify the block against the reference model in ``model/``.
 
 The block has ``LANES`` lanes (2 in this design). Each lane runs one job at a time.
 
@@ -180,12 +180,17 @@ Registers
 
 Registers are 32 bits wide at word-aligned byte addresses. Bits not listed read 0 and ignore writes. An address not listed reads 0 and ignores writes, and every access is acknowledged. The core registers (0x0010 and up) live in the ``clk`` domain and are reached through a crossing, so their accesses take a few more ``reg_clk`` cycles than the local ones.
 
-Release 1.1 adds the outlier count. Release 1.0 differs in these points:
+Release 1.2 adds the clear of ``DROP_COUNT`` by a write. Release 1.1 differs in these points:
+
+- ``ID`` gives release 1 in bits 7:4, so a 1.1 block reads 0x5046_0112.
+- A write to ``DROP_COUNT`` is acknowledged and ignored, as for any read-only register. Only the core reset clears the count.
+
+Release 1.1 added the outlier count, and release 1.0 differs from it in these points:
 
 - ``ID`` has no release field. Its bits 7:4 read 0, so a 1.0 block reads 0x5046_0102.
 - There are no ``OUTLIERS`` registers. Their addresses read 0 like any address not listed, and the core reset has no count to clear.
 
-Software must check the release in ``ID`` before it reads ``OUTLIERS``, because a 1.0 block's 0 at those addresses looks like a count of zero.
+Software must check the release in ``ID`` before it reads ``OUTLIERS`` or clears ``DROP_COUNT``, because a 1.0 block's 0 at those addresses looks like a count of zero and a block before 1.2 ignores the clear.
 
 .. list-table::
    :header-rows: 1
@@ -200,8 +205,8 @@ Software must check the release in ``ID`` before it reads ``OUTLIERS``, because 
      - ``ID``
      - R
      - 31:0
-     - 0x5046_0112
-     - identification; bits 7:4 give the release (1), a field added in 1.1, and bits 3:0 give ``LANES``
+     - 0x5046_0122
+     - identification; bits 7:4 give the release (2), a field added in 1.1, and bits 3:0 give ``LANES``
    * - 0x0004
      - ``STATUS``
      - R
@@ -210,10 +215,10 @@ Software must check the release in ``ID`` before it reads ``OUTLIERS``, because 
      - the core is in reset as seen by the register block
    * - 0x0010
      - ``DROP_COUNT``
-     - R
+     - R/W
      - 31:0
      - 0
-     - input beats dropped since the core reset, saturating at 2^32 - 1
+     - input beats dropped since the core reset or the last write, saturating at 2^32 - 1; any write clears it (added in 1.2)
    * - 0x0100 + 0x20 L
      - ``CTRL``
      - R/W
@@ -252,6 +257,17 @@ Outlier count
 
 The count is cleared by an accepted ``START`` and by the core reset. A ``START`` that is ignored (see Where requests meet) leaves the count of the last job, and a register reset alone leaves it unchanged. The count is final once ``CTRL.ACTIVE`` reads 0, because every value of a job is counted before its last packet leaves. Read while the job runs, the count never decreases and never exceeds the job's final count.
 
+Dropped beat count
+~~~~~~~~~~~~~~~~~~
+
+``DROP_COUNT`` counts every input beat that is dropped as given under Input stream. A dropped beat reaches the count at most four ``clk`` cycles after the cycle that takes it.
+
+Any write to ``DROP_COUNT`` clears the count, whatever the data. Like every core write, the clear takes effect in the core before the write's ``reg_ack`` rises, and it acts in one ``clk`` cycle. A beat that reaches the count in that same cycle is not counted, so after a clear the count holds the beats that reach it in later cycles. Reads never clear the count, and writes to other addresses leave it as it is.
+
+Software that wants the drops of an interval reads ``DROP_COUNT`` and then writes it. Beats dropped between the read's core access and the clear are in neither value and are lost. Software that must account for every dropped beat reads without writing and takes the difference of successive reads, which holds until the count saturates.
+
+The core reset also clears the count. A register reset alone leaves it unchanged.
+
 Register port protocol
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -285,12 +301,24 @@ Where requests meet
      - Answered by the register block: core registers read 0 and writes to them are discarded. ``STATUS.CORE_RESET`` reads 1.
    * - ``OUTLIERS`` read whose core access falls in the cycle that counts an outlier
      - Returns the count before that outlier. The read data and the count are loaded at the same ``clk`` edge.
+   * - ``DROP_COUNT`` write in the cycle that a dropped beat reaches the count
+     - The count is cleared and that beat is not counted. The count then holds the beats of later cycles only.
+   * - ``DROP_COUNT`` read followed by a ``DROP_COUNT`` write
+     - The beats dropped between the read's core access and the clear are lost.
+   * - ``DROP_COUNT`` write while the core is in reset
+     - Answered by the register block and discarded, as for every core register. The reset has already cleared the count.
    * - Core reset while a core access is in flight
      - The access completes. A read returns 0 or the register's value from before the reset, and a write may or may not have taken effect before the reset, which then clears it.
    * - Register reset while an access is in flight
      - The access is abandoned. A write may or may not take effect in the core, but the core only ever sees the written value or the old one.
+   * - Register reset while a ``DROP_COUNT`` write is in flight
+     - ``DROP_COUNT`` is left either cleared or unchanged, and no other register changes.
    * - Access in the first ``reg_clk`` cycle after either reset ends
      - Served normally. After a core reset the register block answers core registers itself until ``STATUS.CORE_RESET`` falls, which is 32 to 40 core cycles plus two ``reg_clk`` cycles after ``rst_n`` rises.
+   * - ``DROP_COUNT`` write in the first ``reg_clk`` cycle after a core reset ends
+     - Answered by the register block and discarded, as is every core write until ``STATUS.CORE_RESET`` falls. Beats dropped after the reset are all counted.
+   * - ``DROP_COUNT`` write in the first ``reg_clk`` cycle after a register reset ends
+     - Served, and the count is cleared.
 
 Resets
 ------

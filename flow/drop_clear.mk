@@ -32,7 +32,7 @@ drop_clear_sources: $(DROP_CLEAR)/design.json
 # SYNTHESIS
 # The reference of the proof: the patched RTL synthesized with the grade's script and settings.
 $(DROP_CLEAR)/stamps/synth.sha: INPUTS = $(SYNTHESIS_SCRIPT) flow/settings.tcl $(GRADE_1G_SETTINGS) $(SDC) \
-    constraints/grade.tcl $(DROP_CLEAR)/design.json $(DROP_CLEAR_RTL)
+    constraints/grade.tcl $(DROP_CLEAR_RTL)
 $(DROP_CLEAR)/synth.v: $(DROP_CLEAR)/design.json $(DROP_CLEAR)/stamps/synth.sha
 	@mkdir -p $(DROP_CLEAR)/logs $(DROP_CLEAR)/reports
 	GRADE=1g FLOW_SETTINGS=$(GRADE_1G_SETTINGS) RTL_FILES="$(DROP_CLEAR_RTL)" NETLIST=$@ \
