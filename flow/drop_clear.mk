@@ -157,16 +157,18 @@ drop_clear_spares_check_broken: $(DROP_CLEAR)/13_final.odb
 # Revision B is brought up to date first, then release 1.2's configuration runs, and the
 # project's checks run on the 1.2 layout whatever the verdict. The floorplan check reads
 # revision B's placement, which the change keeps.
-drop_clear_signoff: grade_1g_spares_gds drop_clear_gds drop_clear_picture drop_clear_masks drop_clear_report
+drop_clear_signoff: grade_1g_spares_gds drop_clear_gds drop_clear_picture drop_clear_masks drop_clear_paths drop_clear_report
 	signoff run $(DROP_CLEAR_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(DROP_CLEAR)/signoff/pershore_fpc; \
 	    verdict=$$?; \
 	    GRADE=1g FLOW_SETTINGS=$(GRADE_1G_SPARES_SETTINGS) START_DEF=$(GRADE_1G)/4_scan_swap.def SPARE_PATTERN='spare_*' \
 	    SPARES_PATCH=$(DROP_CLEAR)/reports/patch_used.tsv \
-	    scripts/project_checks.sh $(GRADE_1G_SPARES) $(DROP_CLEAR)/13_final $(DROP_CLEAR)/design.json \
+	    scripts/project_checks.sh $(GRADE_1G_SPARES) $(DROP_CLEAR)/13_final $(DROP_CLEAR_SOURCES)/design.json \
 	    || verdict=1; exit $$verdict
 
 # HAND-OFF VIEWS
 # With the views go the patch table of used spares, the spare table and the list of changed masks.
+# The abstract must be revision B's, pin for pin. The database read from the DEF lists the supply
+# pins first, so the pins are compared in any order.
 drop_clear_views: drop_clear_gds drop_clear_masks drop_clear_spares_check
 	$(MAKE) --no-print-directory views BUILD=$(DROP_CLEAR) ROUTED_DB=$(DROP_CLEAR)/13_final.odb \
 	    FLOW_SETTINGS=$(GRADE_1G_SPARES_SETTINGS) GRADE=1g SIGNOFF_REPORT=$(DROP_CLEAR)/signoff/pershore_fpc/report.json
@@ -174,7 +176,7 @@ drop_clear_views: drop_clear_gds drop_clear_masks drop_clear_spares_check
 	cp $(DROP_CLEAR)/reports/spare_cells.tsv $(DROP_CLEAR)/views/pershore_fpc_spares.tsv
 	cp $(DROP_CLEAR)/reports/changed_masks.tsv $(DROP_CLEAR)/views/pershore_fpc_masks.tsv
 	$(GRADE_1G_SPARES_MAKE) $(GRADE_1G_SPARES)/views/pershore_fpc.lef
-	cmp $(DROP_CLEAR)/views/pershore_fpc.lef $(GRADE_1G_SPARES)/views/pershore_fpc.lef
+	python3 scripts/compare_lef.py $(DROP_CLEAR)/views/pershore_fpc.lef $(GRADE_1G_SPARES)/views/pershore_fpc.lef
 
 # DRC OF THE CHANGED WINDOWS
 # The sign-off's DRC checks a draw of 59 of the die's 294 windows, so further draws with other
@@ -196,3 +198,13 @@ drop_clear_drc_draws: drop_clear_gds
 drop_clear_drc_windows:
 	$(DRC_WINDOWS) --def $(DROP_CLEAR)/13_final.def --nets $(DROP_CLEAR)/reports/changed_nets.txt \
 	    --table $(DROP_CLEAR)/reports/drc_windows.tsv $(DROP_CLEAR_DRAWS)
+
+# NEW PATHS IN BOTH MODES
+.PHONY: drop_clear_paths
+drop_clear_paths: $(DROP_CLEAR)/13_final.odb
+	for mode in func shift; do \
+	    $(DROP_CLEAR_ENV) STAGE_IN=$(DROP_CLEAR)/13_final.odb PATCH_USED=$(DROP_CLEAR)/reports/patch_used.tsv \
+	        MODE=$$mode SDC=constraints/$$mode.sdc $(LAYOUT) flow/drop_clear_paths.tcl \
+	        > $(DROP_CLEAR)/logs/paths_$$mode.log 2>&1 || { tail -20 $(DROP_CLEAR)/logs/paths_$$mode.log; exit 1; }; \
+	    grep '^paths:' $(DROP_CLEAR)/logs/paths_$$mode.log; \
+	done

@@ -44,6 +44,21 @@ pershore_fpc_1g,setup_slack_ns,0.094731
 pershore_fpc_1g,synth_cells,77294
 pershore_fpc_1g,timed_endpoints,82898
 pershore_fpc_1g,wire_length_um,516206
+pershore_fpc_1g-drop-clear,bench_chunk_stall_cycles,39
+pershore_fpc_1g-drop-clear,bench_values_per_kcycle,1998
+pershore_fpc_1g-drop-clear,cell_area_um2,14527.8
+pershore_fpc_1g-drop-clear,core_area_um2,26296.1
+pershore_fpc_1g-drop-clear,die_area_um2,27754.6
+pershore_fpc_1g-drop-clear,excepted_endpoints,480
+pershore_fpc_1g-drop-clear,exceptions,16
+pershore_fpc_1g-drop-clear,hold_slack_ns,0.007372
+pershore_fpc_1g-drop-clear,max_delays_ns,1
+pershore_fpc_1g-drop-clear,period_ns,1
+pershore_fpc_1g-drop-clear,power_mw,50.9392
+pershore_fpc_1g-drop-clear,setup_slack_ns,0.111328
+pershore_fpc_1g-drop-clear,synth_cells,78026
+pershore_fpc_1g-drop-clear,timed_endpoints,83284
+pershore_fpc_1g-drop-clear,wire_length_um,520356
 pershore_fpc_1g-spares,bench_chunk_stall_cycles,39
 pershore_fpc_1g-spares,bench_values_per_kcycle,1998
 pershore_fpc_1g-spares,cell_area_um2,14527.8
