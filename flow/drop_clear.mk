@@ -157,7 +157,7 @@ drop_clear_spares_check_broken: $(DROP_CLEAR)/13_final.odb
 # Revision B is brought up to date first, then release 1.2's configuration runs, and the
 # project's checks run on the 1.2 layout whatever the verdict. The floorplan check reads
 # revision B's placement, which the change keeps.
-drop_clear_signoff: grade_1g_spares_gds drop_clear_gds drop_clear_picture drop_clear_masks drop_clear_paths drop_clear_report
+drop_clear_signoff: grade_1g_spares_gds drop_clear_synth drop_clear_table_check drop_clear_gds drop_clear_picture drop_clear_masks drop_clear_paths drop_clear_report
 	signoff run $(DROP_CLEAR_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(DROP_CLEAR)/signoff/pershore_fpc; \
 	    verdict=$$?; \
 	    GRADE=1g FLOW_SETTINGS=$(GRADE_1G_SPARES_SETTINGS) START_DEF=$(GRADE_1G)/4_scan_swap.def SPARE_PATTERN='spare_*' \
