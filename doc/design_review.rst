@@ -177,3 +177,33 @@ Revision B lays the grade out again with 96 groups of spare cells. Its plan was 
      - low
      - The plan gives 2.65 um2 and 255 um2. The floorplan check stays at the start of placement, before the spares, and reports the utilization with the spares counted beside it.
      - the floorplan check and revision B's first placement record
+
+Release 1.2: DROP_COUNT clear, as a metal-only change
+------------------------------------------------------
+
+Release 1.2 clears ``DROP_COUNT`` on a write, in the metal and via layers of revision B's routed layout, from its spare cells. Its plan was read against the requirements, the whole plan, the project as built (the register block, release 1.1's patch, the constraints, the interface, the spare stage and spare check, revision B's sign-off record) and the sign-off tool's notes on ``frozen``, ``equiv``, ``crossings``, ECOs, spares and the ASAP7 DRC, for faults in normal operation, at limits, resets and mode changes, and against the budgets. Three faults were found (numbered M1 to M3 within this section) and the plan was fixed for each. The clear's timing against ``reg_ack``, a core reset in the access cycle, a register reset during the write, the qualified crossing through a spare AOI22 or OAI22 hold mux, the spare flop's QN-only output in its chain, hold on the select's own feedback at FF, ``equiv`` with a renamed register, the V7 and V8 layer names, ``base_layers`` with instance names, and the LEF staying equal to revision B's were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The sign-off DRC checks 59 of the die's 294 windows of 10 um, drawn from the top name, the seed and the window and weighted by wire. Release 1.2 keeps the top name and the seed and adds a few dozen nets, so a plain run draws nearly the windows that revision B passed, whatever the fix touched. With four changed windows the chance that all are checked is about 0.2%. ``routing`` and ``lvs`` cover the whole die but only the LEF's rules, opens and shorts, so a rule that only the deck has (V6 spacing, for example) could be broken on exactly the spliced wires.
+     - medium
+     - The windows that the changed nets' wires touch are listed, the windows each draw checked are read from its ``drc`` folder, and ``--only drc --seed N`` draws, each with its own ``--out``, are run until every such window has been checked. Seeds and windows are recorded, and a window left unchecked is written down.
+     - the release 1.2 sign-off record's table of changed windows and the draws that checked them
+   * - M2
+     - Release 1.1 ORs the release field into the ``ID`` read through the kept net ``release_read`` from ``RELEASE = 4'd1``, with ``ID_VALUE`` still 0x5046_0102. Setting ``ID_VALUE`` to 0x5046_0122 with ``RELEASE`` left at 1 reads 0x5046_0132, and a gate table derived from it would keep bit 4.
+     - low
+     - ``RELEASE = 4'd2`` with ``ID_VALUE`` unchanged. In gates, ``release_read`` leaves bit 4's read logic for a low tie and is ORed into bit 5's.
+     - the 1.2 bench's ``ID`` check on the RTL and in gate simulation of the final netlist, and ``equiv``
+   * - M3
+     - The spare check requires every spare gate input and flop D on its group's tie and every spare output open, so each used spare fails ``ties`` and ``outputs``. Its ``--table`` is the spare list it writes, so the patch table given there would be overwritten. Its reach counts used spares, so with both INVx1 of the group nearest the register block used, nearby cells could be about 25 um from a free inverter and the rule would still pass.
+     - low
+     - A separate read-only ``--patch`` input, against which each used spare's connections and each moved pin are checked exactly and the used spares are excused from the tie and open-output rules. Reach is measured against unused spares only and reported beside the figure counting every spare.
+     - the spare check on the 1.2 layout, and ``make drop_clear_spares_check_broken``, where a used spare input put back on its tie must fail it

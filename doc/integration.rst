@@ -388,6 +388,46 @@ These differ at the chip:
 
 Revision B's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF, against +111.3 ps and +7.4 ps at sign-off.
 
+Release 1.2 on revision B
+-------------------------
+
+Release 1.2 is revision B with ``DROP_COUNT`` cleared by a write, made in the metal and via layers alone from revision B's spare cells. The chip keeps revision B's base layers and makes again only the changed signal masks.
+
+For software:
+
+- ``ID`` reads 0x5046_0122, release field 2. Software that clears the count must check the release first, because a block before 1.2 acknowledges the write and ignores it.
+- Any write to ``DROP_COUNT`` (0x0010) clears it, whatever the data. Reads never clear it.
+- To take the drops of an interval, read ``DROP_COUNT`` and then write it. Beats dropped between the read's core access and the clear are counted in neither and are lost. Software that must account for every dropped beat reads without clearing and takes the difference of successive reads.
+- A write while the core is in reset is answered by the register block and discarded, like every core write. The interface note's section "Where requests meet" gives the reset cases.
+
+For the chip:
+
+- The masks M1 to M7 and V1 to V6 are made again. Every base layer, M8, M9, V7 and V8 are revision B's (``frozen`` in run 23). ``build/drop_clear/views/pershore_fpc_masks.tsv`` lists the shapes removed and added on each layer.
+- The block takes revision B's slot. The die, the ports, every pin's layer, shape and place, the pin order, the M9 straps and the grid are revision B's, and the abstract equals revision B's pin for pin.
+- The timing models, netlists, SPEF and SDC are 1.2's own (``build/drop_clear/views/``). The figures below are revision B's to the tenth of a ps, because the change adds no path that is worse than the block's worst.
+- The scan chains and their lengths are revision B's, so revision B's scan patterns still fit. The used spare flop keeps its chain place, and only the values it captures differ.
+- ``pershore_fpc_patch.tsv`` lists the nine spares used and the 37 moved pins, and ``pershore_fpc_spares.tsv`` every spare with the gate of the patch that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 23)
+     - Value
+   * - Setup slack at SS, hold slack at FF
+     - +111.3 ps, +7.4 ps
+   * - Worst new path, setup at SS, hold at FF
+     - +195.6 ps (core reset through the new reset nets), +32.6 ps (the select flop's D)
+   * - Insertion delay of ``clk`` at SS
+     - 191.2 ps to 327.3 ps, latest at ``gen_lane[0].u_lane.u_histogram.u_hist_ram.u_sram/wclk``
+   * - Recursion slack at SS
+     - lane 0 +124.2 ps, lane 1 +145.6 ps
+   * - Power in the workload run at SS, static IR drop
+     - 50.94 mW, VDD 1.57% and VSS 1.56%
+   * - Worst clock-to-output in the SS model
+     - 404.6 ps at ``scan_out[1]`` (``clk``), 232.6 ps at ``reg_rdata[23]`` (``reg_clk``)
+
+Release 1.2's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF, against +111.3 ps and +7.4 ps at sign-off.
+
 Rebuilding the views
 --------------------
 
@@ -398,7 +438,7 @@ The views must come from the routed database that sign-off judged, so they are b
    make outliers_signoff
    make outliers_views
 
-For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, and for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``.
+For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``, and for release 1.2 ``make drop_clear_signoff`` and ``make drop_clear_views``.
 
 Open items
 ----------

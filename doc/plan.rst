@@ -381,3 +381,72 @@ Sign-off
 ~~~~~~~~
 
 ``signoff/pershore_fpc_1g_spares.toml`` includes the grade's limits, so every grade target holds as it stands, and keeps ports, pins, pin order and outline against the 1.0 routed DEF. The project's checks run on revision B's layout with the spare check among them. Releases 1.0 and 1.1 and the grade's first layout still rebuild from the same checkout to their recorded routed DEFs.
+
+Release 1.2: DROP_COUNT clear, as a metal-only change
+------------------------------------------------------
+
+Today ``DROP_COUNT`` is cleared only by a core reset, which ends the jobs of both lanes. Release 1.2 lets software clear it with a write while the lanes run, and changes nothing else. ``ID`` reads 0x5046_0122. It is built in the metal and via layers of revision B's routed layout from revision B's spare cells, so the chip keeps the base layers of revision B and makes only the changed signal masks again. It is the first use of the spares.
+
+Function
+~~~~~~~~
+
+Any write to ``DROP_COUNT`` clears the count, whatever the data. A one-bit register ``drop_clear_select`` is loaded at ``core_access`` with the write decode of word address 0x0004, exactly like ``start_select``, so the held address reaches a core flop only through the qualified enable. The pulse ``drop_clear_select && access_done`` joins the count's synchronous reset one core cycle later, well before the acknowledge returns through the ``reg_clk`` synchronizer. A beat dropped in that cycle is not counted. ``RELEASE`` becomes 2 and ``ID_VALUE`` stays as it is, because release 1.1 ORs the release field into the ``ID`` read through the kept net ``release_read``. The RTL is ``eco/drop_clear_rtl.patch`` in ``fpc_regs.sv`` alone, after release 1.1's two patches, and the model, vectors and bench change by ``eco/drop_clear_bench.patch``.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+The patch is the table ``eco/drop_clear_patch.tsv``, written by ``scripts/drop_clear_table.py`` from revision B's netlist and the patched RTL's synthesis. The script finds every existing net it uses by its function over the registers that feed it, checks that the patched synthesis has exactly one new register and that the table's select logic computes the same next state, and cuts the count's reset out of its cone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Kind
+     - Function
+   * - ``drop_decode_n``
+     - NAND2x1
+     - ``!(core_write && cross_addr[15:2] == 14'h0004)``, from existing decode nets
+   * - ``drop_select_next``
+     - AOI22x1
+     - hold term: ``core_access ? decode : drop_clear_select``
+   * - ``drop_select``
+     - SDFHx1
+     - the register ``drop_clear_select`` (its QN is the select's complement)
+   * - ``drop_clear``
+     - NOR2x1
+     - ``drop_clear_select && access_done``, from both flops' QN
+   * - ``drop_reset_nor``, ``drop_reset_buffer``, ``drop_reset``
+     - NOR2x1, BUFx2, INVx1
+     - the count's reset ORed with the clear, low and high
+   * - ``release_nor``, ``release_bit5``
+     - NOR2x1, INVx1
+     - bit 5 of the read data ORed with ``release_read``
+
+Of the 150 cells in the count's fan-in cone, 106 feed only the count. The 35 pins of those cells that read the core reset move to the new reset nets of the same polarity (27 low, 8 high), so the count sees ``rst || drop_clear`` wherever it saw ``rst``. Bit 4's read term moves from ``release_read`` to a spare group's low tie, and the D pin of ``reg_rdata[5]`` moves to ``release_bit5``. Nine spares are used, 37 pins of existing cells move, and no cell is added, removed, moved or resized. The spare flop keeps its clock, scan enable and chain link, so the chains and their lengths are revision B's.
+
+Each gate takes the nearest unused spare of its kind to the cells it joins, by query in the patch stage (``flow/drop_clear_patch.tcl``), which writes the used spares to ``reports/patch_used.tsv``.
+
+Routing that holds every other net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves neighbours and clock trunks when it repairs a routed database, and a fixed wire type does not stop it. Only the nets whose pins change (24) are therefore routed, in a scratch session read from the patched DEF (``flow/drop_clear_route.tcl``). There every other net becomes a special net whose shapes are special wires, so the router sees them as fixed metal. The new wiring of the changed nets is then spliced into the patched DEF (``scripts/splice_nets.py``), and the final database is read from it. Every other net's wiring is the revision B DEF's, line for line.
+
+Frozen layers and masks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``[frozen]`` keeps ``base_layers`` (cells and fill in the same places), ``clock_tree``, ports, pins, pin order and outline against revision B's routed DEF, and holds M8, M9, V7 and V8, where only the supply grid lies. A goal bounds ``nets_rerouted`` to the table's 24 changed nets. The signal layers and cuts that the changed nets touch are the masks the chip makes again, listed in the sign-off record.
+
+Timing
+~~~~~~
+
+The select's load path runs from the held address flops through the existing decode, the NAND2 and the AOI22, within the 1.0 ns crossing bound, and its hold path is its own QN through the AOI22. The clear runs from the select's QN through a NOR2, a NOR2, a BUFx2 and the count's own gates, one core cycle long, and the core reset now takes the same NOR2 and buffer. On the first layout the worst new setup path is that reset path with +195.6 ps at SS, the select's crossing has +535.1 ps, and the worst new hold path is the select's own D with +32.6 ps at FF, so no hold buffer is needed (run 22).
+
+What the spares have left
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fix takes nine cells from three neighbouring groups (g07, g08 and g19) near the register block, and one connection to g07's low tie, and leaves 2,103 spares. The spare check measures the reach to unused spares only. Every placed logic cell stays within 20 um of an unused spare of every kind, 16.6 um at worst as in revision B. The worst reach of a kind that the fix took rose by at most 3.5 um (SDFHx1, from 12.7 to 16.2 um, run 23).
+
+Sign-off
+~~~~~~~~
+
+``signoff/pershore_fpc_1g_drop_clear.toml`` includes the grade's limits, takes the patched synthesis as ``files.synth``, so ``equiv`` proves the final netlist against the new RTL register by register, and holds the frozen layers above. The project's checks run on the 1.2 layout, the spare check with the patch table as its read-only input. The sign-off DRC draws 59 of the die's 294 windows, so the windows that the changed nets' wires touch are listed and further ``--only drc`` draws with other seeds are run until each of them has been checked.
