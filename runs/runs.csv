@@ -21,3 +21,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 19_spares_first_layout,detail_place,71.8,0.0,3.3,0,,
 20_spares_signoff,signoff,111.3,0.0,7.4,0,0,14528
 21_spares_release,release,111.3,0.0,7.4,0,0,14528
+22_drop_clear_patch,route,100.4,0.0,5.4,0,0,14528
+23_drop_clear_signoff,signoff,111.3,0.0,7.4,0,0,14528
+24_drop_clear_release,release,111.3,0.0,7.4,0,0,14528

@@ -1,0 +1,105 @@
+Release 1.2: sign-off
+=====================
+
+Run 23 is ``make drop_clear_signoff SIGNOFF_FLAGS=--record THREADS=8 CORES=8`` on the development build of commit ``eef2893``, on the layout of run 22 (routed DEF SHA-256 263b54c81836f6222d3f69d9caebce8eba73f59209c26b0d93264b67f7108fe7). It brought revision B up to date (nothing rebuilt but its GDS), streamed the GDS and drew the pictures, then ran ``signoff run signoff/pershore_fpc_1g_drop_clear.toml`` and the project's checks. The sign-off took 32.0 minutes.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 250 s
+   PASS  equiv        6 of 6 items passed, 390 s
+   PASS  crossings    8 of 8 items passed, 406 s
+   PASS  frozen       10 of 10 items passed, 474 s
+   PASS  routing      6 of 6 items passed, 1184 s
+   PASS  rtl          6 of 6 items passed, 1237 s
+   PASS  gatesim      16 of 16 items passed, 1356 s
+   PASS  ir           2 of 2 items passed, 1513 s
+   PASS  drc          3 of 3 items passed, 1593 s
+   PASS  mutants      2 of 2 items passed, 1696 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS pershore_fpc_1g-drop-clear: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` held ``base_layers``, ``clock_tree``, ports, pins, pin order, outline and the layers M8, M9, V7 and V8 against revision B's routed DEF with 0 changes each, and counted 0 cells added, removed, resized or moved and 24 nets rerouted, the goal's bound. ``equiv`` proved the final netlist against the patched synthesis, ``rtl`` against the 1.2 RTL, and ``gatesim`` ran the eight runs of the 1.2 bench on the final netlist. ``bench`` ran the same eight runs on the RTL, the new ``clears`` run among them.
+
+Project checks
+--------------
+
+The project's checks failed once in this run, at the four-state run alone. The target had handed it the 1.2 design file of the build folder (``build/drop_clear/design.json``), whose RTL paths count from the project's root, where the check reads them from the design file's own folder. The grade hands over the patched copy's own design file for that reason. The target now hands over ``build/drop_clear/src/design.json`` (commit ``b38b057``), and the project's checks, run again on the same layout, all passed:
+
+.. code-block:: text
+
+   PASS  pershore_fpc_floorplan  utilization at the start of placement 53.4% (target 53%) utilization with 2112 spare cells (254.7 um2) 54.4% ...
+   PASS  pershore_fpc_insertion_delay  clk 327.3 gen_lane[0].u_lane.u_histogram.u_hist_ram.u_sram/wclk sinks 20593;reg_clk 59.6 ... worst 327.3 (limit 350)
+   PASS  pershore_fpc_recursion_slack  lane 0 +124.2;lane 1 +145.6;
+   PASS  pershore_fpc_slvt_share  1.71% SLVT (1585 of 92423 placed logic cells, limit 32%)
+   PASS  pershore_fpc_scan_flush  16 chains, 20686 flops, lengths 1372/1372/1372/1372/1373/1372/1372/1372/1372/1373/1372/1372/1372/1372/1373/103
+   PASS  pershore_fpc_xcheck  rtl 0 unknown in 1199 clk and 300 reg_clk checks; netlist 0 unknown in 1199 clk and 300 reg_clk checks
+   PASS  pershore_fpc_spares  PASS spare check: 7 of 7 passed
+   project checks: 0 failed, 0 open
+
+The floorplan check reads revision B's placement, which ``frozen`` holds cell for cell. The spare check read the patch table (``reports/patch_used.tsv``) and passed its ``patch`` part with 9 used spares, 25 of their pins and 37 moved pins on their listed nets. ``make drop_clear_spares_check_broken`` put ``spare_g07_nand2x1_3`` A back on its group's low tie, and the check failed there at ``patch`` and ``ties``, as it must.
+
+Against revision B
+------------------
+
+Figures at SS 0.63 V 100 C with 5% OCV, hold at FF, from run 20 and run 23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20 (revision B)
+     - Run 23 (release 1.2)
+   * - Setup, func, SS
+     - +111.3 ps (lane 1 predictor)
+     - +111.3 ps, the same path
+   * - Setup, shift, SS
+     - +437.2 ps
+     - +437.5 ps
+   * - Hold, func and shift, FF
+     - +7.4 ps (a spare flop's scan link)
+     - +7.4 ps, the same link (``spare_g64_sdfhx1_1``)
+   * - Worst new path, func
+     - none
+     - setup +195.6 ps SS (core reset through the new reset nets to ``drop_count[10]``), hold +32.6 ps FF (the select flop's D)
+   * - Worst new path, shift
+     - none
+     - setup +535.1 ps SS (held address to the select flop, the 1.0 ns crossing bound), hold +32.6 ps FF (the select flop's D)
+   * - Insertion delay, SS
+     - 327.3 ps at ``gen_lane[0].u_lane.u_histogram.u_hist_ram.u_sram/wclk``
+     - 327.3 ps, the same pin
+   * - Recursion slack, SS
+     - lane 0 +124.2 ps, lane 1 +145.6 ps
+     - the same
+   * - Power, workload run at SS
+     - 50.939 mW
+     - 50.939 mW (+0.4 uW)
+   * - Static IR drop
+     - VDD 1.57%, VSS 1.56%
+     - the same
+   * - Wire length
+     - 520,272 um
+     - 520,356 um
+   * - Nets rerouted against revision B
+     - 
+     - 24
+   * - Spares used, left
+     - 0, 2,112
+     - 9 (SDFHx1 1, NAND2x1 1, NOR2x1 3, INVx1 2, BUFx2 1, AOI22x1 1), 2,103
+   * - Masks changed
+     - 
+     - M1 to M7 and V1 to V6 (``reports/changed_masks.tsv``)
+
+The new paths come from the final stage's own extraction (``make drop_clear_paths``), the rest from the sign-off. Every new path has more slack than the worst path of its mode, so the sign-off's worst paths are revision B's. The select flop's scan link is a new shift path in name only, because the flop keeps its chain neighbour. The synthesized cell count that ``size`` reads is the patched synthesis's, 78,026 against the grade's 77,294. It is the reference of the proof, not the layout, which keeps revision B's 92,423 placed cells.
+
+Spares left
+-----------
+
+With the nine used spares taken out, every placed logic cell is still within 20 um of an unused spare of every kind. The worst distance is 16.6 um, to a high tie, as in revision B. The kinds the patch took lost the most: INVx1 from 14.5 to 16.2 um, BUFx2 from 14.7 to 16.3 um, SDFHx1 from 12.7 to 16.2 um and AOI22x1 from 15.1 to 16.1 um. Group g07 gave five cells (NAND2x1, AOI22x1, SDFHx1, BUFx2, INVx1), g08 two (NOR2x1, INVx1) and g19 two (NOR2x1 x2), and g07's low tie now also holds bit 4's read term.
+
+DRC of the changed windows
+--------------------------
+
+The deck checks 59 of the die's 294 windows in a draw. Windows are 9.9694 x 9.4693 um, 21 columns by 14 rows from the die's origin. The changed nets' wires, vias and patches touch 39 of them, because the reset branches that lose pins run across the core. ``make drop_clear_drc_windows`` (``scripts/drc_windows.py``) reads which windows each draw checked from its ``drc`` folder. The table is in ``runs/24_drop_clear_release.rst``, with the draws that were run.
