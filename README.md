@@ -39,7 +39,7 @@ Release 1.2's figures come from run 23, its whole sign-off (`make drop_clear_sig
 | Pins | input west, output east, register port, clocks and test south | revision B's (`frozen` ports, pins, pin order, outline); abstract equal to revision B's pin for pin | ports, pins, pin order and outline equal to the 1.0 routed DEF (`frozen`) | ports, pins, pin order and outline equal to the 1.0 routed DEF (`frozen`) | unchanged by the ECO (`frozen`) | as required | met |
 | Layers | signals M1 to M7, power M8 and M9 | M8, M9, V7 and V8 unchanged (`frozen`); M1 to M7 and V1 to V6 made again | signals routed on M2 to M7, power on M8 and M9, the grade's grid | signals routed on M2 to M7, power on M8 and M9; at least four cuts on every level of every power stack | same | same | met |
 | Static IR drop | at most 2% on each rail, from the block's M9 pins | VDD 1.57%, VSS 1.56% | VDD 1.57% (9.88 mV), VSS 1.56% (9.85 mV), at histogram SRAMs | VDD 1.57% (9.88 mV), VSS 1.56% (9.85 mV), at histogram SRAMs | 1.49% (9.37 mV), 1.54% (9.70 mV) | same as 1.1 | met |
-| DRC | no class beyond a stock block's | no marker in a judged rule in any draw; see Status for the 39 windows the changed nets touch | no marker in a judged rule (59 of 294 windows sampled) | no marker in a judged rule (59 of 294 windows sampled) | same | same | met |
+| DRC | no class beyond a stock block's | no marker in a judged rule in 32 draws; 38 of the 39 windows that the changed nets touch checked, one not | no marker in a judged rule (59 of 294 windows sampled) | no marker in a judged rule (59 of 294 windows sampled) | same | same | met |
 | LVS, routing, antennas | clean | clean | clean; ASAP7 has no antenna rules and no LVS deck | clean; ASAP7 has no antenna rules and no LVS deck | same | same | met |
 | ECO: 1.0 cells moved or removed | 0 | 0 moved, removed or resized against revision B (`base_layers`) | not an ECO | not an ECO | 0 moved, 0 removed, 0 resized | | met |
 | ECO: cells added | the patch's logic with its hold and scan buffers, 469 | none; 9 spares used, 37 pins moved, 24 nets rerouted (the goal's bound) | not an ECO | not an ECO | 469 (56 flops, 330 gates, 29 OR gates, 50 scan and 4 hold buffers); 1,451 nets rerouted | | met |
@@ -55,7 +55,7 @@ Release 1.2's figures come from run 23, its whole sign-off (`make drop_clear_sig
 
 ## Status
 
-Release 1.2 is **signed off**. Run 23 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g_drop_clear.toml` with 29 checks passing: `frozen` held revision B's base layers, clock tree, ports, pins, pin order, outline and M8, M9, V7 and V8 with no change, `equiv` proved the final netlist against the patched RTL's synthesis, `crossings` passed with the new select flop behind its qualified enable, and all four goals passed, 24 nets rerouted among them. All seven project checks passed on the 1.2 layout once the four-state run was handed the patched copy's own design file, the spare check with the patch table among them (`runs/23_drop_clear_signoff.rst`). Run 24, one `make drop_clear_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `bf7edf2` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 23's recorded figures compared) with every project check passing. The same checkout rebuilt the routed DEFs of releases 1.0 and 1.1, the grade's first layout and revision B with their recorded SHA-256 values and release 1.2's bit for bit, and release 1.2's views read back clean (`runs/24_drop_clear_release.rst`). The patch needed no closure step, and the first try at choosing spares, which would have put one gate 50 um away, was changed before routing (`runs/22_drop_clear_patch.rst`). DRC_SENTENCE
+Release 1.2 is **signed off**. Run 23 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g_drop_clear.toml` with 29 checks passing: `frozen` held revision B's base layers, clock tree, ports, pins, pin order, outline and M8, M9, V7 and V8 with no change, `equiv` proved the final netlist against the patched RTL's synthesis, `crossings` passed with the new select flop behind its qualified enable, and all four goals passed, 24 nets rerouted among them. All seven project checks passed on the 1.2 layout once the four-state run was handed the patched copy's own design file, the spare check with the patch table among them (`runs/23_drop_clear_signoff.rst`). Run 24, one `make drop_clear_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `bf7edf2` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 23's recorded figures compared) with every project check passing. The same checkout rebuilt the routed DEFs of releases 1.0 and 1.1, the grade's first layout and revision B with their recorded SHA-256 values and release 1.2's bit for bit, and release 1.2's views read back clean (`runs/24_drop_clear_release.rst`). The patch needed no closure step, and the first try at choosing spares, which would have put one gate 50 um away, was changed before routing (`runs/22_drop_clear_patch.rst`). The changed nets' wires touch 39 of the die's 294 DRC windows. Further `--only drc` draws with seeds 1 to 33 (but 22 and 23) checked 38 of them with no marker in a judged rule, and one window, a stretch of the reset branch `net2852` that no draw took, is not checked by the deck (`runs/23_drop_clear_signoff.rst`).
 
 Revision B of the 1 GHz grade is **signed off** as well. Run 20 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g_spares.toml` with 29 checks passing, `frozen` (ports, pins, pin order and outline against release 1.0's routed DEF) and the three goals among them, and all seven project checks passed on its layout, the spare check among them (`runs/20_spares_signoff.rst`). Run 21, one `make grade_1g_spares_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `8c35f6a` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 20's recorded figures compared) with every project check passing. The same checkout rebuilt the routed DEFs of releases 1.0 and 1.1 and of the grade's first layout with their recorded SHA-256 values and revision B's bit for bit, and revision B's views read back clean (`runs/21_spares_release.rst`). The spare stage needed one change after its first try, recorded with the first placement (`runs/19_spares_first_layout.rst`).
 
@@ -67,6 +67,7 @@ What remains weak or unchecked:
 
 - Release 1.2 makes every signal mask again (M1 to M7, V1 to V6), not only the lower ones, because the four reset branches that lose the count's reset pins run up to M7 and are routed again whole. Trimming a branch's wiring back from the pins it loses would keep the upper masks, and the flow does not do that.
 - The 1.2 bench cannot see at the ports in which core cycle the clear acts, so the rule that a beat dropped in the clear's own cycle is not counted is checked exactly only by the model's tests. In traffic the bench accepts any single cut inside the write's window. The interface note's bound of four core cycles from a dropped beat to the count is a promise the bench relies on, not a measured figure (the RTL takes two).
+- One DRC window that release 1.2's changed nets touch (12,3, a stretch of `net2852`) was drawn by none of 32 draws, so the deck never checked the new wiring there. `routing` and `lvs` cover it with the LEF's rules, opens and shorts.
 - The 1.2 abstract equals revision B's pin for pin but not byte for byte: the database read from the DEF lists the supply pins first. The GDS differs from one stream to the next only in the dates of its cell records.
 - The plan put two of the four kept-out groups in the channels between a lane's SRAMs. The spare stage puts all four there, folded into three rows, because a one-row group does not fit a channel and the groups moved along the rows left 22 cells beyond the 20 um reach (run 19).
 - Revision B's spares cost 0.53 mW of power, against about 0.22 mW in the plan, mostly in the clock tree that drives the 192 spare flops, and 13.8 ps of insertion delay (327.3 ps against 350 ps): the tree builder gave the branch to lane 0's histogram SRAM one more buffer level with the 192 more sinks (`runs/20_spares_signoff.rst`).
@@ -92,7 +93,7 @@ The project needs the machine's installed tools: the `signoff` sign-off command,
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | what CI runs (`.ci/run`): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, `make outliers_test`, `make grade_1g_early`, `make grade_1g_spares_early`, `make drop_clear_test` and `make drop_clear_mutants` | 27 min |
+| `make test` | what CI runs (`.ci/run`): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, `make outliers_test`, `make grade_1g_early`, `make grade_1g_spares_early`, `make drop_clear_test` and `make drop_clear_mutants` | 28 min |
 | `make route` | synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in `build/` and reruns only when its inputs' content changes | 5 min |
 | `make eco` | the ECO stage on the routed database (`flow/eco.tcl`), which repairs setup or hold and reroutes the touched nets when the routed slack asks for it, and otherwise keeps the routed layout | 1 min |
 | `make signoff` | the above, the ECO stage, the GDS, the layout picture and the hand-off report, then the whole `signoff run signoff/pershore_fpc.toml` and the project's own checks (`scripts/project_checks.sh`) | 40 min |
@@ -136,7 +137,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 
 ## Release
 
-Release 1.2 is commit `bf7edf2`, the checkout of run 24. Its layout is rebuilt from a clean checkout by `make drop_clear_signoff` into `build/drop_clear/` (`build/drop_clear/pershore_fpc.gds`, the final database `13_final.odb` with its DEF, the pictures, the patch table `reports/patch_used.tsv`, the changed masks `reports/changed_masks.tsv` and the hand-off report `build/drop_clear/reports/handoff_report.txt`, whose release copy is `runs/23_handoff_report.txt`), and its views by `make drop_clear_views`. It starts from revision B's routed database in `build/1g_spares/`. Its RTL and bench are release 1.1's with `eco/drop_clear_rtl.patch` and `eco/drop_clear_bench.patch` on top, which make applies in `build/drop_clear/src/`. The commits after `bf7edf2` change documents and run records, none of which enters a layout.
+Release 1.2 is commit `bf7edf2`, the checkout of run 24. Its layout is rebuilt from a clean checkout by `make drop_clear_signoff` into `build/drop_clear/` (`build/drop_clear/pershore_fpc.gds`, the final database `13_final.odb` with its DEF, the pictures, the patch table `reports/patch_used.tsv`, the changed masks `reports/changed_masks.tsv` and the hand-off report `build/drop_clear/reports/handoff_report.txt`, whose release copy is `runs/23_handoff_report.txt`), and its views by `make drop_clear_views`. It starts from revision B's routed database in `build/1g_spares/`. Its RTL and bench are release 1.1's with `eco/drop_clear_rtl.patch` and `eco/drop_clear_bench.patch` on top, which make applies in `build/drop_clear/src/`. The commits after `bf7edf2` change documents and run records and name the DRC draws' seeds in `flow/drop_clear.mk`, none of which enters a layout.
 
 Revision B of the 1 GHz grade is commit `8c35f6a`, the checkout of run 21. Its layout is rebuilt from a clean checkout by `make grade_1g_spares_signoff` into `build/1g_spares/` (`build/1g_spares/pershore_fpc.gds`, the routed database `10_eco.odb` with its DEF, the picture `spares_layout.png`, and the hand-off report `build/1g_spares/reports/handoff_report.txt`, whose release copy is `runs/20_handoff_report.txt`), and its views and table of spare cells by `make grade_1g_spares_views`. It reuses the grade's synthesized netlist and global placement in `build/1g/`. The commits after `8c35f6a` change documents and run records and add the hand-run target `grade_1g_spares_check_broken`, none of which enters a layout.
 
