@@ -407,7 +407,7 @@ For the chip:
 - The timing models, netlists, SPEF and SDC are 1.2's own (``build/drop_clear/views/``). The figures below are revision B's to the tenth of a ps, because the change adds no path that is worse than the block's worst.
 - The scan chains and their lengths are revision B's, so revision B's scan patterns still fit. The used spare flop keeps its chain place, and only the values it captures differ.
 - ``pershore_fpc_patch.tsv`` lists the nine spares used and the 37 moved pins, and ``pershore_fpc_spares.tsv`` every spare with the gate of the patch that uses it.
-- The sign-off DRC and 31 further draws checked 38 of the 39 windows of 10 um that the changed nets touch, with no marker in a judged rule. One window (119.6 to 129.6 um east, 28.4 to 37.9 um north), with a stretch of a rerouted reset branch, was not checked by the deck, only by the router's checker and the LVS trace (run 23).
+- The sign-off DRC and 37 further draws checked all 39 windows of 10 um that the changed nets touch, with no marker in a judged rule (run 23).
 
 .. list-table::
    :header-rows: 1

@@ -104,51 +104,51 @@ DRC of the changed windows
 
 The deck checks 59 of the die's 294 windows in a draw. Windows are 9.9694 x 9.4693 um, 21 columns by 14 rows from the die's origin. The changed nets' wires, vias and patches touch 39 of them, because the reset branches that lose pins run across the core. ``scripts/drc_windows.py`` (``make drop_clear_drc_windows``) reads which windows each draw checked from its ``drc`` folder, and takes a draw only if its report names the 1.2 DEF's SHA-256 among its inputs.
 
-Run 23's own draw (seed 0) checked 10 of the 39. Further draws ran as ``signoff run signoff/pershore_fpc_1g_drop_clear.toml --only drc --seed N -j 2`` to ``-j 6`` with their own ``--out``, seeds 1 to 3 on the build folder and the rest on ``build/drc_copy``, a copy of the final DEF (the same SHA-256) and of its GDS (the same records but for the dates), so that the build could be rebuilt meanwhile. A draw took 14 to 27 minutes beside other runs. Three earlier draws (seeds 4 to 6) ran from a copy outside the project, whose report names no inputs, and were run again. After 32 draws (seed 0 and seeds 1 to 33 but 22 and 23, whose runs were stopped when the time set for draws ran out):
+Run 23's own draw (seed 0) checked 10 of the 39. Further draws ran as ``signoff run signoff/pershore_fpc_1g_drop_clear.toml --only drc --seed N -j 2`` to ``-j 6`` with their own ``--out``, seeds 1 to 3 on the build folder and the rest on ``build/drc_copy``, a copy of the final DEF (the same SHA-256) and of its GDS (the same records but for the dates), so that the build could be rebuilt meanwhile. A draw took 14 to 27 minutes beside other runs. Three earlier draws (seeds 4 to 6) ran from a copy outside the project, whose report names no inputs, and were run again. After 38 draws (seed 0 and seeds 1 to 39 but 22 and 23, whose runs were stopped unfinished), every one of the 39 windows had been checked:
 
 .. code-block:: text
 
    window  changed nets                             checked by seeds               judged markers
    12,0   drop_reset drop_reset_n net1173 +1       8                              0
-   13,0   _025338_ _025339_ _043634_ +5            14,17,18,28                    0
-   14,0   _025339_ _052920_ release_bit5 +1        0,16                           0
+   13,0   _025338_ _025339_ _043634_ +5            14,17,18,28,35                 0
+   14,0   _025339_ _052920_ release_bit5 +1        0,16,35                        0
    11,1   net3627                                  2,13                           0
    12,1   _043634_ drop_reset drop_reset_n +7      7,8,13,18,25,27,31             0
-   13,1   _020157_ _025338_ _025339_ +9            1,2,3,6,9,12,15,18,30,33       0
-   14,1   _025339_ _052920_ net3647 +4             2,3,4,8,16,18,28,31,33         0
-   15,1   net3647 spare_g08_tie_lo                 0,1,4,12,13,16,28,31           0
-   16,1   net3647                                  5,15,18,20,24,29               0
-   17,1   net3647                                  0,1,4,9,10,11,14,20,30,31      0
-   18,1   net3647                                  0,4,5,10,11,19,21,24,28,29,30,31,32,33 0
+   13,1   _020157_ _025338_ _025339_ +9            1,2,3,6,9,12,15,18,30,33,35    0
+   14,1   _025339_ _052920_ net3647 +4             2,3,4,8,16,18,28,31,33,37,39   0
+   15,1   net3647 spare_g08_tie_lo                 0,1,4,12,13,16,28,31,34        0
+   16,1   net3647                                  5,15,18,20,24,29,34,35,36,37   0
+   17,1   net3647                                  0,1,4,9,10,11,14,20,30,31,34,35,38 0
+   18,1   net3647                                  0,4,5,10,11,19,21,24,28,29,30,31,32,33,34,35,36,38 0
    19,1   net3647                                  1,3,6,7,9,10,12,19,30          0
-   20,1   net3647                                  10,28,33                       0
+   20,1   net3647                                  10,28,33,35                    0
    10,2   net3627                                  8,16,32                        0
    11,2   net3627                                  3,28                           0
-   12,2   net2852 net2872 net3627 +1               4,9,10,13,14,16,19,20,21,24,25,27,30,32,33 0
-   13,2   _020157_ drop_clear drop_reset_nor +3    20,21                          0
+   12,2   net2852 net2872 net3627 +1               4,9,10,13,14,16,19,20,21,24,25,27,30,32,33,38 0
+   13,2   _020157_ drop_clear drop_reset_nor +3    20,21,34,38                    0
     7,3   net3627                                  0,3,5,13,15,20,21,25,33        0
-    8,3   net3627                                  0,10,13,14                     0
+    8,3   net3627                                  0,10,13,14,34                  0
     9,3   net3627                                  5,13,16                        0
    10,3   net3627                                  6,7,10,13,19,24,26             0
-   11,3   net3627                                  0,13,14,21,24,31               0
-   12,3   net2852                                  none                           0
+   11,3   net3627                                  0,13,14,21,24,31,34,36         0
+   12,3   net2852                                  35                             0
    13,3   net3647                                  14,16,21,25,28                 0
-   10,4   net3627                                  0,2,7,11,27,33                 0
-   11,4   net3627                                  17,20,24,27,28                 0
-   12,4   net2852                                  1,3,4,7,11,16,20,26,27         0
-   13,4   net2852                                  2,5,31                         0
-   14,4   net2852                                  1,2,4,12,19,24,29,31,32        0
-   11,5   net3627                                  1,6,7,10,26,27,31              0
-   14,5   net2852                                  2,5,9,14,19,24,25              0
-   11,6   net3627                                  4,5,12,16,24,26,33             0
-   14,6   net2852                                  0,2,10,17,18,25,26,27          0
-   11,7   net3627                                  2,3,6,9,12,14,15,17,18,26,32   0
-   14,7   net2852                                  1,2,6,10,11,12,13,17,20,21,27,30,31 0
-   11,8   net3627                                  4,5,8,17,26,27,28,32           0
+   10,4   net3627                                  0,2,7,11,27,33,34,35,38        0
+   11,4   net3627                                  17,20,24,27,28,36              0
+   12,4   net2852                                  1,3,4,7,11,16,20,26,27,39      0
+   13,4   net2852                                  2,5,31,39                      0
+   14,4   net2852                                  1,2,4,12,19,24,29,31,32,37     0
+   11,5   net3627                                  1,6,7,10,26,27,31,38           0
+   14,5   net2852                                  2,5,9,14,19,24,25,34           0
+   11,6   net3627                                  4,5,12,16,24,26,33,37,38       0
+   14,6   net2852                                  0,2,10,17,18,25,26,27,39       0
+   11,7   net3627                                  2,3,6,9,12,14,15,17,18,26,32,36 0
+   14,7   net2852                                  1,2,6,10,11,12,13,17,20,21,27,30,31,35 0
+   11,8   net3627                                  4,5,8,17,26,27,28,32,34        0
    14,8   net2852                                  3,8,10,19,25,26,30,31          0
-   15,8   net2852                                  1,4,8,10,18,26,28,33           0
-   15,9   net2852                                  0,11,16,18,24,25,28,30         0
+   15,8   net2852                                  1,4,8,10,18,26,28,33,38        0
+   15,9   net2852                                  0,11,16,18,24,25,28,30,39      0
 
-Every draw passed, and no checked window holds a marker of a judged rule. The changed nets' own shapes carry 151 markers of stock rules, counted once in each draw that checked them. Those are rules that stock blocks break too, which sign-off counts apart and does not judge.
+Every draw passed, and no checked window holds a marker of a judged rule. The changed nets' own shapes carry 170 markers of stock rules, counted once in each draw that checked them. Those are rules that stock blocks break too, which sign-off counts apart and does not judge.
 
-Window 12,3 (119.6 to 129.6 um east, 28.4 to 37.9 um north), which holds only a stretch of the reset branch ``net2852``, was drawn by none of the 32 draws and is **not checked** by the deck. ``routing`` and ``lvs`` cover it with the LEF's rules, opens and shorts, but not with the deck's own rules. The window with ``drop_clear``, ``drop_reset_nor`` and g19's low tie (13,2) was checked by two draws only, seeds 20 and 21. ``make drop_clear_drc_windows`` exits 1 on this miss and lists the window.
+After 32 draws window 12,3 (119.6 to 129.6 um east, 28.4 to 37.9 um north, a stretch of the reset branch ``net2852``) was still unchecked, and six more draws were run; seed 35 took it, with no judged marker. The window with ``drop_clear``, ``drop_reset_nor`` and g19's low tie (13,2) was taken by seeds 20 and 21 only. ``make drop_clear_drc_windows`` reads the 38 folders and ends ``PASS drc windows: 39 of 39 touched windows checked by 38 draws``. With the first 32 draws it exited 1 and listed window 12,3.

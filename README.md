@@ -39,7 +39,7 @@ Release 1.2's figures come from run 23, its whole sign-off (`make drop_clear_sig
 | Pins | input west, output east, register port, clocks and test south | revision B's (`frozen` ports, pins, pin order, outline); abstract equal to revision B's pin for pin | ports, pins, pin order and outline equal to the 1.0 routed DEF (`frozen`) | ports, pins, pin order and outline equal to the 1.0 routed DEF (`frozen`) | unchanged by the ECO (`frozen`) | as required | met |
 | Layers | signals M1 to M7, power M8 and M9 | M8, M9, V7 and V8 unchanged (`frozen`); M1 to M7 and V1 to V6 made again | signals routed on M2 to M7, power on M8 and M9, the grade's grid | signals routed on M2 to M7, power on M8 and M9; at least four cuts on every level of every power stack | same | same | met |
 | Static IR drop | at most 2% on each rail, from the block's M9 pins | VDD 1.57%, VSS 1.56% | VDD 1.57% (9.88 mV), VSS 1.56% (9.85 mV), at histogram SRAMs | VDD 1.57% (9.88 mV), VSS 1.56% (9.85 mV), at histogram SRAMs | 1.49% (9.37 mV), 1.54% (9.70 mV) | same as 1.1 | met |
-| DRC | no class beyond a stock block's | no marker in a judged rule in 32 draws; 38 of the 39 windows that the changed nets touch checked, one not | no marker in a judged rule (59 of 294 windows sampled) | no marker in a judged rule (59 of 294 windows sampled) | same | same | met |
+| DRC | no class beyond a stock block's | no marker in a judged rule in 38 draws, which checked all 39 windows that the changed nets touch | no marker in a judged rule (59 of 294 windows sampled) | no marker in a judged rule (59 of 294 windows sampled) | same | same | met |
 | LVS, routing, antennas | clean | clean | clean; ASAP7 has no antenna rules and no LVS deck | clean; ASAP7 has no antenna rules and no LVS deck | same | same | met |
 | ECO: 1.0 cells moved or removed | 0 | 0 moved, removed or resized against revision B (`base_layers`) | not an ECO | not an ECO | 0 moved, 0 removed, 0 resized | | met |
 | ECO: cells added | the patch's logic with its hold and scan buffers, 469 | none; 9 spares used, 37 pins moved, 24 nets rerouted (the goal's bound) | not an ECO | not an ECO | 469 (56 flops, 330 gates, 29 OR gates, 50 scan and 4 hold buffers); 1,451 nets rerouted | | met |
@@ -55,7 +55,7 @@ Release 1.2's figures come from run 23, its whole sign-off (`make drop_clear_sig
 
 ## Status
 
-Release 1.2 is **signed off**. Run 23 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g_drop_clear.toml` with 29 checks passing: `frozen` held revision B's base layers, clock tree, ports, pins, pin order, outline and M8, M9, V7 and V8 with no change, `equiv` proved the final netlist against the patched RTL's synthesis, `crossings` passed with the new select flop behind its qualified enable, and all four goals passed, 24 nets rerouted among them. All seven project checks passed on the 1.2 layout once the four-state run was handed the patched copy's own design file, the spare check with the patch table among them (`runs/23_drop_clear_signoff.rst`). Run 24, one `make drop_clear_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `bf7edf2` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 23's recorded figures compared) with every project check passing. The same checkout rebuilt the routed DEFs of releases 1.0 and 1.1, the grade's first layout and revision B with their recorded SHA-256 values and release 1.2's bit for bit, and release 1.2's views read back clean (`runs/24_drop_clear_release.rst`). The patch needed no closure step, and the first try at choosing spares, which would have put one gate 50 um away, was changed before routing (`runs/22_drop_clear_patch.rst`). The changed nets' wires touch 39 of the die's 294 DRC windows. Further `--only drc` draws with seeds 1 to 33 (but 22 and 23) checked 38 of them with no marker in a judged rule, and one window, a stretch of the reset branch `net2852` that no draw took, is not checked by the deck (`runs/23_drop_clear_signoff.rst`).
+Release 1.2 is **signed off**. Run 23 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g_drop_clear.toml` with 29 checks passing: `frozen` held revision B's base layers, clock tree, ports, pins, pin order, outline and M8, M9, V7 and V8 with no change, `equiv` proved the final netlist against the patched RTL's synthesis, `crossings` passed with the new select flop behind its qualified enable, and all four goals passed, 24 nets rerouted among them. All seven project checks passed on the 1.2 layout once the four-state run was handed the patched copy's own design file, the spare check with the patch table among them (`runs/23_drop_clear_signoff.rst`). Run 24, one `make drop_clear_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `bf7edf2` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 23's recorded figures compared) with every project check passing. The same checkout rebuilt the routed DEFs of releases 1.0 and 1.1, the grade's first layout and revision B with their recorded SHA-256 values and release 1.2's bit for bit, and release 1.2's views read back clean (`runs/24_drop_clear_release.rst`). The patch needed no closure step, and the first try at choosing spares, which would have put one gate 50 um away, was changed before routing (`runs/22_drop_clear_patch.rst`). The changed nets' wires touch 39 of the die's 294 DRC windows. Run 23's draw and further `--only drc` draws with seeds 1 to 39 (but 22 and 23), 38 in all, checked every one of them with no marker in a judged rule (`runs/23_drop_clear_signoff.rst`).
 
 Revision B of the 1 GHz grade is **signed off** as well. Run 20 ended `SIGNOFF PASS` for `signoff/pershore_fpc_1g_spares.toml` with 29 checks passing, `frozen` (ports, pins, pin order and outline against release 1.0's routed DEF) and the three goals among them, and all seven project checks passed on its layout, the spare check among them (`runs/20_spares_signoff.rst`). Run 21, one `make grade_1g_spares_signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit `8c35f6a` with the locked files beside it, ended `SIGNOFF PASS` under the release bars (30 checks, the lock and run 20's recorded figures compared) with every project check passing. The same checkout rebuilt the routed DEFs of releases 1.0 and 1.1 and of the grade's first layout with their recorded SHA-256 values and revision B's bit for bit, and revision B's views read back clean (`runs/21_spares_release.rst`). The spare stage needed one change after its first try, recorded with the first placement (`runs/19_spares_first_layout.rst`).
 
@@ -67,7 +67,7 @@ What remains weak or unchecked:
 
 - Release 1.2 makes every signal mask again (M1 to M7, V1 to V6), not only the lower ones, because the four reset branches that lose the count's reset pins run up to M7 and are routed again whole. Trimming a branch's wiring back from the pins it loses would keep the upper masks, and the flow does not do that.
 - The 1.2 bench cannot see at the ports in which core cycle the clear acts, so the rule that a beat dropped in the clear's own cycle is not counted is checked exactly only by the model's tests. In traffic the bench accepts any single cut inside the write's window. The interface note's bound of four core cycles from a dropped beat to the count is a promise the bench relies on, not a measured figure (the RTL takes two).
-- One DRC window that release 1.2's changed nets touch (12,3, a stretch of `net2852`) was drawn by none of 32 draws, so the deck never checked the new wiring there. `routing` and `lvs` cover it with the LEF's rules, opens and shorts.
+- Release 1.2's changed windows took 38 DRC draws to cover, because the reset branches spread the change over 39 windows. Several were taken by only one or two draws, so a plain sign-off of a later change would check little of it. The windows that the changes do not touch were sampled as in revision B.
 - The 1.2 abstract equals revision B's pin for pin but not byte for byte: the database read from the DEF lists the supply pins first. The GDS differs from one stream to the next only in the dates of its cell records.
 - The plan put two of the four kept-out groups in the channels between a lane's SRAMs. The spare stage puts all four there, folded into three rows, because a one-row group does not fit a channel and the groups moved along the rows left 22 cells beyond the 20 um reach (run 19).
 - Revision B's spares cost 0.53 mW of power, against about 0.22 mW in the plan, mostly in the clock tree that drives the 192 spare flops, and 13.8 ps of insertion delay (327.3 ps against 350 ps): the tree builder gave the branch to lane 0's histogram SRAM one more buffer level with the 192 more sinks (`runs/20_spares_signoff.rst`).
