@@ -169,6 +169,7 @@ clean:
 	rm -rf $(BUILD)
 include scripts/checks.mk
 include scripts/spares.mk
+include scripts/drc_windows.mk
 include flow/report.mk
 include flow/views.mk
 include flow/outliers.mk

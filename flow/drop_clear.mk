@@ -178,19 +178,22 @@ drop_clear_views: drop_clear_gds drop_clear_masks drop_clear_spares_check
 	$(GRADE_1G_SPARES_MAKE) $(GRADE_1G_SPARES)/views/pershore_fpc.lef
 	python3 scripts/compare_lef.py $(DROP_CLEAR)/views/pershore_fpc.lef $(GRADE_1G_SPARES)/views/pershore_fpc.lef
 
-# DRC OF THE CHANGED WINDOWS
+# DRC OF THE CHANGED WINDOWS AND OF THE WHOLE DIE
 # The sign-off's DRC checks a draw of 59 of the die's 294 windows, so further draws with other
 # seeds, each in its own folder, are run until every window that the changed nets' wires touch
-# has been checked. DROP_CLEAR_SEEDS lists the seeds that run 23's layout was drawn with.
-include scripts/drc_windows.mk
+# has been checked. DROP_CLEAR_SEEDS lists the seeds that run 23's layout was drawn with, and
+# DROP_CLEAR_DIE_SEEDS those added until every window of the die had been checked.
 DROP_CLEAR_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39
+DROP_CLEAR_DIE_SEEDS ?=
 DROP_CLEAR_DRAWS = seed0=$(DROP_CLEAR)/signoff/pershore_fpc/drc \
     $(foreach seed,$(DROP_CLEAR_SEEDS),seed$(seed)=$(DROP_CLEAR)/signoff/drc_seed$(seed)/drc)
+DROP_CLEAR_DIE_DRAWS = $(DROP_CLEAR_DRAWS) \
+    $(foreach seed,$(DROP_CLEAR_DIE_SEEDS),seed$(seed)=$(DROP_CLEAR)/signoff/drc_seed$(seed)/drc)
 
-.PHONY: drop_clear_drc_draws drop_clear_drc_windows
+.PHONY: drop_clear_drc_draws drop_clear_drc_windows drop_clear_drc_die
 
 drop_clear_drc_draws: drop_clear_gds
-	for seed in $(DROP_CLEAR_SEEDS); do \
+	for seed in $(DROP_CLEAR_SEEDS) $(DROP_CLEAR_DIE_SEEDS); do \
 	    signoff run $(DROP_CLEAR_CONFIG) --only drc --seed $$seed -j $(CORES) -D build=$(BUILD) \
 	        --out $(DROP_CLEAR)/signoff/drc_seed$$seed || exit 1; \
 	done
@@ -198,6 +201,10 @@ drop_clear_drc_draws: drop_clear_gds
 drop_clear_drc_windows:
 	$(DRC_WINDOWS) --def $(DROP_CLEAR)/13_final.def --nets $(DROP_CLEAR)/reports/changed_nets.txt \
 	    --table $(DROP_CLEAR)/reports/drc_windows.tsv $(DROP_CLEAR_DRAWS)
+
+drop_clear_drc_die:
+	$(DRC_WINDOWS) --whole-die --def $(DROP_CLEAR)/13_final.def --run-name pershore_fpc_1g-drop-clear --jobs $(CORES) \
+	    --table $(DROP_CLEAR)/reports/drc_die.tsv --compare runs/26_drop_clear_drc_windows.tsv $(DROP_CLEAR_DIE_DRAWS)
 
 # NEW PATHS IN BOTH MODES
 .PHONY: drop_clear_paths

@@ -119,3 +119,21 @@ outliers_test: $(OUTLIERS)/design.json
 $(OUTLIERS)/outliers_cells.png: $(OUTLIERS)/15_repair.odb scripts/outliers_picture.py
 	$(PYTHON_EXE) scripts/outliers_picture.py $(OUTLIERS)/15_repair.def $@ --lefs $(OUTLIERS_LEFS) \
 	    > $(OUTLIERS)/logs/outliers_picture.log 2>&1 || { tail -20 $(OUTLIERS)/logs/outliers_picture.log; exit 1; }
+
+# WHOLE-DIE DRC
+# Each sign-off DRC draw checks 59 of the die's 294 windows, weighted towards the busy ones, so
+# the seeds below were chosen until every window of the routed layout had been checked.
+OUTLIERS_DRC_SEEDS ?= 1 2
+OUTLIERS_DRC_DRAWS = $(foreach seed,$(OUTLIERS_DRC_SEEDS),seed$(seed)=$(OUTLIERS)/signoff/drc_seed$(seed)/drc)
+
+.PHONY: outliers_drc_draws outliers_drc_die
+
+outliers_drc_draws: $(OUTLIERS)/pershore_fpc.gds
+	for seed in $(OUTLIERS_DRC_SEEDS); do \
+	    signoff run $(OUTLIERS_CONFIG) --only drc --seed $$seed -j $(CORES) -D build=$(BUILD) \
+	        --out $(OUTLIERS)/signoff/drc_seed$$seed || exit 1; \
+	done
+
+outliers_drc_die:
+	$(DRC_WINDOWS) --whole-die --def $(OUTLIERS_ROUTED).def --run-name pershore_fpc-outliers --jobs $(CORES) \
+	    --table $(OUTLIERS)/reports/drc_die.tsv --compare runs/25_outliers_drc_windows.tsv $(OUTLIERS_DRC_DRAWS)

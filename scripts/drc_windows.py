@@ -5,6 +5,7 @@ import bisect
 import hashlib
 import json
 import math
+import multiprocessing
 import os
 import pathlib
 import re
@@ -544,9 +545,31 @@ def read_draw(label, folder, grid, margin):
     return {
         "label": label, "folder": folder, "windows": windows, "checked": set(windows.values()), "boxes": boxes,
         "flagged": flagged, "layers": np.array([rule.split(".")[0] for rule, *_ in markers]), "inputs": layouts,
+        "rules": np.array([rule for rule, *_ in markers]),
         "gap": max(gaps), "strays": max(strays), "name": report.get("name", "?"), "status": check.get("status", "?"),
         "broken": broken,
     }
+
+
+def read_draw_quietly(arguments):
+    """read_draw for a pool worker, which must hand a failure back rather than exit."""
+    try:
+        return read_draw(*arguments)
+    except SystemExit as error:
+        return str(error)
+
+
+def read_draws(draws, grid, margin, jobs):
+    work = [(label, path, grid, margin) for label, path in draws]
+    if jobs > 1 and len(work) > 1:
+        with multiprocessing.Pool(min(jobs, len(work))) as pool:
+            read = pool.map(read_draw_quietly, work, chunksize=1)
+    else:
+        read = [read_draw_quietly(item) for item in work]
+    for item in read:
+        if isinstance(item, str):
+            raise SystemExit(item)
+    return read
 
 
 def markers_in(draw, box):
@@ -601,6 +624,10 @@ def main():
                         help="flow settings that name the technology LEF")
     parser.add_argument("--table", help="TSV to write; the summary goes beside it as .txt")
     parser.add_argument("--draws-only", action="store_true", help="only list the windows each folder checked")
+    parser.add_argument("--whole-die", action="store_true", help="every window of the die must be checked")
+    parser.add_argument("--run-name", help="name that every draw's report must carry")
+    parser.add_argument("--compare", help="committed table that the written one must equal, with --whole-die")
+    parser.add_argument("--jobs", type=int, default=1, help="draws read at once")
     arguments = parser.parse_args()
     started = time.monotonic()
 
@@ -614,8 +641,12 @@ def main():
         if label in (draw[0] for draw in draws):
             parser.error(f"label {label} is given twice")
         draws.append((label, path))
-    if not arguments.draws_only and (not arguments.layout or not arguments.nets):
-        parser.error("--def and --nets are needed unless --draws-only")
+    if arguments.whole_die and (not arguments.layout or arguments.nets or arguments.draws_only):
+        parser.error("--whole-die needs --def, and takes neither --nets nor --draws-only")
+    if arguments.compare and not (arguments.whole_die and arguments.table):
+        parser.error("--compare goes with --whole-die and --table")
+    if not arguments.draws_only and not arguments.whole_die and (not arguments.layout or not arguments.nets):
+        parser.error("--def and --nets are needed unless --draws-only or --whole-die")
     if arguments.draws_only and not arguments.layout and not arguments.die:
         parser.error("--draws-only needs --def or --die for the grid")
     lines = []
@@ -670,7 +701,7 @@ def main():
             f"{sum(map(len, shapes_of.values()))} wire, via and patch shapes touch {len(touched)} windows")
 
     # DRAWS
-    read = [read_draw(label, path, grid, arguments.margin) for label, path in draws]
+    read = read_draws(draws, grid, arguments.margin, arguments.jobs)
     say("draws:")
     for draw in read:
         layouts = ", ".join(f"{name} {digest[:12]}" for name, digest in sorted(draw["inputs"].items()))
@@ -678,6 +709,10 @@ def main():
             f"{int((~draw['flagged']).sum())} stock markers, drc {draw['status']}, shapes within {draw['gap']:.3f} um "
             f"of every cut edge, at most {draw['strays']} stray tap shapes; {draw['folder']}")
         say(f"    {'':<10} run {draw['name']} on {layouts}")
+    if arguments.whole_die:
+        digest = sha256(arguments.layout)
+        return whole_die(arguments, grid, read, digest, say, lines, started)
+
     # A draw counts only if its report lists this DEF's SHA-256 among its inputs.
     unrelated = []
     if arguments.layout and not arguments.draws_only:
@@ -770,6 +805,140 @@ def main():
     say(f"{'FAIL' if failures else 'PASS'} drc windows: {summary}")
     if arguments.table:
         pathlib.Path(arguments.table).with_suffix(".txt").write_text("\n".join(lines) + "\n")
+    return 1 if failures else 0
+
+
+# WHOLE DIE
+def window_of_centres(draw, grid):
+    """Grid window of each marker's centre, so that a marker counts in one window only."""
+    boxes = draw["boxes"]
+    centre_x, centre_y = (boxes[:, 0] + boxes[:, 2]) / 2, (boxes[:, 1] + boxes[:, 3]) / 2
+    column = np.clip(np.searchsorted(grid.xs, centre_x, side="right") - 1, 0, grid.columns - 1)
+    row = np.clip(np.searchsorted(grid.ys, centre_y, side="right") - 1, 0, grid.rows - 1)
+    return column, row
+
+
+def whole_die(arguments, grid, read, digest, say, lines, started):
+    failures = []
+    everything = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
+
+    # DRAWS OF THIS LAYOUT
+    unrelated = [draw["label"] for draw in read if digest not in draw["inputs"].values()]
+    if unrelated:
+        failures.append(f"draws {' '.join(unrelated)} were not run on {arguments.layout} (no input of that SHA-256)")
+    streams = [draw["label"] for draw in read if not any(name.endswith(".gds") for name in draw["inputs"])]
+    if streams:
+        failures.append(f"draws {' '.join(streams)} name no GDS among their inputs")
+    for draw in read:
+        if draw["broken"]:
+            failures.append(f"draw {draw['label']} failed the drc items {' '.join(draw['broken'])}")
+    if arguments.run_name:
+        named = [draw["label"] for draw in read if draw["name"] != arguments.run_name]
+        if named:
+            failures.append(f"draws {' '.join(named)} are not runs of {arguments.run_name}")
+    labels = [draw["label"] for draw in read]
+    if len(set(labels)) != len(labels):
+        failures.append("a draw is given twice")
+
+    # MARKERS BY WINDOW
+    # Stock markers count in the window that holds their centre, from the first draw given that
+    # checked it. Judged markers count from every draw anywhere in the window.
+    rules = sorted({rule for draw in read for rule in draw["rules"][~draw["flagged"]]})
+    placed = {}
+    for draw in read:
+        column, row = window_of_centres(draw, grid)
+        placed[draw["label"]] = (column, row)
+    rows, unchecked, marked, disagree = [], [], [], []
+    totals = {rule: 0 for rule in rules}
+    by_window = {}
+    for window in everything:
+        box = grid.box(window)
+        checking = [draw for draw in read if window in draw["checked"]]
+        if not checking:
+            unchecked.append(window)
+            rows.append([window[0], window[1], *[f"{value:.3f}" for value in box], "-", "-", "-"] + ["-"] * len(rules))
+            continue
+        judged = max(int((markers_in(draw, box) & draw["flagged"]).sum()) for draw in checking)
+        if judged:
+            marked.append((window, judged))
+        counts = []
+        for draw in checking:
+            column, row = placed[draw["label"]]
+            mine = (column == window[0]) & (row == window[1]) & ~draw["flagged"]
+            found = dict(zip(*np.unique(draw["rules"][mine], return_counts=True)))
+            counts.append({rule: int(found.get(rule, 0)) for rule in rules})
+        if any(count != counts[0] for count in counts[1:]):
+            disagree.append(window)
+        by_window[window] = counts[0]
+        for rule in rules:
+            totals[rule] += counts[0][rule]
+        rows.append([window[0], window[1], *[f"{value:.3f}" for value in box],
+                     " ".join(draw["label"] for draw in checking), judged, sum(counts[0].values())]
+                    + [counts[0][rule] for rule in rules])
+
+    # SUMMARY
+    checked = len(everything) - len(unchecked)
+    say(f"whole die: {checked} of {len(everything)} windows checked by {len(read)} draws of "
+        f"{arguments.layout} (sha256 {digest}), {len(marked)} with judged markers")
+    for draw in read:
+        alone = [window for window in draw["checked"]
+                 if not any(window in other["checked"] for other in read if other is not draw)]
+        say(f"    {draw['label']:<10} checked {len(draw['checked'])}, alone {len(alone)}"
+            + (f": {' '.join(f'{column},{row}' for column, row in sorted(alone, key=lambda item: (item[1], item[0])))}"
+               if alone else ""))
+    say(f"stock markers over the die, each window once (rule, markers, windows holding any, most in a window):")
+    for rule in sorted(rules, key=lambda name: -totals[name]):
+        holding = sorted(((counts[rule], window) for window, counts in by_window.items() if counts[rule]),
+                         key=lambda item: (-item[0], item[1][1], item[1][0]))
+        most = ", ".join(f"{column},{row} {count}" for count, (column, row) in holding[:3])
+        say(f"    {rule:<16} {totals[rule]:>7} {len(holding):>4}  {most}")
+    say(f"    {'all':<16} {sum(totals.values()):>7}")
+    busiest = sorted(by_window.items(), key=lambda item: (-sum(item[1].values()), item[0][1], item[0][0]))[:5]
+    say("windows holding most stock markers: " + ", ".join(
+        f"{column},{row} ({box_text(grid.box((column, row)))}) {sum(counts.values())}"
+        for (column, row), counts in busiest))
+    if disagree:
+        say(f"note: {len(disagree)} windows checked by several draws count their stock markers differently there; "
+            f"the table takes the first draw's: " + some(f"{column},{row}" for column, row in disagree))
+
+    # TABLE
+    columns = ["column", "row", "x1_um", "y1_um", "x2_um", "y2_um", "draws", "judged_markers", "stock_markers"] + rules
+    first = (f"# written by scripts/drc_windows.py --whole-die from {len(read)} sign-off DRC draws of the routed DEF "
+             f"with SHA-256 {digest}; do not edit")
+    text = first + "\n" + "\t".join(columns) + "\n" + "".join("\t".join(map(str, row)) + "\n" for row in rows)
+    if arguments.table:
+        path = pathlib.Path(arguments.table)
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+        print(f"{len(rows)} rows written to {path}, the summary to {path.with_suffix('.txt')}")
+    if arguments.compare:
+        try:
+            committed = pathlib.Path(arguments.compare).read_text()
+        except OSError as error:
+            committed = None
+            failures.append(f"no committed table to compare: {error}")
+        if committed is not None and committed != text:
+            old, new = committed.splitlines(), text.splitlines()
+            where = next((index for index, pair in enumerate(zip(old, new)) if pair[0] != pair[1]), min(len(old), len(new)))
+            failures.append(f"the table differs from {arguments.compare} from line {where + 1} "
+                            f"({len(old)} lines there, {len(new)} written)")
+        elif committed is not None:
+            say(f"the table equals {arguments.compare}")
+
+    # VERDICT
+    if unchecked:
+        failures.append(f"{len(unchecked)} of {len(everything)} windows were checked by no draw: "
+                        + some(f"{column},{row}" for column, row in unchecked))
+    if marked:
+        failures.append(f"{len(marked)} windows hold judged markers: "
+                        + some(f"{column},{row} ({count})" for (column, row), count in marked))
+    for failure in failures:
+        say(f"    {failure}")
+    say(f"{'FAIL' if failures else 'PASS'} drc whole die: {checked} of {len(everything)} windows checked by "
+        f"{len(read)} draws, {len(marked)} with judged markers")
+    if arguments.table:
+        pathlib.Path(arguments.table).with_suffix(".txt").write_text("\n".join(lines) + "\n")
+    print(f"{time.monotonic() - started:.1f} s")
     return 1 if failures else 0
 
 
