@@ -182,9 +182,9 @@ drop_clear_views: drop_clear_gds drop_clear_masks drop_clear_spares_check
 # The sign-off's DRC checks a draw of 59 of the die's 294 windows, so further draws with other
 # seeds, each in its own folder, are run until every window that the changed nets' wires touch
 # has been checked. DROP_CLEAR_SEEDS lists the seeds that run 23's layout was drawn with, and
-# DROP_CLEAR_DIE_SEEDS those added until every window of the die had been checked.
+# DROP_CLEAR_DIE_SEEDS those added until every window of the die had been checked (run 26).
 DROP_CLEAR_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 24 25 26 27 28 29 30 31 32 33 34 35 36 37 38 39
-DROP_CLEAR_DIE_SEEDS ?=
+DROP_CLEAR_DIE_SEEDS ?= 40 406864 1883275 2417622 5133245 9301688 16051915
 DROP_CLEAR_DRAWS = seed0=$(DROP_CLEAR)/signoff/pershore_fpc/drc \
     $(foreach seed,$(DROP_CLEAR_SEEDS),seed$(seed)=$(DROP_CLEAR)/signoff/drc_seed$(seed)/drc)
 DROP_CLEAR_DIE_DRAWS = $(DROP_CLEAR_DRAWS) \

@@ -121,9 +121,10 @@ $(OUTLIERS)/outliers_cells.png: $(OUTLIERS)/15_repair.odb scripts/outliers_pictu
 	    > $(OUTLIERS)/logs/outliers_picture.log 2>&1 || { tail -20 $(OUTLIERS)/logs/outliers_picture.log; exit 1; }
 
 # WHOLE-DIE DRC
-# Each sign-off DRC draw checks 59 of the die's 294 windows, weighted towards the busy ones, so
-# the seeds below were chosen until every window of the routed layout had been checked.
-OUTLIERS_DRC_SEEDS ?= 1 2
+# Each sign-off DRC draw checks 59 of the die's 294 windows and favours those that hold more
+# signal wires, so windows over the SRAMs come up in about one draw of a hundred. The seeds
+# below were chosen until every window of the routed layout had been checked (run 25).
+OUTLIERS_DRC_SEEDS ?= 1 2 5 6 10 13 15 27 28 30 34 36 37 41 46 116023 406864 1883275 2417622 5133245 9301688 16051915
 OUTLIERS_DRC_DRAWS = $(foreach seed,$(OUTLIERS_DRC_SEEDS),seed$(seed)=$(OUTLIERS)/signoff/drc_seed$(seed)/drc)
 
 .PHONY: outliers_drc_draws outliers_drc_die
