@@ -24,3 +24,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 22_drop_clear_patch,route,100.4,0.0,5.4,0,0,14528
 23_drop_clear_signoff,signoff,111.3,0.0,7.4,0,0,14528
 24_drop_clear_release,release,111.3,0.0,7.4,0,0,14528
+25_outliers_drc,drc,,,,,0,14355
+26_drop_clear_drc,drc,,,,,0,14528
