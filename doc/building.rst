@@ -1,0 +1,142 @@
+Pershore-FPC building and testing
+=================================
+
+Pershore-FPC is built by make with the tools installed on the machine:
+
+- the ``signoff`` command, which is the project's sign-off
+- the synthesis, place and route, simulation and equivalence tools, which the tool notes in ``tools/`` name with their versions and steps
+- OpenROAD, Yosys, Verilator, KLayout and Python 3
+
+``tools/`` holds every tool command, and the flow scripts in ``flow/`` use OpenROAD's commands only.
+
+``build/`` is a working folder. On a development machine it is a link to a folder under /var/cache.
+
+Make targets
+------------
+
+The routed layouts that these targets rebuild, with their commits and the SHA-256 of each routed DEF, are listed in *Pershore-FPC releases*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 60 15
+
+   * - Command
+     - What it does
+     - Time
+   * - ``make test``
+     - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test`` and ``make drop_clear_mutants``
+     - 28 min
+   * - ``make route``
+     - synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in ``build/`` and reruns only when its inputs' content changes
+     - 5 min
+   * - ``make eco``
+     - the ECO stage on the routed database (``flow/eco.tcl``), which repairs setup or hold and reroutes the touched nets when the routed slack asks for it, and otherwise keeps the routed layout
+     - 1 min
+   * - ``make signoff``
+     - the above, the ECO stage, the GDS, the layout picture and the hand-off report, then the whole ``signoff run signoff/pershore_fpc.toml`` and the project's own checks (``scripts/project_checks.sh``)
+     - 40 min
+   * - ``make report``
+     - the hand-off report of the final layout (``build/reports/handoff_report.txt``): the insertion delay range per clock at SS and FF with its pins, and each lane's recursion slack at SS with its path, one corner a session
+     - 30 s
+   * - ``python3 model/gen_cases.py``
+     - regenerates the bench's vectors in ``tests/cases/``
+     - 5 s
+   * - ``make outliers_signoff``
+     - release 1.1: the 1.0 flow to its ECO stage, the patched sources in ``build/outliers/src/`` (``eco/outliers_rtl.patch`` and ``eco/outliers_bench.patch`` on a copy of the frozen 1.0 sources), their synthesis, the ECO stages (``flow/outliers_*.tcl``: logic, placement, scan, routing, repair), the GDS, the pictures and the hand-off report, then the whole ``signoff run signoff/pershore_fpc_outliers.toml`` and the project's checks on the ECO layout
+     - 32 min
+   * - ``make outliers_test``
+     - the patched model's tests, its vectors against their generator, and the patched bench
+     - 2 min
+   * - ``make outliers_views``
+     - the hand-off views of the ECO layout in ``build/outliers/views/``, with their read-back check
+     - 2 min
+   * - ``make outliers_drc_draws``
+     - run by hand: draws of the sign-off DRC on release 1.1's routed layout, one for each seed of ``OUTLIERS_DRC_SEEDS``, each in its own folder
+     - 30 min a draw
+   * - ``make outliers_drc_die``
+     - run by hand, not in CI: reads every draw folder of release 1.1's layout, writes the whole-die window table and compares it with the committed one (``runs/25_outliers_drc_windows.tsv``); it exits non-zero when a window is unchecked, a draw read another DEF, or a checked window holds a marker of a judged rule
+     - 1.5 min
+   * - ``make grade_1g_signoff``
+     - the 1 GHz grade: release 1.0's routed DEF for the pin table (``scripts/pin_table.py``), release 1.1's patched sources, then the flow's own stages in ``build/1g/`` with ``GRADE=1g`` (constraints at 1.0 ns from ``constraints/grade.tcl``) and the grade's settings (``flow/grade_1g_settings.tcl``), the GDS, the picture and the hand-off report, then the whole ``signoff run signoff/pershore_fpc_1g.toml`` and the project's checks on the grade's layout
+     - 42 min
+   * - ``make grade_1g_early``
+     - the grade through stitched global placement with its floorplan and scan check, and its early sign-off
+     - 6 min
+   * - ``make grade_1g_spares_signoff``
+     - revision B: the grade's sources and global placement, then the spare stage (``flow/spares.tcl``, settings in ``flow/grade_1g_spares_settings.tcl``) and the flow's own stages from scan stitching in ``build/1g_spares/``, the GDS, the picture with the spares marked and the hand-off report, then the whole ``signoff run signoff/pershore_fpc_1g_spares.toml`` and the project's checks on revision B's layout, the spare check (``scripts/check_spares.py``) among them
+     - 30 min
+   * - ``make grade_1g_spares_early``
+     - revision B through its spare stage and scan stitching with the floorplan and scan check, and its early sign-off
+     - 4 min
+   * - ``make grade_1g_spares_views``
+     - revision B's hand-off views in ``build/1g_spares/views/`` with their read-back check, and the table of spare cells
+     - 2 min
+   * - ``make grade_1g_spares_check_broken``
+     - run by hand: the spare check on two broken copies of revision B's routed DEF (one group removed, one input moved to another group's tie), which must both fail
+     - 1 min
+   * - ``make drop_clear_signoff``
+     - release 1.2: revision B brought up to date, the patched sources in ``build/drop_clear/src/`` (release 1.1's patches, then ``eco/drop_clear_rtl.patch`` and ``eco/drop_clear_bench.patch``), their synthesis at 1.0 ns, the gate table written again from both netlists and compared with ``eco/drop_clear_patch.tsv``, the patch stage (``flow/drop_clear_patch.tcl``), the routing of the changed nets with every other net held (``flow/drop_clear_route.tcl``, ``scripts/splice_nets.py``), the final stage, the GDS, the pictures, the list of changed masks, the new paths in both modes and the hand-off report, then the whole ``signoff run signoff/pershore_fpc_1g_drop_clear.toml`` and the project's checks on the 1.2 layout, the spare check with the patch table among them
+     - 40 min
+   * - ``make drop_clear_test``
+     - the 1.2 model's tests, its vectors against their generator, and the 1.2 bench
+     - 2 min
+   * - ``make drop_clear_mutants``
+     - the four hand-made mutants of the clear (``scripts/drop_clear_mutants.py``), each of which must fail the bench
+     - 4 min
+   * - ``make drop_clear_views``
+     - release 1.2's hand-off views in ``build/drop_clear/views/`` with their read-back check, the abstract compared with revision B's, the patch table, the spare table and the changed masks
+     - 2 min
+   * - ``make drop_clear_table_check``
+     - the gate table written again from revision B's netlist and the patched synthesis, compared with the committed one
+     - 2 min
+   * - ``make drop_clear_spares_check_broken``
+     - run by hand: the spare check on a copy of the 1.2 layout with a used spare input back on its tie, which must fail
+     - 1 min
+   * - ``make drop_clear_drc_draws``, ``make drop_clear_drc_windows``
+     - run by hand: the sign-off's DRC on release 1.2's layout with the seeds of ``DROP_CLEAR_SEEDS`` and ``DROP_CLEAR_DIE_SEEDS``, each in its own folder, and the table of the windows that the changed nets touch with the draws of ``DROP_CLEAR_SEEDS`` that checked them (``scripts/drc_windows.py``)
+     - 30 min a draw
+   * - ``make drop_clear_drc_die``
+     - run by hand, not in CI: reads every draw folder of release 1.2's layout, writes the whole-die window table and compares it with the committed one (``runs/26_drop_clear_drc_windows.tsv``), with the same exits as ``make outliers_drc_die``
+     - 3 min
+   * - ``make grade_1g_views``
+     - the grade's hand-off views in ``build/1g/views/``, with their read-back check
+     - 2 min
+   * - ``make views``
+     - the hand-off views of the routed block in ``build/views/``, then their read-back check (``scripts/check_views.py``); ``ROUTED_DB`` names the routed database and ``SIGNOFF_REPORT`` the sign-off report to compare with
+     - 3 min
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - the SystemVerilog RTL, one module per file, with the SRAMs, clock gates and synchronizers behind wrappers
+   * - ``sim/``
+     - our own simulation models of the SRAMs and the clock gate cells, and the scan and four-state benches
+   * - ``tb/``
+     - the self-checking top-level testbench of release 1.0 (seven runs) and the pending list
+   * - ``eco/``
+     - the release 1.1 and 1.2 patches of the RTL and of the bench, model and vectors, the table of the read terms that the 1.1 ECO ORs into their flops, and release 1.2's gate table (``drop_clear_patch.tsv``, written by ``scripts/drop_clear_table.py``)
+   * - ``model/``
+     - the Python reference model, its decoder and tests, and the vector generator
+   * - ``tests/cases/``
+     - the generated vectors
+   * - ``constraints/``
+     - the SDC of the ``func`` and ``shift`` modes, and the period and crossing bound of each speed grade
+   * - ``flow/``
+     - one Tcl script a stage, and the settings by stage; ``outliers_*`` are the release 1.1 ECO stages, ``grade_1g*`` the 1 GHz grade's make targets and settings, ``grade_1g_spares*`` revision B's, ``spares.tcl`` its spare stage, and ``drop_clear*`` release 1.2's stages and make targets
+   * - ``scripts/``
+     - the project's own checks (the spare check among them), the scripts that the ECOs and the grade run (patches, gate table, splice of routed nets, changed masks, DRC windows, pin table, design files, mutants of the clear) and the power comparison
+   * - ``signoff/``
+     - the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1 GHz grade, of its revision B and of release 1.2, and the locked limits of 1.0 and of the grade
+   * - ``tools/``
+     - the tool commands, the synthesis script and the tool notes
+   * - ``runs/``
+     - the runs table, ``signoff.csv`` and a record of each run that decided something
+   * - ``doc/``
+     - the specification, the integration notes, the release notes and these building notes
