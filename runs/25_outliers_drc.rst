@@ -1,7 +1,7 @@
 Release 1.1: whole-die DRC
 ==========================
 
-Run 25 checks every DRC window of release 1.1's routed layout (``build/outliers/15_repair.def``, SHA-256 fed723b2f36173778e0032696e5fa78ed90f4db77e3d77fd8e6213a5fffcb22e) with the sign-off's own DRC. A draw of ``signoff run signoff/pershore_fpc_outliers.toml --only drc --seed N`` checks 59 of the die's 294 windows (9.9694 x 9.4693 um, 21 columns by 14 rows from the die's origin), so the layout was drawn with 22 seeds, each in its own folder ``build/outliers/signoff/drc_seedN``. The draws ran on ``build/drc_copy/outliers``, a byte copy of the routed DEF and of the GDS that run 13 signed off, so that the build could be rebuilt meanwhile. Every draw's report names the DEF's SHA-256 among its inputs, and its ``gds/wires`` and ``gds/cells`` items found the GDS equal to the database read from that DEF.
+Run 25 checks every DRC window of release 1.1's routed layout (``build/outliers/15_repair.def``, SHA-256 fed723b2f36173778e0032696e5fa78ed90f4db77e3d77fd8e6213a5fffcb22e) with the sign-off's own DRC. A draw of ``signoff run signoff/pershore_fpc_outliers.toml --only drc --seed N`` checks 59 of the die's 294 windows (9.9694 x 9.4693 um, 21 columns by 14 rows from the die's origin), so the layout was drawn with 22 seeds, each in its own folder ``build/outliers/signoff/drc_seedN``. The draws ran on ``build/drc_copy/outliers``, a byte copy of the routed DEF and of the development build's GDS streamed from it (SHA-256 8f9d92a3...), so that the build could be rebuilt meanwhile. Every draw's report names the DEF's SHA-256 among its inputs, and its ``gds/wires`` and ``gds/cells`` items found the GDS equal to the database read from that DEF.
 
 Choosing the seeds
 ------------------
@@ -155,7 +155,7 @@ Not checked
 -----------
 
 - Every window was checked once at least, but 37 windows by one draw only (the table's ``draws`` column names them). A window is cut with a 0.6 um margin of whole shapes around it, and no window's markers differed between the draws that checked it.
-- The draws read the GDS that run 13 signed off, copied byte for byte; the ``gds/wires`` and ``gds/cells`` items held it to the routed DEF in every draw. No GDS was streamed again for this run.
+- Every draw read the same GDS, the development build's stream of the routed DEF, not the file that run 13's checkout wrote. The ``gds/wires`` and ``gds/cells`` items held it to the routed DEF in every draw. No GDS was streamed again for this run.
 - Reading a started draw's windows and stopping it took the sign-off's first stages only. Some thirty further reads were lost unread when the build disk filled for a few minutes at 00:50, and their seeds were read again or not used. The three full draws running then (seeds 5, 6 and 46) finished with every window's deck log complete and their reports passing.
 - Release 1.0's layout, of which release 1.1 keeps every cell in place, stays sampled as before (59 windows a draw). Its whole-die DRC was not run, since release 1.1 supersedes it.
 - Stock-rule markers are counted, not judged, as the sign-off does. Whether the chip's own deck waives the same rules is for the chip team to settle.
