@@ -41,7 +41,7 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 
 ## Status
 
-Both hand-off layouts are **signed off**, with every project check passing. Release 1.1 ended `SIGNOFF PASS` in run 13 (29 checks) and in its release run from a clean checkout of `fda3087` (run 14, 30 checks under the release bars). Release 1.2 ended `SIGNOFF PASS` in run 23 (29 checks) and in its release run from a clean checkout of `bf7edf2` (run 24, 30 checks), which also rebuilt all five routed DEFs with their recorded SHA-256 values. No item is on the pending list (`tb/pending`).
+Both hand-off layouts are **signed off**, with every project check passing: release 1.1 in run 13 and in its release run 14 from a clean checkout of `fda3087`, release 1.2 in run 23 and in its release run 24 from a clean checkout of `bf7edf2` (`SIGNOFF PASS`, 30 checks under the release bars). No item is on the pending list (`tb/pending`).
 
 Every DRC window of both hand-off layouts has been checked. Release 1.1's whole-die DRC, run 25, drew the sign-off's DRC with 22 seeds (`OUTLIERS_DRC_SEEDS` in `flow/outliers.mk`), and `make outliers_drc_die` ended `PASS drc whole die: 294 of 294 windows checked by 22 draws, 0 with judged markers`. Release 1.2's, run 26, counts run 23's 38 draws and 7 more (`DROP_CLEAR_DIE_SEEDS` in `flow/drop_clear.mk`), and `make drop_clear_drc_die` ended `PASS drc whole die: 294 of 294 windows checked by 45 draws, 0 with judged markers`. The draw favours windows that hold more signal wires, so those over the SRAMs come up about once in a hundred draws, and the seeds that took them were chosen as run 25 describes. Both tables are committed (`runs/25_outliers_drc_windows.tsv`, `runs/26_drop_clear_drc_windows.tsv`). No fix was needed, so no new layout was made. A clean clone of commit `7da3c5d` rebuilt all five routed DEFs with their recorded SHA-256 values (run 26). Nothing is open.
 
@@ -65,7 +65,7 @@ Every target and every folder of the repository are described in [Pershore-FPC b
 
 ## Hand-off views
 
-The top takes the block as a hard macro. `make outliers_views` writes release 1.1's views into `build/outliers/views/` and `make drop_clear_views` release 1.2's into `build/drop_clear/views/`, each from the routed database that its sign-off judged.
+`make outliers_views` writes release 1.1's views into `build/outliers/views/` and `make drop_clear_views` release 1.2's into `build/drop_clear/views/`, each from the routed database that its sign-off judged.
 
 | File | Contents |
 |---|---|
@@ -94,4 +94,4 @@ Each release's full list is in [Pershore-FPC releases](doc/releases.rst).
 
 ## Documents
 
-The specification is the [design plan](doc/plan.rst) (floorplan and clocking), the [interface](doc/interface.rst) (every port, register and the stream format) and the [design review](doc/design_review.rst). The [integration notes](doc/integration.rst) describe release 1.1 for the chip and, in sections of their own, the 1 GHz grade, revision B and release 1.2. The runs that decided something are recorded in `runs/`.
+The specification is the [design plan](doc/plan.rst), the [interface](doc/interface.rst) and the [design review](doc/design_review.rst). The [integration notes](doc/integration.rst) describe each hand-off part for the chip, and `runs/` records the runs that decided something.
