@@ -12,7 +12,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-.PHONY: all synth floorplan taps power scan_swap global_place spares scan_stitch detail_place timing check placed_check test picture layout_picture cts route eco gds signoff equivalence views clean FORCE
+.PHONY: all synth floorplan taps power scan_swap global_place spares scan_stitch detail_place timing check placed_check test picture layout_picture cts route recover eco gds signoff equivalence views clean FORCE
 all: timing check
 
 include tools/flow.mk
@@ -79,8 +79,13 @@ $(BUILD)/stamps/route.sha: INPUTS = flow/route.tcl flow/clock_report.tcl $(COMMO
 $(BUILD)/9_route.odb: $(BUILD)/stamps/route.sha $(BUILD)/8_cts.odb
 	$(call stage,route,$(BUILD)/8_cts.odb,$@)
 
-$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.sha $(BUILD)/9_route.odb
-	$(call stage,eco,$(BUILD)/9_route.odb,$@)
+# A layout with leakage recovery swaps cells to RVT after routing, and ECO_IN then names that stage.
+ECO_IN ?= $(BUILD)/9_route.odb
+$(BUILD)/9_recover.odb: $(BUILD)/stamps/recover.sha $(BUILD)/9_route.odb
+	$(call stage,recover,$(BUILD)/9_route.odb,$@)
+
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.sha $(ECO_IN)
+	$(call stage,eco,$(ECO_IN),$@)
 
 $(BUILD)/pershore_fpc.gds: $(BUILD)/10_eco.odb flow/gds.py
 	FLOW_SETTINGS=$(FLOW_SETTINGS) $(PYTHON_EXE) flow/gds.py $(BUILD)/10_eco.def $@ > $(BUILD)/logs/gds.log 2>&1 \
@@ -104,6 +109,7 @@ detail_place: $(BUILD)/7_detail_place.odb
 timing: $(BUILD)/reports/placed_func_summary.txt $(BUILD)/reports/placed_shift_summary.txt
 cts: $(BUILD)/8_cts.odb
 route: $(BUILD)/9_route.odb
+recover: $(BUILD)/9_recover.odb
 eco: $(BUILD)/10_eco.odb
 gds: $(BUILD)/pershore_fpc.gds
 
@@ -173,6 +179,7 @@ include scripts/drc_windows.mk
 include flow/report.mk
 include flow/views.mk
 include flow/outliers.mk
+include flow/lp.mk
 include flow/grade_1g.mk
 include flow/grade_1g_spares.mk
 include flow/drop_clear.mk

@@ -1,0 +1,98 @@
+# LOW-POWER LAYOUT OF RELEASE 1.1
+# Release 1.1's patched sources with the clock-gate patch on top, synthesized again with RVT
+# allowed and laid out anew in release 1.0's outline and pins. The stages are the flow's own, run
+# by a make of this Makefile on the low-power build folder and settings.
+LP = $(BUILD)/lp
+LP_SOURCES = $(LP)/src
+LP_PATCHES = $(OUTLIERS_PATCHES) eco/lp_rtl.patch
+LP_SETTINGS = flow/lp_settings.tcl
+LP_CONFIG := signoff/pershore_fpc_lp.toml
+LP_REPORT = $(LP)/signoff/pershore_fpc_lp/report.json
+LP_RTL = $(sort $(wildcard $(LP_SOURCES)/rtl/*.sv))
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) FLOW_SETTINGS=$(LP_SETTINGS) SYNTHESIS_SCRIPT=tools/lp_synth.tcl ECO_IN=$(LP)/9_recover.odb \
+    RTL_FILES="$(LP_RTL)" PIN_TABLE=$(LP)/pin_table.tcl
+
+.PHONY: lp_sources lp_synth lp_place lp_placed_check lp_check lp_timing lp_route lp_eco lp_gds lp_picture \
+    lp_report lp_signoff lp_early lp_test lp_views
+
+$(LP)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# PATCHED SOURCES AND PIN TABLE
+$(LP)/stamps/sources.sha: INPUTS = $(LP_PATCHES) scripts/outliers_design.py $(shell find $(FROZEN_SOURCES) -type f | sort)
+$(LP)/design.json: $(LP)/stamps/sources.sha
+	rm -rf $(LP_SOURCES)
+	mkdir -p $(LP_SOURCES)
+	cp -r $(FROZEN_SOURCES) $(LP_SOURCES)/
+	for patch in $(LP_PATCHES); do patch -d $(LP_SOURCES) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/outliers_design.py $(LP_SOURCES) > $@
+
+$(LP)/pin_table.tcl: $(BUILD)/10_eco.odb scripts/pin_table.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_table.py $(BUILD)/10_eco.def --out $@
+
+lp_sources: $(LP)/design.json $(LP)/pin_table.tcl
+
+# STAGES
+lp_synth: lp_sources
+	$(LP_MAKE) synth
+
+lp_place: lp_sources
+	$(LP_MAKE) detail_place
+
+lp_placed_check: lp_sources
+	$(LP_MAKE) placed_check
+
+lp_check: lp_sources
+	$(LP_MAKE) check
+
+lp_timing: lp_sources
+	$(LP_MAKE) timing
+
+lp_route: lp_sources
+	$(LP_MAKE) route
+
+lp_eco: lp_sources
+	$(LP_MAKE) eco
+
+lp_gds: lp_sources
+	$(LP_MAKE) gds layout_picture
+
+lp_picture: lp_sources
+	$(LP_MAKE) picture
+
+lp_report: lp_sources
+	$(LP_MAKE) report
+
+# SIGN-OFF
+lp_signoff: lp_gds lp_report
+	signoff run $(LP_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(dir $(LP_REPORT)); verdict=$$?; \
+	    FLOW_SETTINGS=$(LP_SETTINGS) scripts/project_checks.sh $(LP) $(LP)/10_eco $(LP_SOURCES)/design.json \
+	    || verdict=1; exit $$verdict
+
+lp_early: lp_placed_check
+	signoff run $(LP_CONFIG) --early $(LP)/6_scan_stitch.def -j $(CORES) -D build=$(BUILD) --out $(LP)/signoff/early
+
+# CONTINUOUS INTEGRATION
+# Release 1.1's model and bench on the low-power RTL.
+lp_test: $(LP)/design.json
+	signoff run $(LP_CONFIG) --only design,bench -j $(CORES) -D build=$(BUILD) --out $(LP)/signoff/function
+
+# HAND-OFF VIEWS
+lp_views: lp_gds
+	$(LP_MAKE) views SIGNOFF_REPORT=$(LP_REPORT)
+
+# LEVER TRIALS
+# Release 1.1's RTL in the flow's own settings, the same with RVT allowed, and the clock gates
+# alone, each placed in the same outline, so that the power runs judge each lever before routing.
+LP_LEVERS = $(LP)/levers
+LP_LEVER_MAKE = $(MAKE) --no-print-directory PIN_TABLE=$(LP)/pin_table.tcl
+
+.PHONY: lp_levers
+lp_levers: lp_sources $(OUTLIERS)/design.json
+	$(LP_LEVER_MAKE) BUILD=$(LP_LEVERS)/base RTL_FILES="$(OUTLIERS_RTL)" detail_place
+	$(LP_LEVER_MAKE) BUILD=$(LP_LEVERS)/rvt FLOW_SETTINGS=$(LP_SETTINGS) SYNTHESIS_SCRIPT=tools/lp_synth.tcl \
+	    RTL_FILES="$(OUTLIERS_RTL)" detail_place
+	$(LP_LEVER_MAKE) BUILD=$(LP_LEVERS)/gates RTL_FILES="$(LP_RTL)" detail_place
