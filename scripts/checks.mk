@@ -9,14 +9,14 @@ CHECKS_BUILD = $(BUILD)/checks
 
 CELL_MODELS = $(CHECKS_BUILD)/cells/cells.v
 MACRO_MODELS = sim/cells/ICGx2_ASAP7_75t_SL.sv sim/cells/icg_variants.sv sim/fakeram7_128x64.sv sim/fakeregfile_32x46.sv
-CELL_LIBRARIES = $(shell tclsh <<< 'source flow/settings.tcl; puts $$cell_libraries')
+CELL_LIBRARIES = $(shell tclsh <<< 'source $(FLOW_SETTINGS); puts $$cell_libraries')
 
 .PHONY: scan_flush scan_flush_broken xcheck xcheck_no_reset xcheck_flop_reset slvt_share cell_models
 
 # CELL MODELS
 # Behavioural models of every cell in the synthesis libraries. The clock gate has no function
 # in its Liberty and is left out, so its own model stands in sim/cells.
-$(CELL_MODELS): flow/settings.tcl
+$(CELL_MODELS): flow/settings.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
 	yosys -q -l $(@D)/yosys.log -p '$(foreach library,$(CELL_LIBRARIES),read_liberty -ignore_miss_func $(library);) write_verilog -noattr $@'
 

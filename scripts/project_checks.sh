@@ -61,11 +61,11 @@ if [ "$lanes" -eq 2 ] && [ "$negative" -eq 0 ]; then status=0; else status=1; fi
 judge pershore_fpc_recursion_slack $status "$(tr '\n' ';' <<< "$recursion")"
 
 # SLVT SHARE, SCAN FLUSH AND FOUR-STATE RUN ON THE ROUTED LAYOUT
-make --no-print-directory slvt_share BUILD="$build" CHECKS_BUILD="$checks" DEF="$routed.def" > "$checks/slvt_share.log" 2>&1
+make --no-print-directory slvt_share BUILD="$build" FLOW_SETTINGS="$settings" CHECKS_BUILD="$checks" DEF="$routed.def" > "$checks/slvt_share.log" 2>&1
 judge pershore_fpc_slvt_share $? "$(last_line "$checks/slvt_share.log")"
-make --no-print-directory scan_flush BUILD="$build" CHECKS_BUILD="$checks" NETLIST="$routed.v" > "$checks/scan_flush.log" 2>&1
+make --no-print-directory scan_flush BUILD="$build" FLOW_SETTINGS="$settings" CHECKS_BUILD="$checks" NETLIST="$routed.v" > "$checks/scan_flush.log" 2>&1
 judge pershore_fpc_scan_flush $? "$(grep -E 'PASS|FAIL' "$checks/scan_flush.log" | tail -1)"
-make --no-print-directory xcheck BUILD="$build" CHECKS_BUILD="$checks" NETLIST="$routed.v" XCHECK_DESIGN="$design" > "$checks/xcheck.log" 2>&1
+make --no-print-directory xcheck BUILD="$build" FLOW_SETTINGS="$settings" CHECKS_BUILD="$checks" NETLIST="$routed.v" XCHECK_DESIGN="$design" > "$checks/xcheck.log" 2>&1
 judge pershore_fpc_xcheck $? "$(grep -E 'PASS|FAIL' "$checks/xcheck.log" | tail -1)"
 
 # SPARE CELLS

@@ -33,6 +33,7 @@ def main():
     # COUNT
     # Taps, fill and decap cells carry no logic and are left out, which raises the share a little.
     counts = {"logic": 0, "slvt": 0, "physical": 0, "macro": 0, "unplaced": 0}
+    flavours = {"R": 0, "L": 0, "SL": 0, "SRAM": 0}
     for _, master, properties in components:
         if not re.search(r"\+\s*(PLACED|FIXED)", properties):
             counts["unplaced"] += 1
@@ -43,6 +44,7 @@ def main():
         else:
             counts["logic"] += 1
             counts["slvt"] += master.endswith("_SL")
+            flavours[STANDARD.search(master).group(1)] += 1
     if counts["unplaced"] or not counts["logic"]:
         print(f"FAIL {KEY}: {counts['unplaced']} unplaced components, {counts['logic']} placed logic cells")
         return 1
@@ -50,7 +52,9 @@ def main():
     share = 100.0 * counts["slvt"] / counts["logic"]
     with_physical = 100.0 * counts["slvt"] / (counts["logic"] + counts["physical"])
     figure = (f"{share:.2f}% SLVT ({counts['slvt']} of {counts['logic']} placed logic cells, limit {arguments.limit:g}%; "
-              f"{with_physical:.2f}% with {counts['physical']} tap and fill cells, {counts['macro']} macros apart)")
+              f"{with_physical:.2f}% with {counts['physical']} tap and fill cells, {counts['macro']} macros apart; "
+              + ", ".join(f"{100.0 * flavours[vt] / counts['logic']:.2f}% {name}"
+                          for vt, name in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"))) + ")")
     if share > arguments.limit:
         print(f"FAIL {KEY}: {figure}")
         return 1
