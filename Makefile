@@ -134,7 +134,9 @@ placed_check: global_place
 # model and bench on the patched sources, the 1 GHz grade through stitched global placement
 # with its floorplan and scan check and its early sign-off, the grade's revision B through its
 # spare stage and scan stitching with the same check and its own early sign-off, and the release
-# 1.2 model and bench on their patched sources with the bench's hand-made mutants of the clear.
+# 1.2 model and bench on their patched sources with the bench's hand-made mutants of the clear,
+# and release 1.1's bench on the low-power RTL, the low-power layout through stitched global
+# placement with its checks and early sign-off, the gate check and the mutants of the gates.
 SIGNOFF_CONFIG := signoff/pershore_fpc.toml
 CORES ?= 8
 
@@ -151,6 +153,10 @@ test:
 	$(MAKE) grade_1g_spares_early
 	$(MAKE) drop_clear_test
 	$(MAKE) drop_clear_mutants
+	$(MAKE) lp_test
+	$(MAKE) lp_early
+	$(MAKE) lp_gate_check
+	$(MAKE) lp_mutants
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
@@ -180,6 +186,7 @@ include flow/report.mk
 include flow/views.mk
 include flow/outliers.mk
 include flow/lp.mk
+include flow/lp_mutants.mk
 include flow/grade_1g.mk
 include flow/grade_1g_spares.mk
 include flow/drop_clear.mk
