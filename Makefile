@@ -187,6 +187,7 @@ include flow/views.mk
 include flow/outliers.mk
 include flow/lp.mk
 include flow/lp_mutants.mk
+include flow/power_run.mk
 include flow/grade_1g.mk
 include flow/grade_1g_spares.mk
 include flow/drop_clear.mk
