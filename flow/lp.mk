@@ -96,3 +96,47 @@ lp_levers: lp_sources $(OUTLIERS)/design.json
 	$(LP_LEVER_MAKE) BUILD=$(LP_LEVERS)/rvt FLOW_SETTINGS=$(LP_SETTINGS) SYNTHESIS_SCRIPT=tools/lp_synth.tcl \
 	    RTL_FILES="$(OUTLIERS_RTL)" detail_place
 	$(LP_LEVER_MAKE) BUILD=$(LP_LEVERS)/gates RTL_FILES="$(LP_RTL)" detail_place
+
+# POWER RUNS
+# The project's own power runs on the workload: the three lever trials and the low-power layout
+# at placement, release 1.1's routed layout and the low-power routed layout, with idle runs of
+# both routed layouts. The low-power layout is read with the hand-off report's extraction. Each
+# is a target of its own, so that make -j runs them side by side.
+LP_POWER = $(LP)/power
+LP_POWER_RUN = $(MAKE) --no-print-directory POWER_THREADS=4
+LP_POWER_PLACED = lp_power_base lp_power_rvt lp_power_gates lp_power_placed
+LP_POWER_ROUTED = lp_power_outliers lp_power_routed
+
+.PHONY: lp_power_levers lp_power $(LP_POWER_PLACED) $(LP_POWER_ROUTED)
+
+lp_power_levers: $(LP_POWER_PLACED)
+lp_power: $(LP_POWER_ROUTED)
+
+# $(call lp_power_placed,build folder,sources,settings,out)
+define lp_power_placed
+	$(LP_POWER_RUN) power_run POWER_NETLIST=$(1)/7_detail_place.v POWER_DB=$(1)/7_detail_place.odb \
+	    POWER_SOURCES=$(2) POWER_SETTINGS=$(3) POWER_LIMITS=$(LP_LIMITS) POWER_OUT=$(LP_POWER)/$(4)
+endef
+LP_LIMITS = signoff/pershore_fpc_lp.limits.toml
+
+lp_power_base:
+	$(call lp_power_placed,$(LP_LEVERS)/base,$(OUTLIERS_SOURCES),flow/settings.tcl,base)
+
+lp_power_rvt:
+	$(call lp_power_placed,$(LP_LEVERS)/rvt,$(OUTLIERS_SOURCES),$(LP_SETTINGS),rvt)
+
+lp_power_gates:
+	$(call lp_power_placed,$(LP_LEVERS)/gates,$(LP_SOURCES),flow/settings.tcl,gates)
+
+lp_power_placed:
+	$(call lp_power_placed,$(LP),$(LP_SOURCES),$(LP_SETTINGS),placed)
+
+lp_power_outliers:
+	$(LP_POWER_RUN) power_run power_idle POWER_NETLIST=$(OUTLIERS_ROUTED).v POWER_DB=$(OUTLIERS_ROUTED).odb \
+	    POWER_SPEF=$(OUTLIERS_ROUTED).spef POWER_SOURCES=$(OUTLIERS_SOURCES) POWER_SETTINGS=flow/settings.tcl \
+	    POWER_LIMITS=$(LP_LIMITS) POWER_OUT=$(LP_POWER)/outliers
+
+lp_power_routed:
+	$(LP_POWER_RUN) power_run power_idle POWER_NETLIST=$(LP)/10_eco.v POWER_DB=$(LP)/10_eco.odb \
+	    POWER_SPEF=$(LP)/handoff/routed.spef POWER_SOURCES=$(LP_SOURCES) POWER_SETTINGS=$(LP_SETTINGS) \
+	    POWER_LIMITS=$(LP_LIMITS) POWER_OUT=$(LP_POWER)/routed

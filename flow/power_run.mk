@@ -75,7 +75,7 @@ $(POWER_OUT)/idle/bench: $(POWER_COMMON) $(POWER_DESIGN) power/idle_tb.sv
 $(POWER_OUT)/workload/activity.tsv: $(POWER_OUT)/workload/bench
 	cd $(POWER_SOURCES) && $(abspath $<) +test=$(POWER_TEST) +activity=$(abspath $@).partial \
 	    +activity_names=$(abspath $(POWER_OUT)/nets.txt) > $(abspath $(@D))/sim.log 2>&1; \
-	    grep -q "^BENCH PASS" $(@D)/sim.log || { tail -20 $(@D)/sim.log; exit 1; }
+	    grep -q "^BENCH PASS" $(abspath $(@D))/sim.log || { tail -20 $(abspath $(@D))/sim.log; exit 1; }
 	mv $@.partial $@
 
 $(POWER_OUT)/idle/activity.tsv: $(POWER_OUT)/idle/bench
