@@ -207,3 +207,43 @@ Release 1.2 clears ``DROP_COUNT`` on a write, in the metal and via layers of rev
      - low
      - A separate read-only ``--patch`` input, against which each used spare's connections and each moved pin are checked exactly and the used spares are excused from the tie and open-output rules. Reach is measured against unused spares only and reported beside the figure counting every spare.
      - the spare check on the 1.2 layout, and ``make drop_clear_spares_check_broken``, where a used spare input put back on its tie must fail it
+
+Power recovery of the 800 MHz part
+----------------------------------
+
+The low-power layout of release 1.1 keeps its function, slot and pins, and comes in at no more than 36.7 mW. Its plan and locked limits were read against the requirements, the whole plan, the project as built (the lane, FIFO, predictor, packer, clock-gate wrapper, encoder and builder RTL, the settings, clock tree, scan swap and power scripts, the synthesis script and equivalence job, the floorplan and SLVT checks, runs 00, 13, 17 and 20), the kit's Liberty and LEF figures and the sign-off tool's notes, for faults in ordinary operation, at limits, resets and mode changes, and against the budgets. Five faults were found (P1 to P5) and the plan and limits were fixed for each. The flops per group and their write rates, the 14 mW of SRAM estimates, the goal as 10% of 1.1, the insertion headroom against a gate level, the trunk-hung gate with an ANDed enable, the SLVT share, hold with RVT, the IR drop, the four-state run and the fairness of the workload comparison were worked through and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The kit has no enable flop, so each enable is a hold mux of about 0.131 um2. Gating the FIFO entries and row words and dropping their muxes removes about 670 um2 of the 26,296 um2 core, so the start of placement falls from about 53.4% to about 50.9%, outside the floorplan check's 53% plus or minus 1.5 points in the frozen outline.
+     - high
+     - Every gated register keeps its load enable under its gate, so the area stays and the saving comes from the clock pins and the leaf buffers.
+     - the floorplan check on the low-power layout (53.4% at the start of placement, run 28)
+   * - P2
+     - The first power split left out the SRAM models' own clock-pin energy, which the sign-off adds to the specification's estimates, so the cut asked of the standard cells was about 15% where it is about 25%.
+     - medium
+     - The split is taken from release 1.1's per-instance table before any work, SRAM clock gating is listed as a lever where an SRAM has idle cycles, the builder is dropped from the list (its arrays are already gated), the RVT lever is sized at about 1 mW, and the limits record ``macro_power_mw``.
+     - the split of release 1.1 (run 27), the before-and-after table by group and unit (run 28), and the ``power_mw`` goal
+   * - P3
+     - Lane 1's histogram SRAM clock pins hang on a BUFx4 SLVT buffer. As RVT it would switch 37 ps slower at SS and put the pins at about 356 ps against 350 ps, and move that clock by about 13 ps at FF against +6.2 ps of hold. Clock cells carry no data path, so a setup stop never holds them back, and they save the most leakage a swap.
+     - medium
+     - The root, tree buffers, clock gates and SRAM clock buffers are left out of Vt swaps and downsizing, clock gates stay SLVT when repair sizes them, and the insertion check and hold repair at FF run again after recovery.
+     - the recovery stage's count of kept clock cells, the insertion-delay check and the ``slack`` check at FF on the low-power layout (run 28)
+   * - P4
+     - Synthesis's inferred clock gates have no test input that can be named, so their test enable comes out tied, and they land on the register's own clock behind ``u_lane_cg``. In shift a FIFO entry's gate would open only when the chain contents happen to make its enable true, its flops would miss shift edges, and the scan flush would fail. A power weight in synthesis turns inference on unless it is switched off.
+     - medium
+     - Every new gate is an instance of the clock-gate wrapper with ``test_mode`` on its test enable, hung from the trunk with the ANDed enable, and the low-power synthesis switches inference off.
+     - the scan flush through all 16 chains and the insertion check on the low-power layout (run 28), and the gate count in the synthesized netlist (113 wrapper gates, no other)
+   * - P5
+     - With an enable dropped under its gate, ``test_mode`` at 1 with ``scan_en`` at 0 and no push loads a FIFO entry where 1.1 holds it, and the next read differs on ``m_axis_tdata``. The project's equivalence job holds only ``scan_en``, so the proof against 1.1's RTL would fail on a real difference.
+     - low
+     - The enables stay (P1), and the low-power RTL is proved equal to 1.1's both with ``test_mode`` free and with it held at 0.
+     - ``make lp_rtl_equivalence`` and its broken copy, and ``equiv`` in the low-power sign-off (run 28)

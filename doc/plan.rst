@@ -450,3 +450,62 @@ Sign-off
 ~~~~~~~~
 
 ``signoff/pershore_fpc_1g_drop_clear.toml`` includes the grade's limits, takes the patched synthesis as ``files.synth``, so ``equiv`` proves the final netlist against the new RTL register by register, and holds the frozen layers above. The project's checks run on the 1.2 layout, the spare check with the patch table as its read-only input. The sign-off DRC draws 59 of the die's 294 windows, so the windows that the changed nets' wires touch are listed and further ``--only drc`` draws with other seeds are run until each of them has been checked.
+
+Power recovery of the 800 MHz part
+----------------------------------
+
+The chip carries two copies of the 800 MHz part, and release 1.1 draws 40.75 mW in the sign-off's workload run at SS (run 13). Little of the block was designed for power. Its only clock gates are one per lane, one per code-table bank and the builder's, while the lane FIFO entries (written once in 48 cycles), the predictor's row words (once in 16) and the packer's word entries are clocked on every cycle that the lane runs. RVT was barred, so every cell was LVT or SLVT. The low-power layout keeps release 1.1's function, register map, ``ID`` (0x5046_0112), bench, outline, ports, pins, pin order, macro places and M8/M9 grid, and every target of release 1.1, at no more than 36.7 mW, 10% below 1.1. Placement, clock tree and routing are new. Release 1.2's clear is not taken in, so the workload is exactly 1.1's and the figures compare directly.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's per-instance table of release 1.1's layout (run 27) splits the 40.75 mW as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Leakage in it (mW)
+   * - SRAM estimates of the specification
+     - 14.00
+     -
+   * - SRAM models' own Liberty power
+     - 11.47
+     - 0.52
+   * - Sequential cells
+     - 8.70
+     - 0.51
+   * - Clock network (root, tree buffers, clock gates, SRAM clock buffers)
+     - 3.86
+     - 0.21
+   * - Combinational cells
+     - 2.71
+     - 0.72
+
+With the 14 mW of estimates fixed, the SRAM models and the standard cells must come down from 26.75 to 22.7 mW. The SRAM models' share is mostly clock-pin energy, and the lanes read or write each SRAM in almost every cycle that the lane runs, so it can hardly fall. The goal therefore asks the standard cells to fall from 15.27 to about 11.2 mW, a cut of 27%. The lane FIFOs, predictors and packers alone hold 5.9 mW of flop power, most of it the clock pins of registers that hold.
+
+Levers
+~~~~~~
+
+We take the levers in order of gain and judge each by the project's own power run on the placed netlist with the workload's activity (``make lp_power_levers``), before any routing.
+
+- Clock gates on the enable registers. Each lane FIFO entry (128 flops), each predictor row word (32 flops, ``row_current`` and ``row_top``) and each packer word entry (129 flops) gets its own instance of the clock-gate wrapper, 52 a lane and 104 in all over 7,184 flops (``eco/lp_rtl.patch``, after release 1.1's two patches). Each gate hangs from the free clock with the AND of the lane enable and its own enable, so no flop sits behind more gates than in 1.1 and the tree stays a trunk, one gate and buffers. Each register keeps its load enable under its gate, which keeps the cell area, so the start of placement stays inside 53% plus or minus 1.5 points, and it keeps the function equal to 1.1's with ``test_mode`` free. ``test_mode`` opens every gate, so shift and the chains are unchanged. Synthesis infers no gate of its own (``set_clock_gating -off``), because an inferred gate's test enable would be tied off and it would sit behind the lane gate.
+- Threshold voltage. RVT is allowed. Synthesis prices RVT least, LVT next and SLVT most, and a leakage recovery stage after routing (``flow/recover.tcl``) swaps the remaining LVT and SLVT data cells to their RVT twins in place.
+- SRAM clock edges. Gating an SRAM clock in cycles with no access saves only the cycles in which the lane runs without touching that SRAM, which the table puts at a few per cent of the SRAMs' share, and adds a gate level ahead of the latest sinks. We leave it out unless the goal is missed.
+- Downsizing after routing, and holding the wide selects and lookups whose result is unused (the FIFO head select, a stalled lane's code-table reads). Both are kept back unless the goal is missed, since the combinational cells draw only 2.7 mW.
+
+Margins
+~~~~~~~
+
+Recovery gives away no margin that the design needs. A swap stops at +25 ps of setup at SS (2% of the period) at the swapped cell's output. Cells between a register and an SRAM pin, both ways, stop at +60 ps, which is at least release 1.1's slack on those paths or 60 ps, because the SRAM timing views are typical only. The clock network (root, tree buffers, clock gates and SRAM clock buffers) is found by tracing the clock ports to the register and SRAM clock pins and is never swapped or downsized, since no data path would hold a swap back there and one slower SRAM clock buffer would take its SRAM past the 350 ps insertion limit. Clock gates stay SLVT when repair sizes them. The ECO stage then repairs hold at FF after recovery, and the insertion check runs on the final layout. The RVT XOR and XNOR cells are barred, because their FF views lack arcs that their SS views have, so the flow's hold repair would not see paths through them.
+
+Function and checks
+~~~~~~~~~~~~~~~~~~~
+
+- ``equiv`` proves the final netlist equal to the low-power synthesis.
+- The equivalence checker proves the low-power RTL equal to release 1.1's RTL, once with ``test_mode`` free and once held at 0, and fails on a copy with one FIFO entry's enable dropped under its gate (``make lp_rtl_equivalence``).
+- Release 1.1's bench runs on the low-power RTL in CI (``make lp_test``), and the sign-off runs it on the synthesized and final netlists.
+- A checker bound into the FIFO, predictor and packer (``power/gate_check.sv``, ``make lp_gate_check``) asserts that each new gate pulses exactly in the cycles its registers load. A gate held open changes no function, so only this check can see it. Sixteen hand-made mutants of the gate enables (held open, stuck open, held shut, the wrong entry, on each kind of gate) must each fail the bench or the check (``make lp_mutants``).
+- The project's checks run on the low-power layout: floorplan, insertion delay with the pin that sets it, recursion slack per lane, the SLVT share with the share of each Vt, the scan flush through every chain and the four-state run.
+- The whole die goes through the sign-off's DRC as for releases 1.1 and 1.2, and the five released routed DEFs still rebuild to their SHA-256.
