@@ -107,7 +107,15 @@ LP_POWER_RUN = $(MAKE) --no-print-directory POWER_THREADS=4
 LP_POWER_PLACED = lp_power_base lp_power_rvt lp_power_gates lp_power_placed
 LP_POWER_ROUTED = lp_power_outliers lp_power_routed
 
-.PHONY: lp_power_levers lp_power $(LP_POWER_PLACED) $(LP_POWER_ROUTED)
+.PHONY: lp_power_split lp_power_levers lp_power $(LP_POWER_PLACED) $(LP_POWER_ROUTED)
+
+# Release 1.1's split is the sign-off's own power table of its routed layout, summed as ours.
+lp_power_split: $(OUTLIERS)/pershore_fpc.gds
+	signoff run $(OUTLIERS_CONFIG) --only power -j $(CORES) -D build=$(BUILD) --out $(OUTLIERS)/signoff/power_split
+	@mkdir -p $(LP_POWER)/split
+	python3 scripts/power_table.py $(OUTLIERS)/signoff/power_split/power/instances.tsv --netlist $(OUTLIERS_ROUTED).v \
+	    --limits signoff/pershore_fpc.limits.toml --out $(LP_POWER)/split/outliers_signoff.tsv --registers 25 \
+	    --title "sign-off power of release 1.1" | tee $(LP_POWER)/split/outliers_signoff.txt
 
 lp_power_levers: $(LP_POWER_PLACED)
 lp_power: $(LP_POWER_ROUTED)
@@ -140,3 +148,22 @@ lp_power_routed:
 	$(LP_POWER_RUN) power_run power_idle POWER_NETLIST=$(LP)/10_eco.v POWER_DB=$(LP)/10_eco.odb \
 	    POWER_SPEF=$(LP)/handoff/routed.spef POWER_SOURCES=$(LP_SOURCES) POWER_SETTINGS=$(LP_SETTINGS) \
 	    POWER_LIMITS=$(LP_LIMITS) POWER_OUT=$(LP_POWER)/routed
+
+# WHOLE-DIE DRC
+# Each sign-off DRC draw checks 59 of the die's 294 windows and favours those that hold more
+# signal wires. The seeds below were chosen until every window of the routed layout had been
+# checked (run 30).
+LP_DRC_SEEDS ?= 8403 8871 17890 78429 81562 84716 98186 105704 113780 117583 120755 136470 141714 159168
+LP_DRC_DRAWS = $(foreach seed,$(LP_DRC_SEEDS),seed$(seed)=$(LP)/signoff/drc_seed$(seed)/drc)
+
+.PHONY: lp_drc_draws lp_drc_die
+
+lp_drc_draws: lp_gds
+	for seed in $(LP_DRC_SEEDS); do \
+	    signoff run $(LP_CONFIG) --only drc --seed $$seed -j $(CORES) -D build=$(BUILD) \
+	        --out $(LP)/signoff/drc_seed$$seed || exit 1; \
+	done
+
+lp_drc_die:
+	$(DRC_WINDOWS) --whole-die --def $(LP)/10_eco.def --run-name pershore_fpc_lp --jobs $(CORES) \
+	    --table $(LP)/reports/drc_die.tsv --compare runs/30_lp_drc_windows.tsv $(LP_DRC_DRAWS)
