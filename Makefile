@@ -186,6 +186,7 @@ include flow/report.mk
 include flow/views.mk
 include flow/outliers.mk
 include flow/lp.mk
+include tools/lp_equivalence.mk
 include flow/lp_mutants.mk
 include flow/power_run.mk
 include flow/grade_1g.mk
