@@ -24,7 +24,7 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - What it does
      - Time
    * - ``make test``
-     - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test`` and ``make drop_clear_mutants``
+     - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test``, ``make drop_clear_mutants``, ``make lp_test``, ``make lp_early``, ``make lp_gate_check`` and ``make lp_mutants``
      - 28 min
    * - ``make route``
      - synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in ``build/`` and reruns only when its inputs' content changes
@@ -98,6 +98,33 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
    * - ``make drop_clear_drc_die``
      - run by hand, not in CI: reads every draw folder of release 1.2's layout, writes the whole-die window table and compares it with the committed one (``runs/26_drop_clear_drc_windows.tsv``), with the same exits as ``make outliers_drc_die``
      - 3 min
+   * - ``make lp_signoff``
+     - the low-power layout of release 1.1: release 1.1's sources with ``eco/lp_rtl.patch`` in ``build/lp/src/``, their synthesis with RVT allowed (``tools/lp_synth.tcl``, ``flow/lp_settings.tcl``), the flow's stages with the leakage recovery stage (``flow/recover.tcl``) between routing and the ECO stage, the GDS, the picture and the hand-off report, then the whole ``signoff run signoff/pershore_fpc_lp.toml`` and the project's checks on the low-power layout
+     - 40 min
+   * - ``make lp_test``, ``make lp_early``
+     - release 1.1's bench on the low-power RTL, and the low-power layout through stitched global placement with its floorplan and scan check and its early sign-off
+     - 2 min, 7 min
+   * - ``make lp_gate_check``
+     - release 1.1's bench with ``power/gate_check.sv`` bound into the FIFO, predictor and packer, which asserts that each new clock gate pulses exactly in the cycles its registers load (``scripts/lp_gate_check.py``)
+     - 1 min
+   * - ``make lp_mutants``
+     - the 16 hand-made mutants of the new gate enables (``scripts/lp_mutants.py``), each of which must fail the bench or the gate check
+     - 7 min
+   * - ``make lp_rtl_equivalence``, ``make lp_rtl_equivalence_broken``
+     - the equivalence checker on the low-power RTL against release 1.1's, with ``test_mode`` free and held at 0, and on a copy with one FIFO entry's enable dropped under its gate, where it must find the difference
+     - see run 28
+   * - ``make lp_power_split``, ``make lp_levers``, ``make lp_power_levers``, ``make lp_power``
+     - release 1.1's power split from its own sign-off power check, the three lever trials placed in the same outline, the project's own power runs of the trials and of the low-power placement, and of both routed layouts on the workload and idle (``flow/power_run.mk``); ``make -j 2`` runs two side by side
+     - 13 min, 3 min, 7 min a run
+   * - ``make power_run``, ``make power_idle``
+     - the project's own power run of any stage: ``POWER_NETLIST``, ``POWER_DB``, ``POWER_SPEF`` (none at placement), ``POWER_SOURCES``, ``POWER_SETTINGS`` and ``POWER_OUT`` name its inputs and folder
+     - 7 min, 1 min
+   * - ``make lp_drc_draws``, ``make lp_drc_die``
+     - run by hand: the sign-off's DRC on the low-power layout with the seeds of ``LP_DRC_SEEDS``, each in its own folder, then the whole-die window table compared with ``runs/30_lp_drc_windows.tsv``, with the same exits as ``make outliers_drc_die``
+     - 35 min a draw, 2 min
+   * - ``make lp_views``
+     - the low-power layout's hand-off views in ``build/lp/views/``, with their read-back check
+     - 2 min
    * - ``make grade_1g_views``
      - the grade's hand-off views in ``build/1g/views/``, with their read-back check
      - 2 min
@@ -121,7 +148,7 @@ Repository
    * - ``tb/``
      - the self-checking top-level testbench of release 1.0 (seven runs) and the pending list
    * - ``eco/``
-     - the release 1.1 and 1.2 patches of the RTL and of the bench, model and vectors, the table of the read terms that the 1.1 ECO ORs into their flops, and release 1.2's gate table (``drop_clear_patch.tsv``, written by ``scripts/drop_clear_table.py``)
+     - the release 1.1 and 1.2 patches of the RTL and of the bench, model and vectors, the table of the read terms that the 1.1 ECO ORs into their flops, release 1.2's gate table (``drop_clear_patch.tsv``, written by ``scripts/drop_clear_table.py``), and the low-power layout's clock-gate patch
    * - ``model/``
      - the Python reference model, its decoder and tests, and the vector generator
    * - ``tests/cases/``
@@ -129,11 +156,15 @@ Repository
    * - ``constraints/``
      - the SDC of the ``func`` and ``shift`` modes, and the period and crossing bound of each speed grade
    * - ``flow/``
-     - one Tcl script a stage, and the settings by stage; ``outliers_*`` are the release 1.1 ECO stages, ``grade_1g*`` the 1 GHz grade's make targets and settings, ``grade_1g_spares*`` revision B's, ``spares.tcl`` its spare stage, and ``drop_clear*`` release 1.2's stages and make targets
+     - one Tcl script a stage, and the settings by stage; ``outliers_*`` are the release 1.1 ECO stages, ``grade_1g*`` the 1 GHz grade's make targets and settings, ``grade_1g_spares*`` revision B's, ``spares.tcl`` its spare stage, ``drop_clear*`` release 1.2's stages and make targets, ``lp*`` the low-power layout's, ``recover.tcl`` its leakage recovery stage, and ``power_run.mk`` with ``activity_power.tcl`` the project's own power run
    * - ``scripts/``
-     - the project's own checks (the spare check among them), the scripts that the ECOs and the grade run (patches, gate table, splice of routed nets, changed masks, DRC windows, pin table, design files, mutants of the clear) and the power comparison
+     - the project's own checks (the spare check among them), the scripts that the ECOs and the grade run (patches, gate table, splice of routed nets, changed masks, DRC windows, pin table, design files, mutants of the clear and of the low-power gates, the gate check) and the power comparison, the activity probe and the power table
    * - ``signoff/``
-     - the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1 GHz grade, of its revision B and of release 1.2, and the locked limits of 1.0 and of the grade
+     - the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1 GHz grade, of its revision B, of release 1.2 and of the low-power layout, and the locked limits of 1.0, of the grade and of the low-power layout
+   * - ``power/``
+     - the gate check bound into the low-power RTL, the idle bench and the activity counter of the project's own power run
+   * - ``formal/``
+     - the wrappers of the low-power equivalence proofs
    * - ``tools/``
      - the tool commands, the synthesis script and the tool notes
    * - ``runs/``

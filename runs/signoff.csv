@@ -74,3 +74,18 @@ pershore_fpc_1g-spares,setup_slack_ns,0.111328
 pershore_fpc_1g-spares,synth_cells,77294
 pershore_fpc_1g-spares,timed_endpoints,83282
 pershore_fpc_1g-spares,wire_length_um,520272
+pershore_fpc_lp,bench_chunk_stall_cycles,39
+pershore_fpc_lp,bench_values_per_kcycle,1998
+pershore_fpc_lp,cell_area_um2,13941
+pershore_fpc_lp,core_area_um2,26296.1
+pershore_fpc_lp,die_area_um2,27754.6
+pershore_fpc_lp,excepted_endpoints,476
+pershore_fpc_lp,exceptions,16
+pershore_fpc_lp,hold_slack_ns,0.006154
+pershore_fpc_lp,max_delays_ns,1.25
+pershore_fpc_lp,period_ns,1.25
+pershore_fpc_lp,power_mw,33.7679
+pershore_fpc_lp,setup_slack_ns,0.038432
+pershore_fpc_lp,synth_cells,76722
+pershore_fpc_lp,timed_endpoints,83106
+pershore_fpc_lp,wire_length_um,515156
