@@ -26,3 +26,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 24_drop_clear_release,release,111.3,0.0,7.4,0,0,14528
 25_outliers_drc,drc,,,,,0,14355
 26_drop_clear_drc,drc,,,,,0,14528
+27_lp_power_split,power,,,,,,
+28_lp_signoff,signoff,38.4,0.0,6.2,0,0,13941
