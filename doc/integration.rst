@@ -3,7 +3,7 @@ Pershore-FPC integration notes
 
 Pershore-FPC goes into the chip as a hard macro, ``pershore_fpc``, one flat ASAP7 block that closes at 800 MHz at SS (0.63 V, 100 C, 5% OCV). The die measures 209.36 x 132.57 um, the outline fixed at RTL freeze. Signals use M1 to M7, and the block's power mesh takes M8 and M9. Every port is driven by a flop or captured in a flop next to its pin, except the clocks, the resets, ``scan_en`` and ``test_mode``. The ports, registers and stream format are specified in *Pershore-FPC interface*, and the floorplan and clocking in *Pershore-FPC design plan*.
 
-These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``, and its 1 GHz grade and the grade's revision B in sections of their own. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
+These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``, and in sections of their own its low-power layout, which is the 800 MHz hand-off part, its 1 GHz grade, the grade's revision B and release 1.2. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
 
 Views
 -----
@@ -308,6 +308,46 @@ The figures below come from run 13, the whole sign-off of the release 1.1 ECO fr
      - VDD 1.49% (9.37 mV), VSS 1.54% (9.70 mV), at histogram SRAMs
      - 2%
 
+The low-power layout of release 1.1
+-----------------------------------
+
+The low-power layout is the 800 MHz hand-off part. It is release 1.1 laid out again for power, with the same function, registers, ``ID`` (0x5046_0112) and scan ports, in release 1.1's slot, and it replaces release 1.1's layout at the chip without a floorplan change.
+
+These are the same as in release 1.1:
+
+- the die (209.36 x 132.57 um), the ports, every pin's layer, shape and place, and the pin order, which sign-off's ``frozen`` check holds equal to release 1.0's routed DEF
+- the macro places, the M9 supply straps, which are the supply pins, and the feed requirement under Power
+- the registers, the reset behaviour, the port budgets in ps with the same driver and load, the 16 scan chains and the scan ports
+
+These differ at the chip:
+
+- Power in the workload run at SS is 33.77 mW against 40.75 mW, with the same SRAM estimates (14 mW). Leakage is 1.09 mW against 1.95 mW. Idle, with both lanes between jobs and the clocks running, the project's own power run reads 16.96 mW against 17.66 mW, because the new gates' clock pins on the trunk keep switching (run 28).
+- The static IR drop is the block's share from its M9 pins, VDD 1.49% (9.36 mV) and VSS 1.54% (9.70 mV), as in release 1.1.
+- 97% of the placed logic cells are RVT, 1.2% LVT and 1.8% SLVT, against 98% LVT in release 1.1.
+- The block has 113 clock gates where release 1.1 has 9. The 104 new ones gate the lane FIFO entries, the predictor's row words and the packer's word entries, and each hangs from the free clock beside the lane gate, so no flop sits behind two gates. ``test_mode`` opens every gate, so shift and the chains behave as in release 1.1, but the chains' order and lengths are the new placement's and release 1.1's scan patterns do not fit.
+- The timing models, netlists, SPEF and SDC are the low-power layout's own (``build/lp/views/``). Setup at SS is +38.4 ps and hold at FF +6.2 ps inside the block. Output ports have +344 ps of setup at SS and +51 ps of hold at FF, against +381 ps and +42 ps in release 1.1.
+- The SS model's clock-to-output arc of ``m_axis_tvalid`` is 2.8 ps below the block's own timing, where every other output agrees within 0.33 ps. The top must add 3 ps to that arc or time the port flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 28)
+     - Value
+   * - Insertion delay of ``clk`` at SS
+     - 172.1 ps to 303.8 ps, latest at ``gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk``
+   * - Insertion delay of ``clk`` at FF
+     - 111.5 ps to 189.0 ps
+   * - Insertion delay of ``reg_clk`` at SS and FF
+     - 53.0 ps to 66.3 ps, 32.3 ps to 40.2 ps
+   * - Recursion slack at SS
+     - lane 0 +153.9 ps, lane 1 +87.9 ps
+   * - Port register skew at SS, clock slew at TT
+     - 6.7 ps, 29.4 ps
+   * - Scan chain length
+     - 1359 or 1360 flops on chains 0 to 14, 103 on chain 15
+
+Its whole die has been through the sign-off's DRC as for releases 1.1 and 1.2 (run 30, below).
+
 The 1 GHz grade
 ---------------
 
@@ -480,10 +520,12 @@ The views must come from the routed database that sign-off judged, so they are b
    make outliers_signoff
    make outliers_views
 
-For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``, and for release 1.2 ``make drop_clear_signoff`` and ``make drop_clear_views``.
+For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``, for release 1.2 ``make drop_clear_signoff`` and ``make drop_clear_views``, and for the low-power layout of release 1.1 ``make lp_signoff`` and ``make lp_views``.
 
 Open items
 ----------
+
+The low-power layout of release 1.1 is signed off (run 28, ``SIGNOFF PASS`` with ``--record``, and the release run 29 from a clean checkout) and is the 800 MHz hand-off part. Its views read back, but the views check fails on one item: the SS model's clock-to-output arc of ``m_axis_tvalid`` is 2.8 ps below the block's own timing, over the check's 2 ps, so the top must add 3 ps to that arc or time the port flat. Its setup at SS is +38.4 ps and hold at FF +6.2 ps inside the block. The notes below on release 1.1 hold for it too, except the setup figure.
 
 Release 1.1 is signed off (run 13, ``SIGNOFF PASS``, and the release run 14 from a clean checkout of commit ``fda3087``), and no item is open. Its views read back clean (``runs/14_outliers_release.rst``). What the chip team should still know:
 

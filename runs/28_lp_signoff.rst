@@ -82,7 +82,101 @@ Both runs are the sign-off's own power check on the workload (``test=workload``)
      - 1.090
      - -0.857
 
-The standard cells fell from 15.27 to 8.30 mW, 46%, against the 27% that the goal asks. By unit the FIFOs fell from 1.20 to 0.14 mW a lane, the packers from 0.95 to 0.37, the predictors' cells from 3.34 to 2.64 and the clock tree from 3.85 to 2.61. By register group each lane's FIFO entries fell from 1.056 to 0.038 mW, its packer words from 0.686 to 0.162, and each row array from about 0.36 to 0.03. The clock network's leakage rose from 0.21 to 0.35 mW, because the 104 new gates are SLVT and repair sized most of them to ``ICGx8DC``.
+By unit, with each unit's clock gates and the cells that ``scripts/power_table.py`` puts with its registers, and the predictors and histograms with their SRAMs and estimates (the clock tree holds the root, tree and SRAM clock buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - Release 1.1 (run 27)
+     - Low-power layout
+     - Change
+   * - lane 0 predictor
+     - 8.342
+     - 7.640
+     - -0.702
+   * - lane 1 predictor
+     - 8.341
+     - 7.625
+     - -0.716
+   * - lane 1 histogram
+     - 6.004
+     - 5.938
+     - -0.067
+   * - lane 0 histogram
+     - 5.972
+     - 5.934
+     - -0.037
+   * - clock tree
+     - 3.846
+     - 2.614
+     - -1.232
+   * - lane 0 fifo
+     - 1.199
+     - 0.144
+     - -1.055
+   * - lane 1 fifo
+     - 1.150
+     - 0.131
+     - -1.020
+   * - lane 0 packer
+     - 0.955
+     - 0.372
+     - -0.583
+   * - lane 1 packer
+     - 0.951
+     - 0.368
+     - -0.583
+   * - code builder
+     - 0.563
+     - 0.285
+     - -0.278
+   * - axis in
+     - 0.435
+     - 0.353
+     - -0.082
+   * - lane 0 control
+     - 0.424
+     - 0.357
+     - -0.067
+   * - lane 1 control
+     - 0.422
+     - 0.357
+     - -0.066
+   * - lane 1 encoder
+     - 0.384
+     - 0.227
+     - -0.156
+   * - axis out
+     - 0.370
+     - 0.309
+     - -0.062
+   * - lane 0 encoder
+     - 0.364
+     - 0.235
+     - -0.129
+   * - lane 0 quantizer
+     - 0.310
+     - 0.271
+     - -0.038
+   * - lane 1 quantizer
+     - 0.298
+     - 0.251
+     - -0.047
+   * - regs
+     - 0.144
+     - 0.123
+     - -0.022
+   * - lane 0 fp2fix
+     - 0.133
+     - 0.115
+     - -0.018
+   * - lane 1 fp2fix
+     - 0.127
+     - 0.109
+     - -0.018
+
+The standard cells fell from 15.27 to 8.30 mW, 46%, against the 27% that the goal asks. By unit the FIFOs fell from 1.20 to 0.14 mW a lane, the packers from 0.95 to 0.37, the predictors, estimates apart, from 3.34 to 2.64 and the clock tree from 3.85 to 2.61. By register group each lane's FIFO entries fell from 1.056 to 0.038 mW, its packer words from 0.686 to 0.162, and each row array from about 0.36 to 0.03. The clock network's leakage rose from 0.21 to 0.35 mW, because the 104 new gates are SLVT and repair sized most of them to ``ICGx8DC``.
 
 Idle
 ----
