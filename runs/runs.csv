@@ -29,3 +29,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 27_lp_power_split,power,,,,,,
 28_lp_signoff,signoff,38.4,0.0,6.2,0,0,13941
 29_lp_release,release,38.4,0.0,6.2,0,0,13941
+30_lp_drc,drc,,,,,0,13941
