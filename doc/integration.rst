@@ -472,43 +472,57 @@ Release 1.2's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF
 DRC of the hand-off layouts
 ---------------------------
 
-Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts has been checked by the sign-off's own ASAP7 DRC, which draws 59 windows a run. Markers of the rules that stock blocks break too are counted by the sign-off apart from the judged ones, and the chip team should expect them in the macro's GDS. The tables are ``runs/25_outliers_drc_windows.tsv`` and ``runs/26_drop_clear_drc_windows.tsv``, with a row for each window, the draws that checked it and its markers by rule.
+Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts, and of release 1.1's first layout, has been checked by the sign-off's own ASAP7 DRC, which draws 59 windows a run. Markers of the rules that stock blocks break too are counted by the sign-off apart from the judged ones, and the chip team should expect them in the macro's GDS. The tables are ``runs/30_lp_drc_windows.tsv``, ``runs/25_outliers_drc_windows.tsv`` and ``runs/26_drop_clear_drc_windows.tsv``, with a row for each window, the draws that checked it and its markers by rule.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (run 25)
+     - Low-power layout (run 30)
+     - Release 1.1's first layout (run 25)
      - Release 1.2 (run 26)
    * - Windows checked
+     - 294 of 294, by 14 draws
      - 294 of 294, by 22 draws
      - 294 of 294, by 45 draws
    * - Markers of judged rules
      - 0
      - 0
-   * - Markers of stock rules (15 rules)
-     - 293,860
+     - 0
+   * - Markers of stock rules
+     - 284,461 (16 rules)
+     - 293,860 (15 rules)
      - 294,521
    * - ``V5.M6.AUX.2``, ``V7.M8.AUX.2``, ``V2.M3.AUX.2``
+     - 58,552, 49,902, 46,014
      - 66,436, 49,902, 46,014
      - 65,612, 49,902, 46,014
    * - ``V6.M7.AUX.2``, ``V4.M5.AUX.2``
      - 41,585, 33,268
      - 41,585, 33,268
+     - 41,585, 33,268
    * - ``M1.S.2``, ``LIG.S.4-5``
+     - 20,531, 20,504
      - 20,539, 20,504
      - 20,734, 20,696
    * - ``M5.W.2``, ``M4.S.5``, ``M5.S.5``
+     - 8,317, 4,618, 488
      - 8,317, 5,790, 892
      - 8,317, 6,014, 822
    * - ``LIG.LISD.S.7``, ``V0.S.1``
+     - 376, 207
      - 376, 103
      - 1,144, 295
    * - ``M4.S.3``, ``M4.S.4``, ``V1.S.4``
+     - 43, 35, 10
      - 80, 44, 10
      - 69, 39, 10
+   * - ``GATE.S.1``
+     - 11
+     - 0
+     - 0
 
-Each window's markers are counted once, in the window that holds their centre. The windows over the plane SRAMs (7,1 and 7,12) hold the most, about 1,580 each, all of them in the V4 to V7 via rules and ``M5.W.2``. ``LIG.LISD.S.7`` and ``V0.S.1`` lie where tie cells abut: the columns of ``TIEHIx1`` cells at each histogram register file in both layouts, and in release 1.2 also the tie cells of the 96 spare groups. These rules are broken by stock blocks too, and the sign-off does not judge them. A chip deck that judges them will find them in the macro. Release 1.0, the grade's first layout and revision B were sampled only (59 windows a draw) and are superseded by releases 1.1 and 1.2.
+Each window's markers are counted once, in the window that holds their centre. The windows over the plane SRAMs (7,1 and 7,12) hold the most, about 1,580 each, all of them in the V4 to V7 via rules and ``M5.W.2``. ``LIG.LISD.S.7`` and ``V0.S.1`` lie where tie cells abut: the columns of ``TIEHIx1`` cells at each histogram register file in both layouts, and in release 1.2 also the tie cells of the 96 spare groups. On the low-power layout, 11 ``GATE.S.1`` markers lie in window 10,2, where an RVT flop of the builder abuts an RVT filler. These rules are broken by stock blocks too, and the sign-off does not judge them. A chip deck that judges them will find them in the macro. Release 1.0, the grade's first layout and revision B were sampled only (59 windows a draw) and are superseded by releases 1.1 and 1.2.
 
 Rebuilding the views
 --------------------

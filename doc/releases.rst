@@ -1,7 +1,7 @@
 Pershore-FPC releases
 =====================
 
-Pershore-FPC has five signed-off layouts. The chip takes two of them: release 1.1 at 800 MHz, and release 1.2 for the chip's faster part at 1 GHz, made on revision B of the 1 GHz grade. Release 1.0, the grade's first layout and revision B are earlier layouts, which releases 1.1 and 1.2 supersede for the chip. Each layout is rebuilt from a clean checkout of its commit by one make target, and the SHA-256 of every routed DEF is recorded. The release run of release 1.2 (run 24) rebuilt all five routed DEFs with their recorded values.
+Pershore-FPC has six signed-off layouts. The chip takes two of them: the low-power layout of release 1.1 at 800 MHz, and release 1.2 for the chip's faster part at 1 GHz, made on revision B of the 1 GHz grade. Release 1.0, release 1.1's first layout, the grade's first layout and revision B are earlier layouts, which the two hand-off parts supersede for the chip. Each layout is rebuilt from a clean checkout of its commit by one make target, and the SHA-256 of every routed DEF is recorded. The release run of release 1.2 (run 24) rebuilt the five routed DEFs before it with their recorded values, and the checkout of run 29 rebuilt all six.
 
 .. list-table::
    :header-rows: 1
@@ -17,11 +17,16 @@ Pershore-FPC has five signed-off layouts. The chip takes two of them: release 1.
      - 11, 12
      - ``build/10_eco.def``
      - ``make signoff``
-   * - Release 1.1, hand-off at 800 MHz
+   * - Release 1.1, first layout
      - ``fda3087``
      - 13, 14, 25
      - ``build/outliers/15_repair.def``
      - ``make outliers_signoff``
+   * - Release 1.1, low-power layout, hand-off at 800 MHz
+     - ``aca8ecf``
+     - 27 to 30
+     - ``build/lp/10_eco.def``
+     - ``make lp_signoff``
    * - 1 GHz grade, first layout
      - ``d88db65``
      - 15 to 18
@@ -38,7 +43,7 @@ Pershore-FPC has five signed-off layouts. The chip takes two of them: release 1.
      - ``build/drop_clear/13_final.def``
      - ``make drop_clear_signoff``
 
-Figures are at SS (0.63 V, 100 C, 5% OCV) for setup and at FF for hold. The SRAM timing views are typical only, so paths through the SRAMs are estimates. The sign-off figures of runs 11, 13, 17, 20 and 23 are recorded in ``runs/signoff.csv``. In the tables below each column names the run of its figures, and a figure from another run names that run.
+Figures are at SS (0.63 V, 100 C, 5% OCV) for setup and at FF for hold. The SRAM timing views are typical only, so paths through the SRAMs are estimates. The sign-off figures of runs 11, 13, 17, 20, 23 and 28 are recorded in ``runs/signoff.csv``. In the tables below each column names the run of its figures, and a figure from another run names that run.
 
 Targets
 -------
@@ -94,9 +99,9 @@ These limits hold for every release. The verdicts are those of every release tha
    * - DRC
      - no class beyond a stock block's
      - met
-   * - DRC, whole die (releases 1.1 and 1.2)
+   * - DRC, whole die (releases 1.1 and 1.2, the low-power layout)
      - every one of the 294 windows checked, no marker in a judged rule
-     - met (1.1, run 25), met (1.2, run 26)
+     - met (1.1, run 25), met (1.2, run 26), met (low-power, run 30)
    * - LVS, routing, antennas
      - clean
      - met
@@ -131,13 +136,13 @@ These limits hold for every release. The verdicts are those of every release tha
      - 85% of all, 70% in control
      - met
    * - Power
-     - reported
-     - reported
+     - reported; the low-power layout at most 36.7 mW in the workload run at SS
+     - reported; met by the low-power layout (33.77 mW, run 28)
 
 Hand-off views
 --------------
 
-The top takes the block as a hard macro. Every layout's views are written from the routed database that its sign-off judged: ``make views`` for release 1.0 into ``build/views/``, ``make outliers_views`` for release 1.1 into ``build/outliers/views/``, ``make grade_1g_views`` for the grade's first layout into ``build/1g/views/``, ``make grade_1g_spares_views`` for revision B into ``build/1g_spares/views/`` and ``make drop_clear_views`` for release 1.2 into ``build/drop_clear/views/``. Their first build is recorded in the run record "First hand-off views" (run 08).
+The top takes the block as a hard macro. Every layout's views are written from the routed database that its sign-off judged: ``make views`` for release 1.0 into ``build/views/``, ``make outliers_views`` for release 1.1 into ``build/outliers/views/``, ``make grade_1g_views`` for the grade's first layout into ``build/1g/views/``, ``make grade_1g_spares_views`` for revision B into ``build/1g_spares/views/``, ``make drop_clear_views`` for release 1.2 into ``build/drop_clear/views/`` and ``make lp_views`` for the low-power layout into ``build/lp/views/``. Their first build is recorded in the run record "First hand-off views" (run 08).
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +269,7 @@ Weak or unchecked in release 1.0:
 Release 1.1
 -----------
 
-Release 1.1 adds a 28-bit count of each job's outliers, the values sent verbatim, to each lane, read at 0x0110 + 0x20 L, and a release field in ``ID``, which reads 0x5046_0112. It is a functional ECO on the signed-off 1.0 layout, so the outline, the pins and their order, and the place of every 1.0 cell are unchanged. The 469 cells it adds are the patch's 56 flops, 330 cone gates and 29 read-term OR gates, 50 scan buffers at both ends of the 25 chain links over 40 um, and 4 hold buffers (run 13).
+Release 1.1 adds a 28-bit count of each job's outliers, the values sent verbatim, to each lane, read at 0x0110 + 0x20 L, and a release field in ``ID``, which reads 0x5046_0112. Its first layout, described here, was the 800 MHz hand-off part until the low-power layout of the next section took its place. It is a functional ECO on the signed-off 1.0 layout, so the outline, the pins and their order, and the place of every 1.0 cell are unchanged. The 469 cells it adds are the patch's 56 flops, 330 cone gates and 29 read-term OR gates, 50 scan buffers at both ends of the 25 chain links over 40 um, and 4 hold buffers (run 13).
 
 Release 1.1 is commit ``fda3087``, the checkout of run 14. Run 13, ``make outliers_signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``21606c9``, ended ``SIGNOFF PASS`` with 29 checks passing. The project's scan flush and four-state run then failed, because the checks script handed them the ECO layout's path as a relative path. The script now resolves the path (commit ``fda3087``), and every project check passes on run 13's build. Run 14, one ``make outliers_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``fda3087`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 13's recorded figures compared), and every project check passed. Every figure of run 14 equals run 13's.
 
@@ -386,6 +391,113 @@ Weak or unchecked in release 1.1:
 Run 13's sign-off DRC checked 59 of the die's 294 windows, as in 1.0, with no marker in a judged rule. The draw is the sign-off's own and was not aimed at the windows that hold the new cells. Run 14's release run sampled 59 of the 294 windows as well.
 
 The whole-die DRC of release 1.1 is run 25. ``make outliers_drc_draws`` draws the sign-off's DRC on the routed DEF above with the 22 seeds of ``OUTLIERS_DRC_SEEDS`` in ``flow/outliers.mk``, each in its own folder, and ``make outliers_drc_die`` reads every draw and writes the whole-die window table, committed as ``runs/25_outliers_drc_windows.tsv``. The 22 draws checked all 294 windows, with 0 markers in judged rules and 293,860 markers in the 15 rules that stock blocks break too, and ``make outliers_drc_die`` ended ``PASS drc whole die: 294 of 294 windows checked by 22 draws, 0 with judged markers``. No fix was needed, so release 1.1's layout is unchanged. Windows over the SRAMs hold few signal wires and come up in about one draw of a hundred, and the seeds that took them were chosen as run 25 describes.
+
+Release 1.1, low-power layout
+-----------------------------
+
+The low-power layout is release 1.1 laid out again for power. It has release 1.1's function, registers, ``ID`` (0x5046_0112), bench, outline, ports, pins, pin order, macro places and M8/M9 grid, and draws 33.77 mW in the workload run at SS against release 1.1's 40.75 mW, 17% less (run 28). It is the 800 MHz hand-off part from commit ``aca8ecf`` on, and release 1.1's own layout stays buildable and described above.
+
+Three things differ from release 1.1. Each lane FIFO entry, predictor row word and packer word entry has a clock gate of its own (``eco/lp_rtl.patch``, 104 gates over 7,184 flops), hung from the free clock with the lane enable in its own and with every register keeping its load enable under its gate. Synthesis takes RVT first, LVT next and SLVT last, so 97% of the placed logic cells are RVT. A recovery stage after routing swaps further data cells to RVT in place, keeping 25 ps of setup at SS at each (60 ps on SRAM paths) and leaving the clock network alone. Placement, clock tree and routing are new.
+
+Run 27 measured release 1.1's split and judged the levers at placement, run 28 is the sign-off with ``--record``, run 29 the release run from a clean checkout, and run 30 the whole-die DRC.
+
+The low-power layout is commit ``aca8ecf``, the checkout of run 29. Run 28, ``make lp_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``aff252f``, ended ``SIGNOFF PASS`` with 29 checks passing, and every project check passed. Run 29, one ``make lp_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``aca8ecf`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 28's recorded figures compared), every project check passed, and its routed DEF has run 28's SHA-256. The same checkout then rebuilt the five earlier routed DEFs with their recorded SHA-256 values.
+
+``make lp_signoff`` rebuilds the layout from a clean checkout into ``build/lp/``: the patched sources in ``build/lp/src/``, ``build/lp/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the picture and the hand-off report ``build/lp/reports/handoff_report.txt``, whose release copy is ``runs/28_handoff_report.txt``. ``make lp_views`` writes its views into ``build/lp/views/``.
+
+.. code-block:: text
+
+   build/lp/10_eco.def  92729a581aa4e045aba35c1b3e1fc128566a246825eba4671a541eaaf6d0a5ed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Figure
+     - Release 1.1 (run 13)
+     - Low-power layout (run 28)
+   * - Power in the workload run at SS
+     - 40.75 mW: SRAM estimates 14.00, SRAM models 11.47, sequential 8.70, clock network 3.86, combinational 2.71; leakage 1.95 (run 27)
+     - 33.77 mW against the goal of 36.7 mW: SRAM estimates 14.00, SRAM models 11.47, sequential 3.74, clock network 2.82, combinational 1.74; leakage 1.09
+   * - Idle power (own run, both lanes idle, clocks running)
+     - 17.66 mW, of which 14.00 mW SRAM estimates (run 27)
+     - 16.96 mW, of which 14.00 mW SRAM estimates; the new gates' clock pins on the trunk draw 0.62 mW more than release 1.1's clock network
+   * - Setup at SS, ``clk``
+     - +88.0 ps, at the new outlier counter
+     - +38.4 ps, in lane 0's converter
+   * - Hold at FF, both modes
+     - +6.2 ps
+     - +6.2 ps
+   * - Scan shift
+     - setup +499 ps at SS, hold +6.2 ps at FF
+     - setup +583 ps at SS, hold +6.2 ps at FF
+   * - Port budgets
+     - output setup +381 ps at SS, output hold +42 ps at FF
+     - output setup +344 ps at SS, output hold +51 ps at FF
+   * - Insertion delay at SS
+     - 318.7 ps at lane 1's histogram SRAM ``rclk``
+     - 303.8 ps at the same pin
+   * - Skew at the port registers, clock slew at TT
+     - 5.4 ps, 32.3 ps
+     - 6.7 ps, 29.4 ps
+   * - Threshold voltage of placed logic cells
+     - LVT 98.33%, SLVT 1.67%
+     - RVT 97.06%, LVT 1.16%, SLVT 1.78%
+   * - Clock gates
+     - 9 (one a lane, one a code-table bank, the builder's three)
+     - 113, of which 104 are new and hold 7,184 flops
+   * - Outline
+     - core 205.04 x 128.25 um (1.599), 53.3%, die 27,755 um2
+     - the same outline, 53.4% at the start of placement
+   * - Pins
+     - unchanged by the ECO (``frozen``)
+     - ports, pins, pin order and outline of the 1.0 routed DEF (``frozen``)
+   * - Static IR drop
+     - VDD 1.49% (9.37 mV), VSS 1.54% (9.70 mV)
+     - VDD 1.49% (9.36 mV), VSS 1.54% (9.70 mV)
+   * - DRC, whole die
+     - 294 of 294 windows, 22 draws, 0 judged (run 25)
+     - 294 of 294 windows, 14 draws, 0 judged, 284,461 stock markers (run 30)
+   * - Throughput, chunk-end stall
+     - 1998, 39
+     - 1998, 39
+   * - Bit-exact against the model
+     - seven runs of the 1.1 bench on the RTL and both netlists
+     - the same seven runs on the low-power RTL and both netlists
+   * - Equivalence with release 1.1's RTL
+     - not applicable
+     - the FIFO, predictor and packer in their wrappers and the whole lane, ``test_mode`` free and held at 0 (``make lp_rtl_equivalence``)
+   * - Recursion slack at SS
+     - lane 0 +303.6 ps, lane 1 +299.6 ps
+     - lane 0 +153.9 ps, lane 1 +87.9 ps
+   * - Size
+     - 77,624 synthesized, 91,536 placed
+     - 76,722 synthesized, 86,108 placed
+   * - Coverage, drawn mutants
+     - 100% and 99.8%; 29 of 30, 16 of 20
+     - 100% and 99.1%; 29 of 30, 17 of 20
+   * - Gate mutants
+     - not applicable
+     - 16 of 16 killed by the bench or the gate check
+
+.. figure:: lp_layout.png
+   :alt: Low-power layout of release 1.1
+
+   The low-power layout of run 28, drawn by ``make lp_gds`` (``flow/picture.tcl`` on the routed DEF). The SRAMs, pins and grid are release 1.1's; the placement is new.
+
+The views read back +38.2 ps of setup at SS and +6.2 ps of hold at FF, against +38.4 ps and +6.2 ps at sign-off, and 14 of the views check's 15 items pass. The SS model's clock-to-output arc of ``m_axis_tvalid`` is 2.80 ps below the block's (511.12 against 513.92 ps), over the check's 2 ps, while the other 147 outputs agree within 0.33 ps (run 28).
+
+Weak or unchecked in the low-power layout:
+
+- The SS model is 2.8 ps optimistic on ``m_axis_tvalid``, so the top must add 3 ps to that port or time it flat. The views check stays failed on that item.
+- Setup at SS is +38.4 ps where release 1.1 had +88.0 ps, and the recursion slack of lane 1 is +87.9 ps where it was +299.6 ps, because RVT cells are slower.
+- The top was not proved equal to release 1.1's directly. The proof covers the changed blocks and the whole lane, and the top follows by substitution (``formal/README.md``).
+- The new gates' own behaviour is checked in simulation by the gate check, not by a formal property, and only with ``test_mode`` at 0.
+- The clock network's leakage rose from 0.21 to 0.35 mW, because the new gates are SLVT and mostly sized to ``ICGx8DC``.
+- Idle, with the lanes between jobs, the saving is only 0.70 mW, because the new gates hang from the trunk and their clock pins keep switching (run 28).
+- Downsizing after routing, SRAM clock gating and the data toggles were left out, since the goal was met without them (run 27).
+
+Runs 28 and 29 each sampled 59 of the die's 294 windows with no marker in a judged rule. The whole-die DRC of the low-power layout is run 30. ``make lp_drc_draws`` draws the sign-off's DRC on the routed DEF above with the 14 seeds of ``LP_DRC_SEEDS`` in ``flow/lp.mk``, each in its own folder, and ``make lp_drc_die`` reads every draw and writes the whole-die window table, committed as ``runs/30_lp_drc_windows.tsv``. The 14 draws checked all 294 windows, 70 of them by one draw only, with 0 markers in judged rules and 284,461 markers in the 16 rules that stock blocks break too, and ``make lp_drc_die`` ended ``PASS drc whole die: 294 of 294 windows checked by 14 draws, 0 with judged markers``. ``GATE.S.1``, a stock rule that release 1.1's die did not show, has 11 markers where an RVT flop of the builder abuts an RVT filler (window 10,2). The seeds were chosen from the sign-off's window ranking reckoned outside the project, as run 30 describes.
 
 The 1 GHz grade
 ---------------
