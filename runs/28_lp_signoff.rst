@@ -285,7 +285,7 @@ What failed or was found on the way
 - The first layout's project checks failed the scan flush and the four-state run. Repair before the tree had sized 37 of the clock gates to LVT and RVT twins (35 and 2), and the scan flush has no model of an RVT gate. The clock gates are now kept SLVT (``ICG*_ASAP7_75t_L`` and ``_R`` barred in ``flow/lp_settings.tcl``), as the plan asks of the clock network. The four-state run had been handed the build's design file, whose RTL paths count from the project root; it now gets the sources' own.
 - The recovery stage's first version checked only the cells of its current round, and its final check found three cells swapped in earlier rounds below their margin. Every swapped cell is now checked after each round.
 - The RVT XOR and XNOR cells' FF views lack arcs that their SS views have (the timer warns STA-1122), so they are barred in the low-power flow.
-- The views' own check fails on one item. ``make lp_views`` reads back +38.2 ps of setup at SS and +6.2 ps of hold at FF against +38.4 and +6.2 ps at sign-off, and 14 of 15 items pass. The SS model's clock-to-output arc of ``m_axis_tvalid`` is 511.12 ps against 513.92 ps in the block, 2.80 ps apart against the check's 2 ps. The other 147 outputs are within 0.33 ps. The output buffer of ``m_axis_tvalid`` (``BUFx3`` SLVT, as in release 1.1) is driven by a repair inverter ``INVx1`` RVT, where release 1.1 has an ``INVx2`` LVT, so it sees a slower input edge. The most likely cause is that the model's linear interpolation at 10 fF, between its 5.76 and 46.08 fF load points, misses more on that slower stage; this was not confirmed by timing the arc at other loads. The model is optimistic on that port by 2.8 ps, and the top must add 3 ps to it or time the port flat.
+- The views' own check fails on one item. ``make lp_views`` reads back +38.2 ps of setup at SS and +6.2 ps of hold at FF against +38.4 and +6.2 ps at sign-off, and 14 of 15 items pass. The SS model's clock-to-output arc of ``m_axis_tvalid`` is 511.12 ps against 513.92 ps in the block, 2.80 ps apart against the check's 2 ps. The other 147 outputs are within 0.33 ps. The output buffer of ``m_axis_tvalid`` (``BUFx3`` SLVT, as in release 1.1) is driven by a repair inverter ``INVx1`` RVT, where release 1.1 has an ``INVx2`` LVT. The block itself was timed at the model's load points with the views' SDC and SPEF: ``m_axis_tvalid`` arrives at 506.60 ps with 5.76 fF, 513.92 ps with 10 fF, 530.81 ps with 20 fF and 574.55 ps with 46.08 fF. A straight line between 5.76 and 46.08 fF gives 513.75 ps at 10 fF, within 0.2 ps of the block, so the model's interpolation is not the cause, and the model's own table values for that arc are below the block's. Why the model writer gives that one arc 2.8 ps less was not found. The model is optimistic on that port by 2.8 ps, and the top must add 3 ps to it or time the port flat.
 
 Not run or unchecked
 --------------------

@@ -87,7 +87,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 - Paths through the SRAMs, the power and the IR drop are estimates, since the SRAM timing views are typical only and the SRAM power is estimated. The IR figure is the block's share from its M9 pins, and the chip must tie to every M9 strap along its length.
 - No views have been tried in a top, and shift mode is not read back from the models. Their clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as any cell's (run 08).
 - The low-power layout keeps +38.4 ps of setup at SS, where release 1.1's first layout had +88.0 ps, and lane 1's recursion slack is +87.9 ps, because RVT cells are slower. Hold at FF is +6.2 ps (run 28).
-- The low-power layout's SS model is 2.8 ps optimistic on `m_axis_tvalid`, whose output buffer is driven by a small RVT repair inverter, so the views check stays failed on that item and the top must add 3 ps to the arc or time the port flat (run 28).
+- The low-power layout's SS model is 2.8 ps optimistic on `m_axis_tvalid`, for a cause not found, so the views check stays failed on that item and the top must add 3 ps to the arc or time the port flat (run 28).
 - The low-power RTL is proved equal to release 1.1's block by block and for the whole lane. The top follows by substitution and was not proved directly (run 28, `formal/README.md`).
 - Idle, the low-power layout saves only 0.70 mW, since its 104 new gates hang from the trunk and their clock pins keep switching (run 28).
 - Release 1.2 makes every signal mask again (M1 to M7, V1 to V6), because the reset branches that lose the count's pins reach M7 and are routed again whole.
