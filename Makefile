@@ -186,6 +186,7 @@ include flow/report.mk
 include flow/views.mk
 include flow/outliers.mk
 include flow/lp.mk
+include flow/lp2.mk
 include tools/lp_equivalence.mk
 include flow/lp_mutants.mk
 include flow/power_run.mk
