@@ -509,3 +509,39 @@ Function and checks
 - A checker bound into the FIFO, predictor and packer (``power/gate_check.sv``, ``make lp_gate_check``) asserts that each new gate pulses exactly in the cycles its registers load. A gate held open changes no function, so only this check can see it. Sixteen hand-made mutants of the gate enables (held open, stuck open, held shut, the wrong entry, on each kind of gate) must each fail the bench or the check (``make lp_mutants``).
 - The project's checks run on the low-power layout: floorplan, insertion delay with the pin that sets it, recursion slack per lane, the SLVT share with the share of each Vt, the scan flush through every chain and the four-state run.
 - The whole die goes through the sign-off's DRC as for releases 1.1 and 1.2, and the five released routed DEFs still rebuild to their SHA-256.
+
+Idle power of the 800 MHz part: a second low-power layout
+---------------------------------------------------------
+
+The first low-power layout draws 33.77 mW on the workload (run 28), but idle, with both lanes between jobs and both clocks running, the project's own power run reads 2.955 mW once the 14 mW of SRAM estimates are set apart, against 3.656 mW for release 1.1 (run 27). Two causes stand out in that figure. The 104 fine gates hang from the trunk with the lane enable ANDed into theirs, so with the lanes idle they are shut but their clock pins and the trunk buffers that feed them switch on every edge, and the clock network draws 0.62 mW more than release 1.1's. The port data registers (``head_data``, ``skid_data``, ``m_axis_tdata`` and ``spare_data`` with their destination and last bits, 512 flops) load on every idle cycle on the free clock. The second layout keeps everything else of the first: function, ``ID`` (0x5046_0112), bench, outline, ports, pins, pin order, macro places, M8/M9 grid and every target, at no more than 34.0 mW on the workload and 2.2 mW idle, 25% below the first layout.
+
+Idle figures
+~~~~~~~~~~~~
+
+The first layout's 2.955 mW idle are 0.518 mW of SRAM models, 0.815 mW of sequential cells, 1.426 mW of clock network and 0.196 mW of combinational cells, each with its leakage.
+
+Taking the trunk-fed gates' switching back (about 0.48 mW, the 0.14 mW of their SLVT leakage stays) and most of the port registers' clock-pin power (about 0.5 mW) leaves about 2.0 mW, under the 2.2 mW limit with a little room for placement noise.
+
+Design
+~~~~~~
+
+- Two-level gating in the lanes. Each fine gate of the FIFO entries, row words and packer entries takes the lane's gated clock in place of the free clock, and the lane enable leaves its enable. An idle lane's branch then stops at the lane gate. The fine-gated flops sit behind two gates, as the code-table bank flops of the encoders have since release 1.0, and stay under the latest sink (lane 1's histogram SRAM at 303.8 ps in the first layout), so the 350 ps insertion limit holds. A fine gate's latch sees the lane clock, which stops low, so the latch is transparent while the lane is shut and holds the current enable at the first edge after the lane gate opens.
+- Port data gates. Each of the four port data registers gets a wrapper gate on the free clock, SLVT, with ``test_mode`` on its test enable. The head gate opens when the head takes a beat (from the skid or the pins), the skid gate when a beat waits behind a blocked head, the spare gate when a fetched word must wait, and the output gate when a word moves in, in the first free cycle after a word leaves, and for the core reset. The output registers clear with a synchronous reset, which needs an edge, so without the reset in the enable ``m_axis_tdata`` would keep its power-up value, or a word left under back-pressure, while ``m_axis_tvalid`` is low. Each register keeps its own load enable under its gate, since ``test_mode`` opens the gates on every edge.
+- The enables of the head, skid and spare gates are narrower than the registers' own load conditions, so these registers can differ from release 1.1's in cycles where their values are not read (the head while ``head_valid`` is low, the skid while ``skid_valid`` is low, the spare while ``spare_valid`` is low).
+- The rest as in the first layout: RVT first in synthesis, clock gates SLVT, no inferred gates, leakage recovery after routing with +25 ps at each swapped cell and 60 ps on SRAM paths, and the clock network kept.
+
+Margins
+~~~~~~~
+
+The gate enables now see the port inputs. A port gate's clock pin is near the root, about 150 ps ahead of the port flops, and its enable must settle before the latch closes, so ``s_axis_tvalid`` (input delay 500 ps) has about 600 ps to its gates and ``m_axis_tready`` (560 ps) about 540 ps, through a few gates each.
+
+Every output port is driven from its flop's QN through one INVx2 LVT inverter and one output buffer, both kept out of RVT preference, repair and recovery, with no other cell between. Every flop is a scan flop with QN only, so one inverter is the least, and a fixed one keeps the slew at the buffer's input inside the views' tables. The first layout's ``m_axis_tvalid`` had an INVx1 RVT repair inverter there, and its timing model read 2.8 ps below the block.
+
+Function and checks
+~~~~~~~~~~~~~~~~~~~
+
+- The equivalence checker decides, with ``test_mode`` free and held at 0, that the second layout's RTL equals release 1.1's: the lane blocks and the whole lane; each lane against a copy fed ``beat_push ? beat_data : '0``, so a lane reads its push data only under its push; the port units from reset in wrappers that compare ``beat_data`` only under a push and ``m_axis_tdata`` in every cycle, with the reset free after the start; and the top with lanes (behind that mask), builder and port units as black boxes. A plain top proof would fail on an idle cycle where ``beat_data`` differs. The job must fail on a copy with one port gate's enable narrowed wrongly. A proof without an answer is a miss.
+- Release 1.1's bench runs on the RTL, the synthesized netlist and the final netlist from every start state, with a case added that resets the core under output back-pressure and checks ``m_axis_tdata`` for zero.
+- The gate check covers the port gates, and hand-made mutants of every new and changed enable (held open, stuck open, held shut, wrong entry, the output gate without the reset) must each fail the bench or the gate check.
+- The project's checks run on the layout as before, with the fine-gated flops' own insertion range, and an idle power check fails above 2.2 mW.
+- The whole die goes through the sign-off's DRC as for the first layout, and the six released routed DEFs still rebuild to their SHA-256.
