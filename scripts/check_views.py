@@ -26,9 +26,10 @@ SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # The model is sampled from the same timing at zero input slew, so its setup times agree with the
-# block's to their rounding (0.01 ps). Its clock-to-output times are interpolated for the 10 fF
-# load between the 5.76 and 46.08 fF points of their load axis, which was seen to cost up to
-# 0.3 ps. 2 ps covers both and stays far below the 23 ps that a 5% derate makes at SS.
+# block's to their rounding (0.01 ps). Its clock-to-output tables are indexed by the whole net
+# capacitance, the port load plus the pin's own capacitance, and are interpolated between their
+# load points, which was seen to cost up to 0.35 ps. 2 ps covers both and stays far below the
+# 23 ps that a 5% derate makes at SS.
 MODEL_TOLERANCE_PS = 2.0
 
 # The sign-off reads the same SPEF with its own copy of the libraries, which was seen 0.2 ps off
@@ -386,7 +387,10 @@ def check_model(results, library, top, sdc, port_timing):
     for (check, clock_port), timed in sorted(block.items()):
         modelled = {}
         for port in timed:
-            value = model_value(library, pins[port], clock_port, check, load) if port in pins else None
+            # A timer that reads the model adds the pin's own capacitance to the port load. A port
+            # whose output buffer stands far from its pin carries a few fF of its own.
+            net_load = load + float(pins[port].attributes["capacitance"]) if port in pins else load
+            value = model_value(library, pins[port], clock_port, check, net_load) if port in pins else None
             if value is not None and check == "clock_to_output":
                 value *= derate
             modelled[port] = value
