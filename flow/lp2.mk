@@ -3,7 +3,7 @@
 # data registers, synthesized and laid out as the first one in release 1.0's outline and pins.
 LP2 = $(BUILD)/lp2
 LP2_SOURCES = $(LP2)/src
-LP2_PATCHES = $(LP_PATCHES) eco/lp2_rtl.patch
+LP2_PATCHES = $(LP_PATCHES) eco/lp2_bench.patch eco/lp2_rtl.patch
 LP2_SETTINGS = flow/lp2_settings.tcl
 LP2_CONFIG := signoff/pershore_fpc_lp2.toml
 LP2_LIMITS = signoff/pershore_fpc_lp2.limits.toml
@@ -70,7 +70,7 @@ lp2_report: lp2_sources
 lp2_signoff: lp2_gds lp2_report
 	signoff run $(LP2_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(dir $(LP2_REPORT)); verdict=$$?; \
 	    FLOW_SETTINGS=$(LP2_SETTINGS) scripts/project_checks.sh $(LP2) $(LP2)/10_eco $(LP2_SOURCES)/design.json \
-	    || verdict=1; exit $$verdict
+	    || verdict=1; $(MAKE) --no-print-directory lp2_idle_check || verdict=1; exit $$verdict
 
 lp2_early: lp2_placed_check
 	signoff run $(LP2_CONFIG) --early $(LP2)/6_scan_stitch.def -j $(CORES) -D build=$(BUILD) --out $(LP2)/signoff/early
@@ -83,3 +83,77 @@ lp2_test: $(LP2)/design.json
 # HAND-OFF VIEWS
 lp2_views: lp2_gds
 	$(LP2_MAKE) views SIGNOFF_REPORT=$(LP2_REPORT)
+
+# OUTPUT PORT PATHS
+# The project checks run the same check on the routed layout, because the settings name the cells.
+.PHONY: lp2_port_paths
+lp2_port_paths:
+	python3 scripts/check_port_paths.py $(LP2)/10_eco.v --settings $(LP2_SETTINGS)
+
+# LEVER TRIALS
+# The first low-power RTL with only the lane files of the second one, and with only its port
+# files, each placed in the same outline with the second layout's settings. The first layout at
+# placement is the base, and the second layout at placement holds both levers.
+LP2_LEVERS = $(LP2)/levers
+LP2_LEVER_FILES_lanes = fpc_lane.sv fpc_lane_fifo.sv fpc_predictor.sv fpc_packer.sv
+LP2_LEVER_FILES_ports = fpc_axis_in.sv fpc_axis_out.sv pershore_fpc.sv
+LP2_LEVER_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=$(LP2_SETTINGS) SYNTHESIS_SCRIPT=tools/lp_synth.tcl \
+    PIN_TABLE=$(LP2)/pin_table.tcl
+lp2_lever_rtl = $(patsubst $(LP_SOURCES)/%,$(LP2_LEVERS)/$(1)/src/%,$(LP_RTL))
+
+.PHONY: lp2_levers
+
+$(LP2_LEVERS)/%/src/copied: $(LP)/design.json $(LP2)/design.json
+	rm -rf $(@D)
+	mkdir -p $(dir $(@D))
+	cp -r $(LP_SOURCES) $(@D)
+	cp $(addprefix $(LP2_SOURCES)/rtl/,$(LP2_LEVER_FILES_$*)) $(@D)/rtl/
+	touch $@
+
+lp2_levers: lp2_sources $(LP2_LEVERS)/lanes/src/copied $(LP2_LEVERS)/ports/src/copied
+	$(LP2_LEVER_MAKE) BUILD=$(LP2_LEVERS)/lanes RTL_FILES="$(call lp2_lever_rtl,lanes)" detail_place
+	$(LP2_LEVER_MAKE) BUILD=$(LP2_LEVERS)/ports RTL_FILES="$(call lp2_lever_rtl,ports)" detail_place
+
+# POWER RUNS
+# The project's own runs on the workload and the idle bench at placement, for the base, the two
+# trials and the second layout. All four run release 1.1's bench from the first layout's sources,
+# so the workload is the same. Each is a target of its own, so that make -j 2 runs two side by side.
+LP2_POWER = $(LP2)/power
+LP2_POWER_RUN = $(MAKE) --no-print-directory POWER_THREADS=4
+LP2_POWER_TRIALS = base lanes ports both
+LP2_POWER_PLACED = $(addprefix lp2_power_,$(LP2_POWER_TRIALS))
+
+.PHONY: lp2_power_levers lp2_idle_check $(LP2_POWER_PLACED)
+
+# $(call lp2_power_placed,build folder,settings,out)
+define lp2_power_placed
+	$(LP2_POWER_RUN) power_run power_idle POWER_NETLIST=$(1)/7_detail_place.v POWER_DB=$(1)/7_detail_place.odb \
+	    POWER_SOURCES=$(LP_SOURCES) POWER_SETTINGS=$(2) POWER_LIMITS=$(LP2_LIMITS) POWER_OUT=$(LP2_POWER)/$(3)
+endef
+
+lp2_power_base:
+	$(call lp2_power_placed,$(LP),$(LP_SETTINGS),base)
+
+lp2_power_lanes:
+	$(call lp2_power_placed,$(LP2_LEVERS)/lanes,$(LP2_SETTINGS),lanes)
+
+lp2_power_ports:
+	$(call lp2_power_placed,$(LP2_LEVERS)/ports,$(LP2_SETTINGS),ports)
+
+lp2_power_both:
+	$(call lp2_power_placed,$(LP2),$(LP2_SETTINGS),both)
+
+lp2_power_levers: $(LP2_POWER_PLACED)
+	python3 scripts/power_levers.py $(foreach trial,$(LP2_POWER_TRIALS),$(trial)=$(LP2_POWER)/$(trial)) \
+	    --out $(LP2_POWER)/levers.tsv
+
+# IDLE POWER CHECK
+# The own idle run on the routed layout with the hand-off extraction, as the first layout's was
+# read. The SRAM estimates assume full activity, so the limit holds the cells and SRAM models.
+LP2_IDLE_LIMIT_MW ?= 2.2
+
+lp2_idle_check:
+	$(LP2_POWER_RUN) power_idle POWER_NETLIST=$(LP2)/10_eco.v POWER_DB=$(LP2)/10_eco.odb \
+	    POWER_SPEF=$(LP2)/handoff/routed.spef POWER_SOURCES=$(LP2_SOURCES) POWER_SETTINGS=$(LP2_SETTINGS) \
+	    POWER_LIMITS=$(LP2_LIMITS) POWER_OUT=$(LP2_POWER)/routed
+	python3 scripts/idle_power_check.py $(LP2_POWER)/routed/idle/summary.tsv --limit $(LP2_IDLE_LIMIT_MW)

@@ -22,6 +22,12 @@ lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_R_220121a.gds
 # SYNTHESIS
 set slvt_leak_price 0.3                ;# with RVT in, RVT counts least, LVT next and SLVT most
 
+# PLACEMENT
+# Every output is driven from its flop's QN through this inverter and this buffer, both fixed from
+# placement on. The scan outputs had no inverter, so each chain gains one inverting stage.
+set output_path_cells {INVx2_ASAP7_75t_L BUFx3_ASAP7_75t_SL}   ;# inverter, output buffer
+set output_path_flipped scan_out*
+
 # ROUTING
 lappend filler_cells FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 

@@ -17,12 +17,13 @@ SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 POWER_LAYERS = {"M1", "M2", "M8", "M9"}
 
 
-def read_settings(path, names=SETTINGS):
+def read_settings(path, names=SETTINGS, optional=()):
     # A list written over several lines, such as a group of cells with counts, reads as one line.
     script = f"source {path}\n" + "".join(f'puts "{name}\\t[string map {{\\n {{ }}}} [set {name}]]"\n' for name in names)
+    script += "".join(f'if {{[info exists {name}]}} {{puts "{name}\\t[set {name}]"}}\n' for name in optional)
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
     settings = dict(line.split("\t", 1) for line in result.stdout.splitlines())
-    if set(settings) != set(names):
+    if not set(names) <= set(settings):
         raise SystemExit(f"settings: missing {sorted(set(names) - set(settings))}")
     return settings
 
@@ -312,10 +313,16 @@ def check_chains(checker, settings, placed, cells):
             net = net_of.get((source[0], "CLK")) or net_of.get((source[0], "A"))
         return None
 
+    # Where the settings fix the output path cells, each chain reaches its scan output through
+    # that inverter and the port buffer.
+    passable = r"(BUF|HB)"
+    if "output_path_cells" in settings:
+        passable = rf"(BUF|HB|{re.escape(settings['output_path_cells'].split()[0])}$)"
+
     chained = set()
     register_chain = int(settings["register_chain"])
     lengths = {}
-    for chain, (flops, complete) in walk_chains(placed, net_of, int(settings["scan_chains"])).items():
+    for chain, (flops, complete) in walk_chains(placed, net_of, int(settings["scan_chains"]), passable).items():
         checker.check(complete and flops, f"chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
         wanted = settings["register_clock"] if chain == register_chain else settings["core_clock"]
         domains = {clock_port(flop) for flop in flops}
@@ -341,7 +348,7 @@ def main():
     parser.add_argument("--pending", help="the pending list, whose keys without a colon are open items of this check")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = read_settings(arguments.settings, optional=["output_path_cells"])
     lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
     cells = read_lefs(lefs)
     start = read_def(arguments.start)

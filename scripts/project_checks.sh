@@ -68,6 +68,13 @@ judge pershore_fpc_scan_flush $? "$(grep -E 'PASS|FAIL' "$checks/scan_flush.log"
 make --no-print-directory xcheck BUILD="$build" FLOW_SETTINGS="$settings" CHECKS_BUILD="$checks" NETLIST="$routed.v" XCHECK_DESIGN="$design" > "$checks/xcheck.log" 2>&1
 judge pershore_fpc_xcheck $? "$(grep -E 'PASS|FAIL' "$checks/xcheck.log" | tail -1)"
 
+# OUTPUT PORT PATHS
+# Only a layout whose settings name the output path cells has this rule.
+if [ "$(tclsh <<< "source $settings; puts [info exists output_path_cells]")" = 1 ]; then
+    python3 scripts/check_port_paths.py "$routed.v" --settings "$settings" > "$checks/port_paths.log" 2>&1
+    judge pershore_fpc_port_paths $? "$(grep -E '^(PASS|FAIL)' "$checks/port_paths.log" | head -1)"
+fi
+
 # SPARE CELLS
 if [ -n "$spares" ]; then
     make --no-print-directory spares_check BUILD="$build" FLOW_SETTINGS="$settings" SPARES_ROUTED_DEF="$routed.def" \
