@@ -46,3 +46,93 @@ Every pass is in the checker's replace mode with registers free, so the golden m
 - The candidate is the synthesized low-power RTL, so the link from that netlist back to the low-power RTL rests on synthesis's own self-check.
 - The whole top was not proved directly. With both clocks, `scan_en` held at 0, the reset named (`rst_n` and `reg_rst_n` low for 40 cycles) and the gated registers renamed, the checker found no relation between the registers within 1500 s (759 registers without a partner). The top rests on the lane proof and the argument above.
 - The times were taken with a second proof running beside them on the same cores.
+
+## Second low-power RTL
+
+The second low-power RTL changes two things against the first. The fine gates of the lane FIFO entries, the predictor's row words and the packer's word entries now hang from the lane clock, the `clk` port of these blocks, and their enables no longer include the lane enable, so the blocks lose their `free_clk` and `lane_enable` ports. The data registers of the stream units also get gates of their own, each with `test_mode` on its test enable and with the registers' own load enables kept behind it.
+
+| Gate | Registers | Enable |
+|---|---|---|
+| `u_axis_in.u_head_cg` | `head_data`, `head_dest` | `head_free && (skid_valid \|\| take)` |
+| `u_axis_in.u_skid_cg` | `skid_data`, `skid_dest` | `!skid_valid && !head_free && take` |
+| `u_axis_out.u_out_cg` | `m_axis_tdata`, `m_axis_tdest`, `m_axis_tlast` | `rst \|\| out_free && (spare_valid \|\| fetch \|\| m_axis_tvalid)` |
+| `u_axis_out.u_spare_cg` | `spare_data`, `spare_dest`, `spare_last` | `fetch && !out_free` |
+
+The port gates leave registers alone in cycles where release 1.1 loads values that are never read. So `head_data` and `skid_data`, and with them the `beat_data` bus to both lanes, differ from release 1.1's in cycles without a push, and `spare_data` differs while `spare_valid` is low. The stream units and the top are therefore not equal to release 1.1's outright, and the proofs below compare `beat_data` only under a push.
+
+We prove each changed unit on its own and then the top with those units as black boxes. The golden is release 1.1's RTL and the candidate the second low-power RTL synthesized with every register kept, with the gated registers renamed to release 1.1's array names as before. Every proof runs with `test_mode` free and again with `test_mode` held at 0, in the checker's replace mode. For every power-up of the candidate, followed by the proof's start, the golden has a state from which the outputs agree on every cycle, for every input sequence. Each proof has a time limit, and only an equivalent verdict passes. A difference, no answer or a run past its limit fails `make lp2_rtl_equivalence`. The commands are in `tools/`.
+
+### Proofs
+
+| Proof | Top (wrappers in `formal/`) | Golden | Candidate | Clocks | Start |
+|---|---|---|---|---|---|
+| FIFO | `lp2_lane_fifo_check` | `fpc_lane_fifo` | `fpc_lane_fifo` | `free_clk` | any state |
+| Predictor | `lp2_predictor_check` | `fpc_predictor` with its plane SRAM | the same | `free_clk` | any state |
+| Packer | `lp2_packer_check` | `fpc_packer` | `fpc_packer` | `free_clk` | any state |
+| Lane | `fpc_lane` | `fpc_lane` | `fpc_lane` | `clk` | three edges with `rst` high |
+| Mask in the golden | `lp2_masked_lane` | release 1.1's lane, push data masked | release 1.1's lane, push data as given | `clk` | three edges with `rst` high |
+| Mask in the candidate | `lp2_masked_lane` | release 1.1's lane, push data as given | release 1.1's lane, push data masked | `clk` | three edges with `rst` high |
+| Input stream | `lp2_axis_in_check` | `fpc_axis_in` | `fpc_axis_in` | `clk` | one edge with `rst` high |
+| Output stream | `lp2_axis_out_check` | `fpc_axis_out` | `fpc_axis_out` | `clk` | one edge with `rst` high |
+| Top | `pershore_fpc` | release 1.1's top with stand-ins | low-power top with stand-ins | `clk`, `reg_clk` | any state |
+
+The block wrappers copy those of the first low-power layout, with a copy of the lane gate on `free_clk`, `lane_enable` and `test_mode` in front of the block. Under `LOW_POWER` the block now gets only `test_mode` besides its usual ports. The predictor needs no start edge this time, because a word gate now sees an edge only when the lane gate passes one. The lane proof compares the two `fpc_lane` modules directly, from three edges with `rst` high, and lets registers that the reset does not set be chosen after the reset.
+
+`lp2_masked_lane` is a lane whose `beat_data` pin reaches `fpc_lane` unchanged, or as `beat_push ? beat_data : '0` when `LP2_PUSH_MASK` is defined. The two mask proofs compare release 1.1's lane with and without the mask, once each way, so release 1.1's lane reads its push data only under its push. Synthesis folds the mask into the FIFO's write enable, which is why they take seconds. Together with the lane proof, the mask in the golden gives the step that the top needs for the low-power lane. For every start state of the low-power lane, release 1.1's lane has a state that matches it, and that lane in turn has a matching state behind the mask, so the low-power lane with any push data acts as release 1.1's lane behind the mask.
+
+The same step is also proved directly by `make lp2_masked_lane_equivalence`, with the low-power lane as the candidate and release 1.1's masked lane as the golden. It takes as long as the lane proof, so it stays out of the main job.
+
+`lp2_axis_in_check` passes every output of `fpc_axis_in` but `beat_data`, which it gives as `beat_push != '0 ? beat_data : '0`. So `beat_push`, `s_axis_tready` and `drop` are compared on every cycle and `beat_data` whenever a lane is pushed. `lp2_axis_out_check` passes every output of `fpc_axis_out`, and so compares `m_axis_tdata`, `m_axis_tdest` and `m_axis_tlast` on every cycle. Both start from one edge with `rst` high and leave `rst` free after it. They need that start, since the input unit relies on `s_axis_tready` being low while `skid_valid` is high, and the output unit on the data pins reading zero while `m_axis_tvalid` is low. Both wrappers fix `LANES` at 2, as the top does.
+
+The top proof reads each tree's `pershore_fpc`, reset synchronizers and register block, with the stand-ins of `formal/lp2_top_boxes.sv` in place of `fpc_lane`, `fpc_axis_in` and `fpc_axis_out`. Each stand-in holds a black box with release 1.1's pins, and the input box has one more output.
+
+- The lane stand-in passes `beat_push ? beat_data : '0` to its box, in both designs.
+- The stream stand-ins leave the low-power units' `test_mode` pin open.
+- In the candidate, the input stand-in gives its box's `beat_data` under a push and a second box output, `idle_data`, otherwise. The golden never reads `idle_data`, so the two designs' `beat_data` agree only under a push, as the input stream proof allows.
+
+The code builder is a black box as well. Neither patch touches it, and make compares `fpc_code_builder.sv` and `fpc_clock_gate.sv` of the two trees before the top proof. The checker compares the five boxes at their pins, and the two clocks need the control rule off.
+
+### Composition
+
+Start from the second low-power top. By the lane proof and the mask in the golden, each lane can be replaced by release 1.1's lane behind the mask. For every start state of the low-power lane the masked lane has one from which the outputs agree on every cycle for every input sequence, so the feedback through the rest of the top is unchanged. By the stream proofs, each stream unit can be replaced by release 1.1's, whose `beat_data` may differ outside a push. These proofs hold for any `test_mode`, so the open `test_mode` pin of the stand-ins loses nothing. The design is now the top proof's candidate with units in its boxes, and the top proof shows that it agrees with the golden whatever the boxes hold, a `beat_data` that differs outside a push included. The golden holds release 1.1's lanes behind the mask, and by the mask in the candidate each can be replaced by release 1.1's own lane, which gives release 1.1's top.
+
+The lane and stream proofs start from a reset, so the result holds for runs that begin with one. The lanes need three edges with `rst` high and the stream units one. The core reset synchronizer holds `rst` high for at least 33 edges once `rst_n` has been low for three cycles of `clk`, and such a start covers both. The argument gives release 1.1's top, at the first edge of that reset, the state that each unit's proof picks for the unit. The checker grants the golden that choice unit by unit, since the golden powers up in whatever state serves, but no proof shows that a power-up of the whole golden top reaches those states through the few edges before `rst` rises.
+
+### Broken copies
+
+`make lp2_rtl_equivalence_broken` runs the stream proofs on two copies of the second low-power RTL, each with one port gate's enable narrowed. It passes only when the checker reports a difference (exit 1) in all four jobs.
+
+- `u_out_cg` without `rst`. A reset that finds the output gate shut leaves the data registers as they were, so the data pins can read a word while `m_axis_tvalid` is low, where release 1.1's read zero. The checker found `m_axis_tdata` to differ.
+- `u_head_cg` without `skid_valid`. When the head takes its beat from the skid register, it keeps its old data, and the lane is pushed a stale beat. The checker found `beat_data` to differ.
+
+Both faults show with `test_mode` held at 0, which the free jobs include, so all four jobs must fail.
+
+Two more faults were tried once by hand. With the mask taken out of the lane stand-in, the top proof found `beat_data` of `gen_lane[0]`'s box to differ (2 s and 4 s). On a copy of release 1.1's FIFO that also loads the head entry when no push comes (`else if (push_data[127]) beats[read_index] <= push_data`), the mask in the candidate found `word_data` to differ (43 s and 40 s).
+
+### Results
+
+| Proof | `test_mode` free | `test_mode` held at 0 | Limit |
+|---|---|---|---|
+| FIFO | equivalent, 7 s | equivalent, 6 s | 60 s |
+| Predictor | equivalent, 7 s | equivalent, 7 s | 60 s |
+| Packer | equivalent, 28 s | equivalent, 29 s | 90 s |
+| Lane | equivalent, 146 s | equivalent, 157 s | 360 s |
+| Mask in the golden | equivalent, 7 s | equivalent, 7 s | 60 s |
+| Mask in the candidate | equivalent, 7 s | equivalent, 7 s | 60 s |
+| Input stream | equivalent, 6 s | equivalent, 5 s | 60 s |
+| Output stream | equivalent, 27 s | equivalent, 25 s | 60 s |
+| Top | equivalent, 2 s | equivalent, 1 s | 60 s |
+| Masked lane, direct (own target) | equivalent, 149 s | equivalent, 166 s | 360 s |
+| Broken output gate | not equivalent, 2 s | not equivalent, 3 s | 60 s |
+| Broken head gate | not equivalent, 1 s | not equivalent, 2 s | 60 s |
+
+`make lp2_rtl_equivalence` took 501 s from empty folders, synthesis included, with four threads, on a machine shared with other runs at a load of 15 to 18 on 15 cores, and `make lp2_rtl_equivalence_broken` took 9 s after it. An earlier run under a load of 15 to 20 took 625 s, with the lane at 223 s and 243 s. The limits add up to 1740 s, but only a run in which every proof reaches its limit would take that long, and such a run fails. The limit of each proof is the checker's own budget, and a run that overstays it by two minutes is stopped.
+
+Every pass is in replace mode with registers free, so the golden may power up in whatever state serves. The lane and mask proofs let registers that no reset sets be chosen after the reset. The control rule is the checker's best-effort guard, off in the top proof, so glitches on clocks and resets and the crossings between `clk` and `reg_clk` go unchecked there.
+
+### Not proved
+
+- The candidate is the synthesized second low-power RTL, so the link from that netlist back to the RTL rests on synthesis's own self-check.
+- The composition above is an argument, not a proof that the checker ran. It rests on the stand-ins having the units' pins and connections, on the top reading `beat_data` only through the lanes' masks (which the top proof checks with `idle_data`), and on the reset start described under Composition.
+- The code builder is taken as unchanged because its files are the same, not by a proof.
+- The stream wrappers and the top are proved with `LANES` at 2 only.
