@@ -157,6 +157,11 @@ test:
 	$(MAKE) lp_early
 	$(MAKE) lp_gate_check
 	$(MAKE) lp_mutants
+	$(MAKE) lp2_test
+	$(MAKE) lp2_early
+	$(MAKE) lp2_gate_structure
+	$(MAKE) lp2_gate_check
+	$(MAKE) lp2_mutants
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
@@ -184,11 +189,14 @@ include scripts/spares.mk
 include scripts/drc_windows.mk
 include flow/report.mk
 include flow/views.mk
+include flow/views_cause.mk
 include flow/outliers.mk
 include flow/lp.mk
 include flow/lp2.mk
 include tools/lp_equivalence.mk
+include tools/lp2_equivalence.mk
 include flow/lp_mutants.mk
+include flow/lp2_mutants.mk
 include flow/power_run.mk
 include flow/grade_1g.mk
 include flow/grade_1g_spares.mk

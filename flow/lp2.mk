@@ -147,6 +147,38 @@ lp2_power_levers: $(LP2_POWER_PLACED)
 	python3 scripts/power_levers.py $(foreach trial,$(LP2_POWER_TRIALS),$(trial)=$(LP2_POWER)/$(trial)) \
 	    --out $(LP2_POWER)/levers.tsv
 
+# Placement has no clock tree, so the fine gates moving under the lane gate show only once the
+# tree is built. The same four runs are repeated on each layout after the clock tree, before routing.
+LP2_POWER_TREE = $(addprefix lp2_power_tree_,$(LP2_POWER_TRIALS))
+
+.PHONY: lp2_levers_tree lp2_power_tree $(LP2_POWER_TREE)
+
+lp2_levers_tree: lp2_levers
+	$(LP2_LEVER_MAKE) BUILD=$(LP2_LEVERS)/lanes RTL_FILES="$(call lp2_lever_rtl,lanes)" cts
+	$(LP2_LEVER_MAKE) BUILD=$(LP2_LEVERS)/ports RTL_FILES="$(call lp2_lever_rtl,ports)" cts
+
+# $(call lp2_power_tree,build folder,settings,out)
+define lp2_power_tree
+	$(LP2_POWER_RUN) power_run power_idle POWER_NETLIST=$(1)/8_cts.v POWER_DB=$(1)/8_cts.odb POWER_CLOCK_TREE=1 \
+	    POWER_SOURCES=$(LP_SOURCES) POWER_SETTINGS=$(2) POWER_LIMITS=$(LP2_LIMITS) POWER_OUT=$(LP2_POWER)/tree_$(3)
+endef
+
+lp2_power_tree_base:
+	$(call lp2_power_tree,$(LP),$(LP_SETTINGS),base)
+
+lp2_power_tree_lanes:
+	$(call lp2_power_tree,$(LP2_LEVERS)/lanes,$(LP2_SETTINGS),lanes)
+
+lp2_power_tree_ports:
+	$(call lp2_power_tree,$(LP2_LEVERS)/ports,$(LP2_SETTINGS),ports)
+
+lp2_power_tree_both:
+	$(call lp2_power_tree,$(LP2),$(LP2_SETTINGS),both)
+
+lp2_power_tree: $(LP2_POWER_TREE)
+	python3 scripts/power_levers.py $(foreach trial,$(LP2_POWER_TRIALS),$(trial)=$(LP2_POWER)/tree_$(trial)) \
+	    --out $(LP2_POWER)/levers_tree.tsv
+
 # IDLE POWER CHECK
 # The own idle run on the routed layout with the hand-off extraction, as the first layout's was
 # read. The SRAM estimates assume full activity, so the limit holds the cells and SRAM models.

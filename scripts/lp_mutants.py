@@ -102,10 +102,10 @@ def first_error(log):
     return "no ERROR line"
 
 
-def run_bench(build, jobs):
+def run_bench(build, jobs, config=CONFIG, folder="lp"):
     """Failed runs of the sign-off bench and their first error; RunError when the bench did not run."""
-    out = build / "lp" / "signoff" / "bench"
-    command = ["signoff", "run", CONFIG, "--only", "bench", "-D", f"build={build}", "-j", str(jobs),
+    out = build / folder / "signoff" / "bench"
+    command = ["signoff", "run", config, "--only", "bench", "-D", f"build={build}", "-j", str(jobs),
                "--out", str(out)]
     with open(build / "signoff.log", "w") as handle:
         verdict = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -118,7 +118,7 @@ def run_bench(build, jobs):
     if bench is None:
         raise RunError(f"{report} has no bench check")
     runs = [item for item in bench["items"] if item["name"].startswith("run/")]
-    plusargs = json.loads((build / "lp" / "design.json").read_text())["bench"]["plusargs"]
+    plusargs = json.loads((build / folder / "design.json").read_text())["bench"]["plusargs"]
     if len(runs) != len(plusargs):
         other = [f"{item['name']}: {item['text']}" for item in bench["items"] if item["status"] != "pass"]
         raise RunError(f"{len(runs)} of {len(plusargs)} runs reported; " + "; ".join(other or ["no item failed"]))
