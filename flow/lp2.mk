@@ -189,3 +189,43 @@ lp2_idle_check:
 	    POWER_SPEF=$(LP2)/handoff/routed.spef POWER_SOURCES=$(LP2_SOURCES) POWER_SETTINGS=$(LP2_SETTINGS) \
 	    POWER_LIMITS=$(LP2_LIMITS) POWER_OUT=$(LP2_POWER)/routed
 	python3 scripts/idle_power_check.py $(LP2_POWER)/routed/idle/summary.tsv --limit $(LP2_IDLE_LIMIT_MW)
+
+# WHOLE-DIE DRC
+# Each sign-off DRC draw checks 59 of the die's 294 windows and favours those that hold more
+# signal wires. The seeds below were chosen until every window of the routed layout had been
+# checked (run 35).
+LP2_DRC_SEEDS ?= 1 3015 3042 17822 23895 41361 45509 46434 62054 72588 89053 92423 94088 101274 145299
+LP2_DRC_DRAWS = $(foreach seed,$(LP2_DRC_SEEDS),seed$(seed)=$(LP2)/signoff/drc_seed$(seed)/drc)
+
+.PHONY: lp2_drc_draws lp2_drc_die
+
+lp2_drc_draws: lp2_gds
+	for seed in $(LP2_DRC_SEEDS); do \
+	    signoff run $(LP2_CONFIG) --only drc --seed $$seed -j $(CORES) -D build=$(BUILD) \
+	        --out $(LP2)/signoff/drc_seed$$seed || exit 1; \
+	done
+
+lp2_drc_die:
+	$(DRC_WINDOWS) --whole-die --def $(LP2)/10_eco.def --run-name pershore_fpc_lp2 --jobs $(CORES) \
+	    --table $(LP2)/reports/drc_die.tsv --compare runs/35_lp2_drc_windows.tsv $(LP2_DRC_DRAWS)
+
+# INSERTION OF THE GATED FLOPS
+# The flops behind the fine gates sit behind the lane gate as well, so their range is reported
+# apart, with the port data registers behind their own gates.
+LP2_GATED_GROUPS = fifo_entries {gen_lane*.u_lane.u_fifo.g_entry*} \
+    row_words {gen_lane*.u_lane.u_predictor.g_row_*} \
+    packer_entries {gen_lane*.u_lane.u_packer.g_entry*} \
+    head {u_axis_in.head_*} skid {u_axis_in.skid_*} \
+    output {u_axis_out.m_axis_tdata* u_axis_out.m_axis_tdest* u_axis_out.m_axis_tlast*} \
+    spare {u_axis_out.spare_*}
+
+.PHONY: lp2_gated_insertion
+
+lp2_gated_insertion:
+	for corner in ss ff; do \
+	    FLOW_SETTINGS=$(LP2_SETTINGS) CORNER=$$corner ROUTED_DB=$(LP2)/10_eco.odb SPEF=$(LP2)/handoff/routed.spef \
+	        SDC=constraints/func.sdc GATED_GROUPS='$(LP2_GATED_GROUPS)' OUT=$(LP2)/reports/gated_insertion_$$corner.txt \
+	        $(LAYOUT) flow/gated_insertion.tcl > $(LP2)/logs/gated_insertion_$$corner.log 2>&1 \
+	        || { tail -20 $(LP2)/logs/gated_insertion_$$corner.log; exit 1; }; \
+	done
+	cat $(LP2)/reports/gated_insertion_ss.txt $(LP2)/reports/gated_insertion_ff.txt
