@@ -30,3 +30,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 28_lp_signoff,signoff,38.4,0.0,6.2,0,0,13941
 29_lp_release,release,38.4,0.0,6.2,0,0,13941
 30_lp_drc,drc,,,,,0,13941
+31_lp_views_cause,views,,,,,,
+32_lp2_levers,power,,,,,,
+33_lp2_signoff,signoff,54.2,0.0,9.2,0,0,14085

@@ -89,3 +89,18 @@ pershore_fpc_lp,setup_slack_ns,0.038432
 pershore_fpc_lp,synth_cells,76722
 pershore_fpc_lp,timed_endpoints,83106
 pershore_fpc_lp,wire_length_um,515156
+pershore_fpc_lp2,bench_chunk_stall_cycles,39
+pershore_fpc_lp2,bench_values_per_kcycle,1998
+pershore_fpc_lp2,cell_area_um2,14084.9
+pershore_fpc_lp2,core_area_um2,26296.1
+pershore_fpc_lp2,die_area_um2,27754.6
+pershore_fpc_lp2,excepted_endpoints,476
+pershore_fpc_lp2,exceptions,16
+pershore_fpc_lp2,hold_slack_ns,0.009197
+pershore_fpc_lp2,max_delays_ns,1.25
+pershore_fpc_lp2,period_ns,1.25
+pershore_fpc_lp2,power_mw,33.3251
+pershore_fpc_lp2,setup_slack_ns,0.054192
+pershore_fpc_lp2,synth_cells,77187
+pershore_fpc_lp2,timed_endpoints,83114
+pershore_fpc_lp2,wire_length_um,507583
