@@ -24,7 +24,7 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - What it does
      - Time
    * - ``make test``
-     - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test``, ``make drop_clear_mutants``, ``make lp_test``, ``make lp_early``, ``make lp_gate_check`` and ``make lp_mutants``
+     - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test``, ``make drop_clear_mutants``, ``make lp_test``, ``make lp_early``, ``make lp_gate_check``, ``make lp_mutants``, ``make lp2_test``, ``make lp2_early``, ``make lp2_gate_structure``, ``make lp2_gate_check`` and ``make lp2_mutants``
      - 41 min
    * - ``make route``
      - synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in ``build/`` and reruns only when its inputs' content changes
@@ -98,6 +98,42 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
    * - ``make drop_clear_drc_die``
      - run by hand, not in CI: reads every draw folder of release 1.2's layout, writes the whole-die window table and compares it with the committed one (``runs/26_drop_clear_drc_windows.tsv``), with the same exits as ``make outliers_drc_die``
      - 3 min
+   * - ``make lp2_signoff``
+     - the second low-power layout of release 1.1: the first one's sources with ``eco/lp2_bench.patch`` and ``eco/lp2_rtl.patch`` in ``build/lp2/src/``, synthesized and laid out as the first with ``flow/lp2_settings.tcl``, whose ``output_path_cells`` fixes every output path at detailed placement, then the whole ``signoff run signoff/pershore_fpc_lp2.toml``, the project's checks with the port-path check, and ``make lp2_idle_check``
+     - 33 min
+   * - ``make lp2_test``, ``make lp2_early``
+     - release 1.1's bench with the added reset case on the second low-power RTL, and that layout through stitched global placement with its floorplan and scan check and its early sign-off
+     - 2 min, 7 min
+   * - ``make lp2_gate_structure``
+     - the clock structure check on ``build/lp2/synth.v`` (``scripts/gate_structure.py``): every flop of a gated group on its own gate, every fine gate on its lane gate
+     - 10 s
+   * - ``make lp2_gate_check``
+     - the gate check with the port gates and the lane-clocked fine gates (``power/gate_checker.sv``, ``power/lp2_gate_check.sv``), each run repeated with ``test_mode`` high
+     - 3 min
+   * - ``make lp2_mutants``
+     - the 47 hand-made mutants of the second layout's enables and gate clocks (``scripts/lp2_mutants.py``), each of which must fail the bench, the gate check or the clock structure check on its own synthesis; two more are argued equivalent and must survive
+     - 10 min
+   * - ``make lp2_rtl_equivalence``, ``make lp2_rtl_equivalence_broken``, ``make lp2_masked_lane_equivalence``
+     - the equivalence checker on the second low-power RTL against release 1.1's at every level, with ``test_mode`` free and held at 0, on two copies with a port gate's enable narrowed, where it must find the difference, and the masked lane proved directly (``formal/README.md``)
+     - 9 min, 10 s, 6 min
+   * - ``make lp2_levers``, ``make lp2_power_levers``, ``make lp2_levers_tree``, ``make lp2_power_tree``
+     - the two lever trials placed, the project's own power runs of the first layout, the trials and the second layout at placement, the trials' clock trees and the same runs after the tree; ``make -j 2`` runs two side by side
+     - 6 min, 9 min, 4 min, 10 min
+   * - ``make lp2_idle_check``
+     - the project's own idle power run on the routed layout with the hand-off extraction, failing above ``LP2_IDLE_LIMIT_MW`` (2.2 mW) without the SRAM estimates (``scripts/idle_power_check.py``)
+     - 4 min
+   * - ``make lp2_port_paths``, ``make lp2_gated_insertion``
+     - the port-path check on the routed netlist, and the insertion range of each gated group at SS and FF
+     - 5 s, 1 min
+   * - ``make lp2_drc_draws``, ``make lp2_drc_die``
+     - run by hand: the sign-off's DRC on the second low-power layout with the seeds of ``LP2_DRC_SEEDS``, each in its own folder, then the whole-die window table compared with ``runs/35_lp2_drc_windows.tsv``
+     - 35 min a draw, 2 min
+   * - ``make lp2_views``
+     - the second low-power layout's hand-off views in ``build/lp2/views/``, with their read-back check
+     - 2 min
+   * - ``make lp_views_pin_load``
+     - the first low-power layout's clock-to-output times against its SS model looked up with and without the pin's own capacitance and timed in a top (run 31)
+     - 1 min
    * - ``make lp_signoff``
      - the low-power layout of release 1.1: release 1.1's sources with ``eco/lp_rtl.patch`` in ``build/lp/src/``, their synthesis with RVT allowed (``tools/lp_synth.tcl``, ``flow/lp_settings.tcl``), the flow's stages with the leakage recovery stage (``flow/recover.tcl``) between routing and the ECO stage, the GDS, the picture and the hand-off report, then the whole ``signoff run signoff/pershore_fpc_lp.toml`` and the project's checks on the low-power layout
      - 40 min

@@ -266,14 +266,14 @@ The second low-power layout keeps the first one's function, slot and pins and br
      - Release 1.1 clears the output registers with a synchronous reset. With an output gate that opens only for a word fetched or moved, or the first free cycle after a word leaves, power-up and a reset with no traffic leave the gate shut, so ``m_axis_tdata`` keeps its power-up value while ``m_axis_tvalid`` is 0. A core reset while ``m_axis_tvalid`` is 1 and ``m_axis_tready`` is 0 drops ``m_axis_tvalid`` and leaves the word on ``m_axis_tdata``.
      - high
      - The core reset is in the output gate's enable, as it is in the lane gate's, and the port proofs leave the reset free after the start.
-     - the bench case of a core reset under back-pressure, gate simulation of the final netlist from every start state in ``bench``, the four-state run, the port unit's proof and the mutant of the output gate without the reset
+     - the bench case of a core reset under back-pressure in ``bench`` and ``gatesim`` (synthesized and final netlists from four start states), the four-state run (run 33), the output stream unit's proof and its broken copy without the reset (``formal/README.md``), and the mutant of the output gate without the reset (``make lp2_mutants``)
    * - Q2
      - In an idle cycle with ``head_free`` 1, ``skid_valid`` 0, ``s_axis_tvalid`` 0 and pin data different from ``head_data``, release 1.1 loads the head and the second layout holds it, so ``beat_data`` at both lanes differs and a top proof with only the lanes and builder as black boxes fails. Black-boxing the port units as well would pass only by assuming that a lane ignores its push data without a push.
      - medium
      - Each lane is proved equal to a copy fed ``beat_push ? beat_data : '0``, the port units are proved in wrappers that compare ``beat_data`` under a push only, and the top is proved with the masked lanes, builder and port units as black boxes.
-     - ``make lp2_rtl_equivalence``, each proof with a decided answer, and ``make lp2_rtl_equivalence_broken``
+     - ``make lp2_rtl_equivalence``, 18 proofs all decided equivalent, and ``make lp2_rtl_equivalence_broken``, both copies not equivalent (``formal/README.md``, run 33)
    * - Q3
      - Every flop is a scan flop with QN only, so "a flop through one buffer" cannot be built, and each output path is QN, an inverter and the output buffer. The plan left the inverter free, and on ``m_axis_tvalid`` of the first layout it changed from INVx2 LVT to an INVx1 RVT repair inverter that sets the slew at the buffer's input, the likely cause of the model's 2.8 ps.
      - low
      - Each output is QN, one INVx2 LVT inverter and one output buffer, both kept out of RVT preference, repair and recovery, and the cause on the first layout is looked for and recorded.
-     - the views check, every item passing on the second layout, the port-path check, and the record of the first layout's cause
+     - the views check, 15 of 15 on the second layout, the port-path check, 182 of 182 outputs (run 33), and the first layout's cause, found in the check's lookup (run 31)

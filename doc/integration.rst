@@ -308,10 +308,51 @@ The figures below come from run 13, the whole sign-off of the release 1.1 ECO fr
      - VDD 1.49% (9.37 mV), VSS 1.54% (9.70 mV), at histogram SRAMs
      - 2%
 
+The second low-power layout of release 1.1
+------------------------------------------
+
+The second low-power layout is the 800 MHz hand-off part. It is the first low-power layout with its fine clock gates moved behind the lane gates, gates on the stream units' data registers and fixed output paths, laid out again in the same slot. Function, registers, ``ID`` (0x5046_0112), ports and scan ports are release 1.1's, and it replaces either earlier layout of release 1.1 at the chip without a floorplan change.
+
+These are the same as in release 1.1 and the first low-power layout:
+
+- the die (209.36 x 132.57 um), the ports, every pin's layer, shape and place, and the pin order, which sign-off's ``frozen`` check holds equal to release 1.0's routed DEF
+- the macro places, the M9 supply straps, which are the supply pins, and the feed requirement under Power
+- the registers, the reset behaviour, the port budgets in ps with the same driver and load, and the 16 scan chains with their ports
+
+These differ at the chip:
+
+- Idle, with both lanes between jobs and both clocks running, the block draws 1.82 mW apart from the SRAM estimates, against 2.96 mW for the first low-power layout and 3.66 mW for release 1.1, by the project's own power run (run 33). With the estimates, which assume full activity, that is 15.82 mW.
+- Power in the workload run at SS is 33.33 mW against 33.77 mW for the first low-power layout and 40.75 mW for release 1.1, with the same SRAM estimates (14 mW).
+- The block has 117 clock gates. The lane FIFO entries, the predictor's row words and the packer's word entries hang from their lane's gate, so these flops sit behind two gates, as the code-table banks do. The stream units' head, skid, output and spare data registers have a gate each on the free clock. ``test_mode`` opens every gate, so shift behaves as before.
+- Every output, the scan outputs included, is driven from its flop's QN through one ``INVx2`` LVT and one ``BUFx3`` SLVT. The scan outputs therefore gain an inversion against the first low-power layout: chains 2, 4, 7, 9, 12 and 14 invert from ``scan_in`` to ``scan_out``, and the others do not. The chains' order and lengths are the new placement's, so neither earlier layout's scan patterns fit.
+- ``m_axis_tdata``, ``m_axis_tdest`` and ``m_axis_tlast`` still read zero whenever ``m_axis_tvalid`` is low, from the core reset after power-up on and after a core reset under back-pressure. The output data gate opens for the core reset, because the output registers clear with a synchronous reset.
+- The timing models, netlists, SPEF and SDC are the layout's own (``build/lp2/views/``), and the views check passes every item (run 33). Setup at SS is +54.2 ps and hold at FF +9.2 ps inside the block. Output ports have +466 ps of setup at SS and +47 ps of hold at FF, against +344 ps and +51 ps in the first low-power layout.
+- 96.7% of the placed logic cells are RVT, 1.3% LVT and 2.0% SLVT. The static IR drop is the block's share from its M9 pins, VDD 1.49% and VSS 1.54%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 33)
+     - Value
+   * - Insertion delay of ``clk`` at SS
+     - 196.4 ps to 335.6 ps, latest at ``gen_lane[1].u_lane.u_histogram.u_hist_ram.u_sram/rclk``
+   * - Insertion delay of ``clk`` at FF
+     - 124.4 ps to 208.1 ps
+   * - Insertion delay of the flops behind two gates at SS
+     - 197.5 ps to 256.0 ps
+   * - Insertion delay of ``reg_clk`` at SS and FF
+     - 52.8 ps to 66.2 ps, 33.2 ps to 41.4 ps
+   * - Recursion slack at SS
+     - lane 0 +90.9 ps, lane 1 +96.4 ps
+   * - Port register skew at SS, clock slew at TT
+     - 14.8 ps, 34.4 ps
+   * - Worst clock-to-output in the SS model
+     - 449.4 ps at ``scan_out[14]`` (``clk``), 261.6 ps at ``reg_rdata[18]`` (``reg_clk``)
+
 The low-power layout of release 1.1
 -----------------------------------
 
-The low-power layout is the 800 MHz hand-off part. It is release 1.1 laid out again for power, with the same function, registers, ``ID`` (0x5046_0112) and scan ports, in release 1.1's slot, and it replaces release 1.1's layout at the chip without a floorplan change.
+The first low-power layout was the 800 MHz hand-off part until the second one above. It is release 1.1 laid out again for power, with the same function, registers, ``ID`` (0x5046_0112) and scan ports, in release 1.1's slot, and it replaces release 1.1's layout at the chip without a floorplan change.
 
 These are the same as in release 1.1:
 
@@ -326,7 +367,7 @@ These differ at the chip:
 - 97% of the placed logic cells are RVT, 1.2% LVT and 1.8% SLVT, against 98% LVT in release 1.1.
 - The block has 113 clock gates where release 1.1 has 9. The 104 new ones gate the lane FIFO entries, the predictor's row words and the packer's word entries, and each hangs from the free clock beside the lane gate, so no flop sits behind two gates. ``test_mode`` opens every gate, so shift and the chains behave as in release 1.1, but the chains' order and lengths are the new placement's and release 1.1's scan patterns do not fit.
 - The timing models, netlists, SPEF and SDC are the low-power layout's own (``build/lp/views/``). Setup at SS is +38.4 ps and hold at FF +6.2 ps inside the block. Output ports have +344 ps of setup at SS and +51 ps of hold at FF, against +381 ps and +42 ps in release 1.1.
-- The SS model's clock-to-output arc of ``m_axis_tvalid`` is 2.8 ps below the block's own timing, where every other output agrees within 0.33 ps. The top must add 3 ps to that arc or time the port flat.
+- The views check once read the SS model's clock-to-output arc of ``m_axis_tvalid`` 2.8 ps below the block's own timing. The check looked the arc up without the pin's own capacitance, and with it the model agrees within 0.35 ps (run 31), so the model is right as handed off and the top needs no margin on that port.
 
 .. list-table::
    :header-rows: 1
@@ -534,12 +575,14 @@ The views must come from the routed database that sign-off judged, so they are b
    make outliers_signoff
    make outliers_views
 
-For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``, for release 1.2 ``make drop_clear_signoff`` and ``make drop_clear_views``, and for the low-power layout of release 1.1 ``make lp_signoff`` and ``make lp_views``.
+For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``, for release 1.2 ``make drop_clear_signoff`` and ``make drop_clear_views``, for the second low-power layout of release 1.1 ``make lp2_signoff`` and ``make lp2_views``, and for the first one ``make lp_signoff`` and ``make lp_views``.
 
 Open items
 ----------
 
-The low-power layout of release 1.1 is signed off (run 28, ``SIGNOFF PASS`` with ``--record``, and the release run 29 from a clean checkout) and is the 800 MHz hand-off part. Its views read back, but the views check fails on one item: the SS model's clock-to-output arc of ``m_axis_tvalid`` is 2.8 ps below the block's own timing, over the check's 2 ps, so the top must add 3 ps to that arc or time the port flat. Its setup at SS is +38.4 ps and hold at FF +6.2 ps inside the block. The notes below on release 1.1 hold for it too, except the setup figure.
+The second low-power layout of release 1.1 is signed off (run 33, ``SIGNOFF PASS`` with ``--record``, and the release run 34 from a clean checkout) and is the 800 MHz hand-off part. Its views read back and their check passes every item. Its setup at SS is +54.2 ps and hold at FF +9.2 ps inside the block. The notes below on release 1.1 hold for it too, except the setup figure and the scan outputs' polarity.
+
+The first low-power layout of release 1.1 stays signed off (runs 28 and 29) and buildable. Its views are correct, and the 2.8 ps that its views check reported on ``m_axis_tvalid`` was the check's own error (run 31).
 
 Release 1.1 is signed off (run 13, ``SIGNOFF PASS``, and the release run 14 from a clean checkout of commit ``fda3087``), and no item is open. Its views read back clean (``runs/14_outliers_release.rst``). What the chip team should still know:
 

@@ -1,7 +1,7 @@
 Pershore-FPC releases
 =====================
 
-Pershore-FPC has six signed-off layouts. The chip takes two of them: the low-power layout of release 1.1 at 800 MHz, and release 1.2 for the chip's faster part at 1 GHz, made on revision B of the 1 GHz grade. Release 1.0, release 1.1's first layout, the grade's first layout and revision B are earlier layouts, which the two hand-off parts supersede for the chip. Each layout is rebuilt from a clean checkout of its commit by one make target, and the SHA-256 of every routed DEF is recorded. The release run of release 1.2 (run 24) rebuilt the five routed DEFs before it with their recorded values, and the checkout of run 29 rebuilt all six.
+Pershore-FPC has seven signed-off layouts. The chip takes two of them: the second low-power layout of release 1.1 at 800 MHz, and release 1.2 for the chip's faster part at 1 GHz, made on revision B of the 1 GHz grade. Release 1.0, release 1.1's first layout, the grade's first layout and revision B are earlier layouts, which the two hand-off parts supersede for the chip. Each layout is rebuilt from a clean checkout of its commit by one make target, and the SHA-256 of every routed DEF is recorded. The release run of release 1.2 (run 24) rebuilt the five routed DEFs before it with their recorded values, and the checkout of run 29 rebuilt all six.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +43,7 @@ Pershore-FPC has six signed-off layouts. The chip takes two of them: the low-pow
      - ``build/drop_clear/13_final.def``
      - ``make drop_clear_signoff``
 
-Figures are at SS (0.63 V, 100 C, 5% OCV) for setup and at FF for hold. The SRAM timing views are typical only, so paths through the SRAMs are estimates. The sign-off figures of runs 11, 13, 17, 20, 23 and 28 are recorded in ``runs/signoff.csv``. In the tables below each column names the run of its figures, and a figure from another run names that run.
+Figures are at SS (0.63 V, 100 C, 5% OCV) for setup and at FF for hold. The SRAM timing views are typical only, so paths through the SRAMs are estimates. The sign-off figures of runs 11, 13, 17, 20, 23, 28 and 33 are recorded in ``runs/signoff.csv``. In the tables below each column names the run of its figures, and a figure from another run names that run.
 
 Targets
 -------
@@ -142,7 +142,7 @@ These limits hold for every release. The verdicts are those of every release tha
 Hand-off views
 --------------
 
-The top takes the block as a hard macro. Every layout's views are written from the routed database that its sign-off judged: ``make views`` for release 1.0 into ``build/views/``, ``make outliers_views`` for release 1.1 into ``build/outliers/views/``, ``make grade_1g_views`` for the grade's first layout into ``build/1g/views/``, ``make grade_1g_spares_views`` for revision B into ``build/1g_spares/views/``, ``make drop_clear_views`` for release 1.2 into ``build/drop_clear/views/`` and ``make lp_views`` for the low-power layout into ``build/lp/views/``. Their first build is recorded in the run record "First hand-off views" (run 08).
+The top takes the block as a hard macro. Every layout's views are written from the routed database that its sign-off judged: ``make views`` for release 1.0 into ``build/views/``, ``make outliers_views`` for release 1.1 into ``build/outliers/views/``, ``make grade_1g_views`` for the grade's first layout into ``build/1g/views/``, ``make grade_1g_spares_views`` for revision B into ``build/1g_spares/views/``, ``make drop_clear_views`` for release 1.2 into ``build/drop_clear/views/``, ``make lp_views`` for the first low-power layout into ``build/lp/views/`` and ``make lp2_views`` for the second into ``build/lp2/views/``. Their first build is recorded in the run record "First hand-off views" (run 08).
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ The whole-die DRC of release 1.1 is run 25. ``make outliers_drc_draws`` draws th
 Release 1.1, low-power layout
 -----------------------------
 
-The low-power layout is release 1.1 laid out again for power. It has release 1.1's function, registers, ``ID`` (0x5046_0112), bench, outline, ports, pins, pin order, macro places and M8/M9 grid, and draws 33.77 mW in the workload run at SS against release 1.1's 40.75 mW, 17% less (run 28). It is the 800 MHz hand-off part from commit ``aca8ecf`` on, and release 1.1's own layout stays buildable and described above.
+The low-power layout is release 1.1 laid out again for power. It has release 1.1's function, registers, ``ID`` (0x5046_0112), bench, outline, ports, pins, pin order, macro places and M8/M9 grid, and draws 33.77 mW in the workload run at SS against release 1.1's 40.75 mW, 17% less (run 28). It was the 800 MHz hand-off part from commit ``aca8ecf`` until the second low-power layout of the next section took its place, and it stays buildable and described here, as release 1.1's own layout does above.
 
 Three things differ from release 1.1. Each lane FIFO entry, predictor row word and packer word entry has a clock gate of its own (``eco/lp_rtl.patch``, 104 gates over 7,184 flops), hung from the free clock with the lane enable in its own and with every register keeping its load enable under its gate. Synthesis takes RVT first, LVT next and SLVT last, so 97% of the placed logic cells are RVT. A recovery stage after routing swaps further data cells to RVT in place, keeping 25 ps of setup at SS at each (60 ps on SRAM paths) and leaving the clock network alone. Placement, clock tree and routing are new.
 
@@ -485,11 +485,10 @@ The low-power layout is commit ``aca8ecf``, the checkout of run 29. Run 28, ``ma
 
    The low-power layout of run 28, drawn by ``make lp_gds`` (``flow/picture.tcl`` on the routed DEF). The SRAMs, pins and grid are release 1.1's; the placement is new.
 
-The views read back +38.2 ps of setup at SS and +6.2 ps of hold at FF, against +38.4 ps and +6.2 ps at sign-off, and 14 of the views check's 15 items pass. The SS model's clock-to-output arc of ``m_axis_tvalid`` is 2.80 ps below the block's (511.12 against 513.92 ps), over the check's 2 ps, while the other 147 outputs agree within 0.33 ps (run 28).
+The views read back +38.2 ps of setup at SS and +6.2 ps of hold at FF, against +38.4 ps and +6.2 ps at sign-off. Run 28's views check failed one of its 15 items, reading the SS model's clock-to-output arc of ``m_axis_tvalid`` 2.80 ps below the block's (511.12 against 513.92 ps). Run 31 found the cause in the check, which looked the arc up at the port load without the pin's own capacitance (1.66 fF on that port, whose buffer stands 11.5 um from its pin). With the check corrected, every model item passes and all 148 ``clk`` outputs agree within 0.35 ps, so the model was right as handed off.
 
 Weak or unchecked in the low-power layout:
 
-- The SS model is 2.8 ps optimistic on ``m_axis_tvalid``, so the top must add 3 ps to that port or time it flat. The views check stays failed on that item.
 - Setup at SS is +38.4 ps where release 1.1 had +88.0 ps, and the recursion slack of lane 1 is +87.9 ps where it was +299.6 ps, because RVT cells are slower.
 - The top was not proved equal to release 1.1's directly. The proof covers the changed blocks and the whole lane, and the top follows by substitution (``formal/README.md``).
 - The new gates' own behaviour is checked in simulation by the gate check, not by a formal property, and only with ``test_mode`` at 0.
@@ -498,6 +497,111 @@ Weak or unchecked in the low-power layout:
 - Downsizing after routing, SRAM clock gating and the data toggles were left out, since the goal was met without them (run 27).
 
 Runs 28 and 29 each sampled 59 of the die's 294 windows with no marker in a judged rule. The whole-die DRC of the low-power layout is run 30. ``make lp_drc_draws`` draws the sign-off's DRC on the routed DEF above with the 14 seeds of ``LP_DRC_SEEDS`` in ``flow/lp.mk``, each in its own folder, and ``make lp_drc_die`` reads every draw and writes the whole-die window table, committed as ``runs/30_lp_drc_windows.tsv``. The 14 draws checked all 294 windows, 70 of them by one draw only, with 0 markers in judged rules and 284,461 markers in the 16 rules that stock blocks break too, and ``make lp_drc_die`` ended ``PASS drc whole die: 294 of 294 windows checked by 14 draws, 0 with judged markers``. ``GATE.S.1``, a stock rule that release 1.1's die did not show, has 11 markers where an RVT flop of the builder abuts an RVT filler (window 10,2). The seeds were chosen from the sign-off's window ranking reckoned outside the project, as run 30 describes.
+
+Release 1.1, second low-power layout
+------------------------------------
+
+The second low-power layout is the first one with its fine clock gates moved behind the lane gates, gates on the stream units' data registers and fixed output paths, laid out again. It has release 1.1's function, registers, ``ID`` (0x5046_0112), bench, outline, ports, pins, pin order, macro places and M8/M9 grid. It draws 33.33 mW in the workload run at SS, against 33.77 mW for the first low-power layout and 40.75 mW for release 1.1, and 1.82 mW idle apart from the SRAM estimates, against 2.96 and 3.66 mW (run 33). It is the 800 MHz hand-off part from commit ``624b0fc`` on.
+
+Three things differ from the first low-power layout (``eco/lp2_rtl.patch`` after ``eco/lp_rtl.patch``, ``flow/lp2.mk``, ``flow/lp2_settings.tcl``):
+
+- Each fine gate of the FIFO entries, row words and packer entries hangs from its lane's gated clock, and the lane enable left its enable, so an idle lane's whole branch stops at the lane gate.
+- The stream units' head, skid, output and spare data registers each have a gate on the free clock that opens only when the register takes a value that is read later. The output data gate also opens for the core reset, so the data pins read zero whenever ``m_axis_tvalid`` is low.
+- Every output is driven from its flop's QN through one ``INVx2`` LVT and one ``BUFx3`` SLVT, both kept out of repair and recovery. This adds an inversion to the scan outputs.
+
+Run 31 found why the first layout's views check failed, run 32 judged the levers before routing, run 33 is the sign-off with ``--record``, run 34 the release run from a clean checkout, and run 35 the whole-die DRC.
+
+Run 33, ``make lp2_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``c643e36``, ended ``SIGNOFF PASS`` with 29 checks passing, and every project check and the idle power check passed. Run 34 is one ``make lp2_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``624b0fc`` with the locked files beside it (``runs/34_lp2_release.rst``).
+
+``make lp2_signoff`` rebuilds the layout from a clean checkout into ``build/lp2/``: the patched sources in ``build/lp2/src/``, ``build/lp2/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the picture and the hand-off report, whose copy is ``runs/33_handoff_report.txt``. ``make lp2_views`` writes its views into ``build/lp2/views/``.
+
+.. code-block:: text
+
+   build/lp2/10_eco.def  62042ba161443acd3ff4d23386349cf32c216ae74ea74aff1ab1cc491e37a34a
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Figure
+     - First low-power layout (run 28)
+     - Second low-power layout (run 33)
+   * - Power in the workload run at SS
+     - 33.77 mW: SRAM estimates 14.00, SRAM models 11.47, sequential 3.74, clock network 2.82, combinational 1.74
+     - 33.33 mW against the goal of 34.0 mW: SRAM estimates 14.00, SRAM models 11.47, sequential 3.41, clock network 2.63, combinational 1.83
+   * - Idle power apart from the SRAM estimates (own run)
+     - 2.955 mW: SRAM models 0.518, sequential 0.815, clock network 1.426, combinational 0.196
+     - 1.823 mW against the limit of 2.2 mW: SRAM models 0.518, sequential 0.412, clock network 0.668, combinational 0.224
+   * - Setup at SS, ``clk``
+     - +38.4 ps, in lane 0's converter
+     - +54.2 ps, in lane 0's predictor
+   * - Hold at FF, both modes
+     - +6.2 ps
+     - +9.2 ps, at ``reg_wdata[4]``
+   * - Scan shift
+     - setup +583 ps at SS, hold +6.2 ps at FF
+     - setup +535 ps at SS, hold +9.2 ps at FF
+   * - Port budgets
+     - output setup +344 ps at SS, output hold +51 ps at FF
+     - output setup +466 ps at SS, output hold +47 ps at FF
+   * - Insertion delay at SS
+     - 172.1 to 303.8 ps, latest at lane 1's histogram SRAM ``rclk``
+     - 196.4 to 335.6 ps at the same pin; flops behind two gates 197.5 to 256.0 ps
+   * - Skew at the port registers, clock slew at TT
+     - 6.7 ps, 29.4 ps
+     - 14.8 ps, 34.4 ps
+   * - Threshold voltage of placed logic cells
+     - RVT 97.06%, LVT 1.16%, SLVT 1.78%
+     - RVT 96.65%, LVT 1.33%, SLVT 2.01%
+   * - Clock gates
+     - 113
+     - 117, the 104 fine gates behind their lane gates and four on the stream data registers
+   * - Outline, pins
+     - release 1.0's outline, 53.4%, ``frozen``
+     - the same, 53.4%, ``frozen``
+   * - Static IR drop
+     - VDD 1.49%, VSS 1.54%
+     - VDD 1.49% (9.36 mV), VSS 1.54% (9.69 mV)
+   * - Throughput, chunk-end stall
+     - 1998, 39
+     - 1998, 39
+   * - Bit-exact against the model
+     - seven runs of the 1.1 bench on the RTL and both netlists
+     - the same seven runs with a core reset under back-pressure added, on the RTL and both netlists from four start states
+   * - Equivalence with release 1.1's RTL
+     - the changed blocks and the whole lane
+     - every level, 18 proofs decided, the top with black boxes (``make lp2_rtl_equivalence``)
+   * - Recursion slack at SS
+     - lane 0 +153.9 ps, lane 1 +87.9 ps
+     - lane 0 +90.9 ps, lane 1 +96.4 ps
+   * - Size
+     - 76,722 synthesized, 86,108 placed
+     - 77,187 synthesized, 88,213 placed
+   * - Coverage, drawn mutants
+     - 100% and 99.1%; 29 of 30, 17 of 20
+     - 100% and 98.2%; 29 of 30, 17 of 20
+   * - Gate mutants
+     - 16 of 16
+     - 47 of 47 killed by the bench, the gate check or the clock structure check; 2 argued equivalent
+   * - Views check
+     - 15 of 15 with the corrected check (run 31)
+     - 15 of 15, 148 ``clk`` outputs within 0.15 ps
+
+.. figure:: lp2_layout.png
+   :alt: Second low-power layout of release 1.1
+
+   The second low-power layout of run 33, drawn by ``make lp2_gds`` (``flow/picture.tcl`` on the routed DEF). The SRAMs, pins and grid are release 1.1's; the placement is new.
+
+The views read back +53.1 ps of setup at SS and +9.3 ps of hold at FF, against +54.2 ps and +9.2 ps at sign-off, and the views check passes all 15 items (run 33).
+
+Weak or unchecked in the second low-power layout:
+
+- The recursion slack is +90.9 and +96.4 ps, where release 1.1 had about +300 ps, because the recovery stage swaps the loop's cells to RVT down to its margin (run 33).
+- The insertion delay is 335.6 ps against the limit of 350 ps, 32 ps later than the first low-power layout's, since the lane branches are one gate deeper.
+- On the workload the lane gates behind the lane gate cost about 0.3 mW of clock power, which the port gates more than make up (run 32).
+- The equivalence of the whole top rests on its proofs and a written composition, and holds for runs that start with a core reset (``formal/README.md``). Two gate mutants are argued equivalent and were not proved so.
+- The scan outputs' polarity differs from the first low-power layout's, so test patterns must be generated for this layout.
+- Idle figures come from the project's own power run, not from the sign-off, which judges the workload only.
 
 The 1 GHz grade
 ---------------
