@@ -33,3 +33,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 31_lp_views_cause,views,,,,,,
 32_lp2_levers,power,,,,,,
 33_lp2_signoff,signoff,54.2,0.0,9.2,0,0,14085
+34_lp2_release,release,54.2,0.0,9.2,0,0,14085
