@@ -34,3 +34,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 32_lp2_levers,power,,,,,,
 33_lp2_signoff,signoff,54.2,0.0,9.2,0,0,14085
 34_lp2_release,release,54.2,0.0,9.2,0,0,14085
+35_lp2_drc,drc,,,,,0,14085
