@@ -513,16 +513,18 @@ Release 1.2's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF
 DRC of the hand-off layouts
 ---------------------------
 
-Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts, and of release 1.1's first layout, has been checked by the sign-off's own ASAP7 DRC, which draws 59 windows a run. Markers of the rules that stock blocks break too are counted by the sign-off apart from the judged ones, and the chip team should expect them in the macro's GDS. The tables are ``runs/30_lp_drc_windows.tsv``, ``runs/25_outliers_drc_windows.tsv`` and ``runs/26_drop_clear_drc_windows.tsv``, with a row for each window, the draws that checked it and its markers by rule.
+Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts, and of the first low-power layout and release 1.1's first layout, has been checked by the sign-off's own ASAP7 DRC, which draws 59 windows a run. Markers of the rules that stock blocks break too are counted by the sign-off apart from the judged ones, and the chip team should expect them in the macro's GDS. The tables are ``runs/35_lp2_drc_windows.tsv``, ``runs/30_lp_drc_windows.tsv``, ``runs/25_outliers_drc_windows.tsv`` and ``runs/26_drop_clear_drc_windows.tsv``, with a row for each window, the draws that checked it and its markers by rule.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Low-power layout (run 30)
+     - Second low-power layout (run 35)
+     - First low-power layout (run 30)
      - Release 1.1's first layout (run 25)
      - Release 1.2 (run 26)
    * - Windows checked
+     - 294 of 294, by 15 draws
      - 294 of 294, by 14 draws
      - 294 of 294, by 22 draws
      - 294 of 294, by 45 draws
@@ -530,11 +532,14 @@ Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts
      - 0
      - 0
      - 0
+     - 0
    * - Markers of stock rules
+     - 285,255 (16 rules)
      - 284,461 (16 rules)
      - 293,860 (15 rules)
      - 294,521
    * - ``V5.M6.AUX.2``, ``V7.M8.AUX.2``, ``V2.M3.AUX.2``
+     - 59,276, 49,902, 46,014
      - 58,552, 49,902, 46,014
      - 66,436, 49,902, 46,014
      - 65,612, 49,902, 46,014
@@ -542,28 +547,34 @@ Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts
      - 41,585, 33,268
      - 41,585, 33,268
      - 41,585, 33,268
+     - 41,585, 33,268
    * - ``M1.S.2``, ``LIG.S.4-5``
+     - 20,533, 20,504
      - 20,531, 20,504
      - 20,539, 20,504
      - 20,734, 20,696
    * - ``M5.W.2``, ``M4.S.5``, ``M5.S.5``
+     - 8,317, 4,620, 566
      - 8,317, 4,618, 488
      - 8,317, 5,790, 892
      - 8,317, 6,014, 822
    * - ``LIG.LISD.S.7``, ``V0.S.1``
+     - 376, 211
      - 376, 207
      - 376, 103
      - 1,144, 295
    * - ``M4.S.3``, ``M4.S.4``, ``V1.S.4``
+     - 42, 20, 10
      - 43, 35, 10
      - 80, 44, 10
      - 69, 39, 10
    * - ``GATE.S.1``
      - 11
+     - 11
      - 0
      - 0
 
-Each window's markers are counted once, in the window that holds their centre. The windows over the plane SRAMs (7,1 and 7,12) hold the most, about 1,580 each, all of them in the V4 to V7 via rules and ``M5.W.2``. ``LIG.LISD.S.7`` and ``V0.S.1`` lie where tie cells abut: the columns of ``TIEHIx1`` cells at each histogram register file in both layouts, and in release 1.2 also the tie cells of the 96 spare groups. On the low-power layout, 11 ``GATE.S.1`` markers lie in window 10,2, where an RVT flop of the builder abuts an RVT filler. These rules are broken by stock blocks too, and the sign-off does not judge them. A chip deck that judges them will find them in the macro. Release 1.0, the grade's first layout and revision B were sampled only (59 windows a draw) and are superseded by releases 1.1 and 1.2.
+Each window's markers are counted once, in the window that holds their centre. The windows over the plane SRAMs (7,1 and 7,12) hold the most, about 1,580 each, all of them in the V4 to V7 via rules and ``M5.W.2``. ``LIG.LISD.S.7`` and ``V0.S.1`` lie where tie cells abut: the columns of ``TIEHIx1`` cells at each histogram register file in both layouts, and in release 1.2 also the tie cells of the 96 spare groups. On the first low-power layout, 11 ``GATE.S.1`` markers lie in window 10,2, where an RVT flop of the builder abuts an RVT filler, and the second has 11 in window 9,2. These rules are broken by stock blocks too, and the sign-off does not judge them. A chip deck that judges them will find them in the macro. Release 1.0, the grade's first layout and revision B were sampled only (59 windows a draw) and are superseded by releases 1.1 and 1.2.
 
 Rebuilding the views
 --------------------

@@ -1,7 +1,7 @@
 Pershore-FPC releases
 =====================
 
-Pershore-FPC has seven signed-off layouts. The chip takes two of them: the second low-power layout of release 1.1 at 800 MHz, and release 1.2 for the chip's faster part at 1 GHz, made on revision B of the 1 GHz grade. Release 1.0, release 1.1's first layout, the grade's first layout and revision B are earlier layouts, which the two hand-off parts supersede for the chip. Each layout is rebuilt from a clean checkout of its commit by one make target, and the SHA-256 of every routed DEF is recorded. The release run of release 1.2 (run 24) rebuilt the five routed DEFs before it with their recorded values, and the checkout of run 29 rebuilt all six.
+Pershore-FPC has seven signed-off layouts. The chip takes two of them: the second low-power layout of release 1.1 at 800 MHz, and release 1.2 for the chip's faster part at 1 GHz, made on revision B of the 1 GHz grade. Release 1.0, release 1.1's first layout, the grade's first layout and revision B are earlier layouts, which the two hand-off parts supersede for the chip. Each layout is rebuilt from a clean checkout of its commit by one make target, and the SHA-256 of every routed DEF is recorded. The release run of release 1.2 (run 24) rebuilt the five routed DEFs before it with their recorded values, the checkout of run 29 rebuilt all six, and the checkout of run 34 all seven.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +511,7 @@ Three things differ from the first low-power layout (``eco/lp2_rtl.patch`` after
 
 Run 31 found why the first layout's views check failed, run 32 judged the levers before routing, run 33 is the sign-off with ``--record``, run 34 the release run from a clean checkout, and run 35 the whole-die DRC.
 
-Run 33, ``make lp2_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``c643e36``, ended ``SIGNOFF PASS`` with 29 checks passing, and every project check and the idle power check passed. Run 34 is one ``make lp2_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``624b0fc`` with the locked files beside it (``runs/34_lp2_release.rst``).
+Run 33, ``make lp2_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``c643e36``, ended ``SIGNOFF PASS`` with 29 checks passing, and every project check and the idle power check passed. Run 34, one ``make lp2_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``624b0fc`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 33's recorded figures compared), every project check and the idle check passed, and its routed DEF has run 33's SHA-256.
 
 ``make lp2_signoff`` rebuilds the layout from a clean checkout into ``build/lp2/``: the patched sources in ``build/lp2/src/``, ``build/lp2/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the picture and the hand-off report, whose copy is ``runs/33_handoff_report.txt``. ``make lp2_views`` writes its views into ``build/lp2/views/``.
 
@@ -583,6 +583,9 @@ Run 33, ``make lp2_signoff SIGNOFF_FLAGS=--record`` on the development build of 
    * - Gate mutants
      - 16 of 16
      - 47 of 47 killed by the bench, the gate check or the clock structure check; 2 argued equivalent
+   * - DRC, whole die
+     - 294 of 294 windows, 14 draws, 0 judged (run 30)
+     - 294 of 294 windows, 15 draws, 0 judged, 285,255 stock markers (run 35)
    * - Views check
      - 15 of 15 with the corrected check (run 31)
      - 15 of 15, 148 ``clk`` outputs within 0.15 ps
@@ -602,6 +605,10 @@ Weak or unchecked in the second low-power layout:
 - The equivalence of the whole top rests on its proofs and a written composition, and holds for runs that start with a core reset (``formal/README.md``). Two gate mutants are argued equivalent and were not proved so.
 - The scan outputs' polarity differs from the first low-power layout's, so test patterns must be generated for this layout.
 - Idle figures come from the project's own power run, not from the sign-off, which judges the workload only.
+
+Runs 33 and 34 each sampled 59 of the die's 294 windows with no marker in a judged rule. The whole-die DRC of the second low-power layout is run 35. ``make lp2_drc_draws`` draws the sign-off's DRC on the routed DEF above with the 15 seeds of ``LP2_DRC_SEEDS`` in ``flow/lp2.mk``, each in its own folder, and ``make lp2_drc_die`` reads every draw and writes the whole-die window table, committed as ``runs/35_lp2_drc_windows.tsv``. The 15 draws checked all 294 windows, 50 of them by one draw only, with 0 markers in judged rules and 285,255 markers in the 16 rules that stock blocks break too, and ``make lp2_drc_die`` ended ``PASS drc whole die: 294 of 294 windows checked by 15 draws, 0 with judged markers``. The seeds were chosen from the sign-off's window ranking reckoned outside the project, as run 35 describes.
+
+The checkout of run 34 rebuilt the six earlier routed DEFs with their recorded SHA-256 values (``runs/34_lp2_release.rst``).
 
 The 1 GHz grade
 ---------------

@@ -28,7 +28,7 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 | Layers | signals M1 to M7, power M8 and M9 | 0 signal nets above M7 (run 33) | M8, M9, V7 and V8 `frozen`; M1 to M7 and V1 to V6 made again (run 23) | met |
 | Static IR drop | at most 2% a rail from the M9 pins | 1.49%, 1.54% (run 33) | 1.57%, 1.56% (run 23) | met |
 | DRC | no class beyond a stock block's | none judged, 59 of 294 windows (run 33) | none judged, all 39 changed windows in 38 draws (run 23) | met |
-| DRC, whole die | all 294 windows checked, none judged | WHOLE_DIE_PENDING | 294 of 294 windows in 45 draws, 0 judged; 294,521 stock markers in 15 rules (run 26) | met |
+| DRC, whole die | all 294 windows checked, none judged | 294 of 294 windows in 15 draws, 0 judged; 285,255 stock markers in 16 rules (run 35) | 294 of 294 windows in 45 draws, 0 judged; 294,521 stock markers in 15 rules (run 26) | met |
 | LVS, routing, antennas | clean | clean (run 33) | clean (run 23) | met |
 | ECO cells | 1.2: 0 moved or added | a new layout, not an ECO | 0 moved, 9 spares used, 24 nets rerouted (run 23) | met |
 | Spare reach | every cell within 20 um of a spare of every kind | no spares | 16.6 um to an unused spare, 2,103 left (run 23) | met |
@@ -43,11 +43,11 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 
 ## Status
 
-Both hand-off layouts are **signed off**, with every project check passing. The 800 MHz part, the low-power layout of release 1.1, passed in run 28 with `--record` and in its release run 29 from a clean checkout of `aca8ecf` (`SIGNOFF PASS`, 30 checks under the release bars), at 33.77 mW against the goal of 36.7 mW. Release 1.2 passed in run 23 and in its release run 24 from a clean checkout of `bf7edf2`. No item is on the pending list (`tb/pending`). The low-power layout's views read back, and their check fails on one item, the SS model's clock-to-output arc of `m_axis_tvalid`, 2.8 ps below the block's own timing against 2 ps allowed (run 28). Release 1.1's first layout (runs 13, 14) stays buildable and signed off, and is described in the release notes.
+Both hand-off layouts are **signed off**. The 800 MHz part, the second low-power layout of release 1.1, passed in run 33 with `--record` and in its release run 34 from a clean checkout of `624b0fc` (`SIGNOFF PASS`, 30 checks under the release bars), at 33.33 mW against the goal of 34.0 mW, and every project check passed, with the idle power check at 1.823 mW against 2.2 mW and the views check at 15 of 15. Release 1.2 passed in run 23 and in its release run 24 from a clean checkout of `bf7edf2`, with every project check passing. No item is on the pending list (`tb/pending`). The first low-power layout (runs 28 to 30) and release 1.1's first layout (runs 13, 14) stay buildable and signed off, and are described in the release notes. The first low-power layout's views check failed one item in run 28, through an error of the check that run 31 found and corrected.
 
-Every DRC window of both hand-off layouts has been checked by the sign-off's own DRC, with no marker in a judged rule. The low-power layout's whole-die DRC, run 30, drew it with 14 seeds (`LP_DRC_SEEDS` in `flow/lp.mk`), and `make lp_drc_die` ended `PASS drc whole die: 294 of 294 windows checked by 14 draws, 0 with judged markers`. Release 1.2's, run 26, counts 45 draws (`DROP_CLEAR_SEEDS` and `DROP_CLEAR_DIE_SEEDS` in `flow/drop_clear.mk`), and release 1.1's first layout's, run 25, 22 draws. The draw favours windows that hold more signal wires, so the seeds were chosen as runs 25 and 30 describe. The tables are committed (`runs/30_lp_drc_windows.tsv`, `runs/26_drop_clear_drc_windows.tsv`, `runs/25_outliers_drc_windows.tsv`). The checkout of run 29 rebuilt all six routed DEFs with their recorded SHA-256 values.
+Every DRC window of both hand-off layouts has been checked by the sign-off's own DRC, with no marker in a judged rule. The second low-power layout's whole-die DRC, run 35, drew it with 15 seeds (`LP2_DRC_SEEDS` in `flow/lp2.mk`), and `make lp2_drc_die` ended `PASS drc whole die: 294 of 294 windows checked by 15 draws, 0 with judged markers`. Release 1.2's, run 26, counts 45 draws, the first low-power layout's, run 30, 14 draws, and release 1.1's first layout's, run 25, 22 draws. The draw favours windows that hold more signal wires, so the seeds of runs 30 and 35 were chosen from the sign-off's window ranking reckoned outside the project, as those runs describe. The tables are committed (`runs/35_lp2_drc_windows.tsv`, `runs/30_lp_drc_windows.tsv`, `runs/26_drop_clear_drc_windows.tsv`, `runs/25_outliers_drc_windows.tsv`). The checkout of run 34 rebuilt all seven routed DEFs with their recorded SHA-256 values.
 
-The figures come from runs 27 to 30 (commits `aca8ecf`, the release checkout, and `3aaa30c`, which holds run 30's table), runs 20, 23 and 24 (`39fb83e`, `eef2893` and `bf7edf2`) and run 26 (`31de598`), and release 1.1's first layout's from runs 13, 14 and 25.
+The figures come from runs 31 to 35 (commits `624b0fc`, the release checkout, and `6c586b9`, which holds run 35's table), runs 20, 23 and 24 (`39fb83e`, `eef2893` and `bf7edf2`) and run 26 (`31de598`), the first low-power layout's from runs 27 to 30 and release 1.1's first layout's from runs 13, 14 and 25.
 
 ## Sign-off and tools
 
@@ -57,7 +57,7 @@ The project's sign-off is the installed `signoff` command (`signoff run` on a co
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | what CI runs | 41 min |
+| `make test` | what CI runs | 58 min |
 | `make lp2_signoff`, `make lp2_views` | the second low-power layout of release 1.1, the 800 MHz hand-off part, in `build/lp2/` with its whole sign-off, the project's checks and the idle power check, then its views | 33 min, 2 min |
 | `make lp2_power_levers`, `make lp2_power_tree`, `make lp2_idle_check` | the project's own power runs of the lever trials at placement and after the clock tree, and the idle check of the routed layout | 9 min, 10 min, 4 min |
 | `make lp2_rtl_equivalence` | the second low-power RTL proved equal to release 1.1's at every level, `test_mode` free and held at 0 | 9 min |
@@ -97,7 +97,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 - Idle power is measured by the project's own power run, whose encoder units read 13 to 20% above the sign-off's on the workload (run 27). The second low-power layout's scan outputs have one inversion more than the first's, so test patterns must be made for it.
 - Release 1.2 makes every signal mask again (M1 to M7, V1 to V6), because the reset branches that lose the count's pins reach M7 and are routed again whole.
 - The 1.2 bench cannot see in which core cycle the clear acts, so the rule for a beat dropped in that cycle is checked exactly only by the model's tests.
-- Every DRC window was checked, 70 of the low-power layout's and 24 of release 1.2's by one draw only. Each die carries 280,000 to 295,000 markers of the rules that stock blocks break too, which the sign-off counts and does not judge, among them the tie cells' `LIG.LISD.S.7` and `V0.S.1` and, on the low-power layout, 11 `GATE.S.1` markers at one RVT flop (runs 26, 30).
+- Every DRC window was checked, 50 of the second low-power layout's and 24 of release 1.2's by one draw only. Each die carries 280,000 to 295,000 markers of the rules that stock blocks break too, which the sign-off counts and does not judge, among them the tie cells' `LIG.LISD.S.7` and `V0.S.1` and, on both low-power layouts, 11 `GATE.S.1` markers in one window (runs 26, 30, 35).
 - Release 1.2's 2,103 unused spares carry no timing path, so a later fix must be timed on its own (runs 20, 23).
 
 Each release's full list is in [Pershore-FPC releases](doc/releases.rst).
