@@ -239,6 +239,14 @@ Function
 - ``make lp2_rtl_equivalence`` decided all 18 proofs equivalent (``formal/README.md``), and ``make lp2_rtl_equivalence_broken`` found both broken copies not equivalent.
 - ``make lp2_gate_check`` passed 14 of 14 runs and ``make lp2_mutants`` caught 47 of 47 hand-made mutants, with two more argued equivalent (the skid enable without ``!skid_valid``, the output enable without ``spare_valid``).
 
+New checks seen to fail
+-----------------------
+
+- The idle power check (``make lp2_idle_check``, ``scripts/idle_power_check.py``) failed on the first low-power layout's routed idle run at 2.955 mW, with ``LP2_IDLE_LIMIT_MW=1.5`` on this layout, on a missing layout, and on a missing, truncated or unparsable summary.
+- The port-path check (``scripts/check_port_paths.py``) failed on all 182 outputs of the first low-power layout and of release 1.1, and on three edited copies of this layout's netlist with one port each broken: an ``INVx1`` RVT in place of the inverter, an extra buffer before the output buffer, and a second load on an inverter's net.
+- The clock structure check (``scripts/gate_structure.py``) failed on the synthesized mutant with the output registers on the free clock, and on hand-edited netlists with a FIFO entry flop or a fine gate moved to another clock, a register renamed away, and a truncated, empty or missing file.
+- The gated insertion report (``make lp2_gated_insertion``) stops with an error on a group that matches no flop.
+
 Not run or unchecked
 --------------------
 
