@@ -50,3 +50,4 @@ Not run or unchecked
 
 - The views were not written again from this checkout. ``make lp2_views`` ran on the development build of run 33, whose DEF has this run's SHA-256. The two GDS files have the same size and differ in 1,260 bytes, at the dates that a GDS stream writes into its library and cell headers.
 - The release run's own ``drc`` drew 59 of the 294 windows. The whole die is run 35.
+- The same checkout then wrote release 1.2's views again (``make drop_clear_views``) to read them with the corrected views check of run 31. The model items pass, with the 148 ``clk`` outputs within 0.23 ps and the 34 ``reg_clk`` outputs within 0.14 ps, and the item that reads the sign-off report fails, because that checkout ran no sign-off of release 1.2.
