@@ -241,3 +241,81 @@ LP2_BROKEN_JOBS = $(foreach unit,$(LP2_BROKEN_UNITS),$(LP2_EQUIVALENCE)/$(unit)/
 # answer. Either broken gate differs with test_mode held at 0, which the free jobs include.
 lp2_rtl_equivalence_broken: $(LP2_BROKEN_JOBS)
 	$(call lp2_equivalence_runs,1)
+
+# EQUIVALENT MUTANTS
+# The two port gate mutants that the mutant run leaves as equivalent, each proved against the
+# unmodified second low-power unit. The wrappers pass every output of the unit and the enables of
+# both its data gates, so beat_data and every gate pulse are compared on every cycle after the
+# reset edge. The copy is changed by the mutant script's own mutate_port, so the text matches that
+# run.
+LP2_EQUIVALENT_MUTANTS ?= $(LP2)/equivalent_mutants
+
+lp2_unit_axis_in_TOP = lp2_axis_in_gates
+lp2_unit_axis_in_SOURCES = formal/lp2_axis_in_gates.sv
+lp2_unit_axis_in_RTL = $(lp2_axis_in_RTL)
+lp2_unit_axis_in_FILE = fpc_axis_in.sv
+
+lp2_unit_axis_out_TOP = lp2_axis_out_gates
+lp2_unit_axis_out_SOURCES = formal/lp2_axis_out_gates.sv
+lp2_unit_axis_out_RTL = $(lp2_axis_out_RTL)
+lp2_unit_axis_out_FILE = fpc_axis_out.sv
+
+# The skid gate without take opens on cycles where no beat comes, which only the gate enables
+# show, and the output gate without m_axis_tvalid leaves the last word on the data pins after it
+# leaves. Both differ with test_mode held at 0 and serve as the failing cases.
+LP2_EQUIVALENT_MUTANT_NAMES = skid_no_valid out_no_spare
+LP2_DIFFERENT_MUTANT_NAMES = skid_no_take out_no_valid
+lp2_mutant_skid_no_valid_UNIT = axis_in
+lp2_mutant_out_no_spare_UNIT = axis_out
+lp2_mutant_skid_no_take_UNIT = axis_in
+lp2_mutant_out_no_valid_UNIT = axis_out
+
+$(foreach name,$(LP2_EQUIVALENT_MUTANT_NAMES) $(LP2_DIFFERENT_MUTANT_NAMES),\
+    $(eval lp2_mutant_$(name)_TOP = $(lp2_unit_$(lp2_mutant_$(name)_UNIT)_TOP))\
+    $(eval lp2_mutant_$(name)_SOURCES = $(lp2_unit_$(lp2_mutant_$(name)_UNIT)_SOURCES))\
+    $(eval lp2_mutant_$(name)_RTL = $(lp2_unit_$(lp2_mutant_$(name)_UNIT)_RTL))\
+    $(eval lp2_mutant_$(name)_CLOCKS = clk)\
+    $(eval lp2_mutant_$(name)_RESET = 'reset: {rst: 1}' 'reset_cycles: 1')\
+    $(eval lp2_mutant_$(name)_BUDGET = 60))
+
+LP2_MUTATE = import sys; sys.path.insert(0, 'scripts'); import lp2_mutants as m, pathlib; \
+    change = {name: (gate, kind, new) for name, gate, kind, _, new in m.MUTANTS}[sys.argv[1]]; \
+    m.mutate_port(pathlib.Path(sys.argv[2]), *change)
+
+.PRECIOUS: $(LP2_EQUIVALENT_MUTANTS)/%/in/reference.v $(LP2_EQUIVALENT_MUTANTS)/%/in/netlist.v
+
+$(LP2_EQUIVALENT_MUTANTS)/%/in/reference.v: $(LP2)/design.json formal/lp2_axis_in_gates.sv formal/lp2_axis_out_gates.sv
+	@mkdir -p $(@D)
+	gatesyn ref --top $(lp2_mutant_$*_TOP) --threads $(LP2_EQUIVALENCE_THREADS) $(LP2_EQUIVALENCE_LIBRARIES) -o $@ \
+	    $(call lp2_read_flags,mutant_$*,LOW_POWER,$(LP2_SOURCES)/rtl) > $(LP2_EQUIVALENT_MUTANTS)/$*/reference.log 2>&1 \
+	    || { tail -20 $(LP2_EQUIVALENT_MUTANTS)/$*/reference.log; exit 1; }
+
+$(LP2_EQUIVALENT_MUTANTS)/%/in/netlist.v: $(LP2)/design.json formal/lp2_axis_in_gates.sv formal/lp2_axis_out_gates.sv \
+    scripts/lp2_mutants.py
+	rm -rf $(LP2_EQUIVALENT_MUTANTS)/$*/rtl
+	mkdir -p $(LP2_EQUIVALENT_MUTANTS)/$*/rtl
+	cp $(addprefix $(LP2_SOURCES)/rtl/,$(lp2_mutant_$*_RTL)) $(LP2_EQUIVALENT_MUTANTS)/$*/rtl/
+	python3 -c "$(LP2_MUTATE)" $* $(LP2_EQUIVALENT_MUTANTS)/$*
+	! cmp -s $(LP2_SOURCES)/rtl/$(lp2_unit_$(lp2_mutant_$*_UNIT)_FILE) \
+	    $(LP2_EQUIVALENT_MUTANTS)/$*/rtl/$(lp2_unit_$(lp2_mutant_$*_UNIT)_FILE)
+	$(call lp2_equivalence_netlist,mutant_$*,$(LP2_EQUIVALENT_MUTANTS)/$*/rtl,$(LP2_EQUIVALENT_MUTANTS)/$*)
+
+$(LP2_EQUIVALENT_MUTANTS)/%/free.yaml: $(LP2_EQUIVALENT_MUTANTS)/%/in/reference.v $(LP2_EQUIVALENT_MUTANTS)/%/in/netlist.v \
+    tools/lp2_equivalence.mk
+	$(call lp2_equivalence_job,mutant_$*,)
+
+$(LP2_EQUIVALENT_MUTANTS)/%/held.yaml: $(LP2_EQUIVALENT_MUTANTS)/%/in/reference.v $(LP2_EQUIVALENT_MUTANTS)/%/in/netlist.v \
+    tools/lp2_equivalence.mk
+	$(call lp2_equivalence_job,mutant_$*,test_mode: 0)
+
+lp2_equivalent_mutant_jobs = $(foreach name,$(1),$(LP2_EQUIVALENT_MUTANTS)/$(name)/free.yaml \
+    $(LP2_EQUIVALENT_MUTANTS)/$(name)/held.yaml)
+
+.PHONY: lp2_equivalent_mutants lp2_equivalent_mutants_broken
+
+lp2_equivalent_mutants: $(call lp2_equivalent_mutant_jobs,$(LP2_EQUIVALENT_MUTANT_NAMES))
+	$(call lp2_equivalence_runs,0)
+
+# Passes only when the checker finds the difference (exit 1) in all four jobs.
+lp2_equivalent_mutants_broken: $(call lp2_equivalent_mutant_jobs,$(LP2_DIFFERENT_MUTANT_NAMES))
+	$(call lp2_equivalence_runs,1)
