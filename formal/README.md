@@ -109,6 +109,12 @@ Both faults show with `test_mode` held at 0, which the free jobs include, so all
 
 Two more faults were tried once by hand. With the mask taken out of the lane stand-in, the top proof found `beat_data` of `gen_lane[0]`'s box to differ (2 s and 4 s). On a copy of release 1.1's FIFO that also loads the head entry when no push comes (`else if (push_data[127]) beats[read_index] <= push_data`), the mask in the candidate found `word_data` to differ (43 s and 40 s).
 
+### Equivalent gate mutants
+
+The mutant run (`make lp2_mutants`) leaves two port gate mutants alive as equivalent. One is the skid gate enable without `!skid_valid` (`skid_no_valid`), the other the output gate enable without `spare_valid` (`out_no_spare`). `make lp2_equivalent_mutants` proves each against the unmodified second low-power unit. The mutant copy is made by the mutant script's own edit, so its text is that of the mutant run. The wrappers `lp2_axis_in_gates` and `lp2_axis_out_gates` pass every output of the unit and the enables of both its data gates, so `beat_data` and every gate pulse are compared on every cycle after one edge with `rst` high. The jobs run with `test_mode` free and held at 0, with the stream proofs' start and a limit of 60 s each, and only an equivalent verdict passes. The target is run by hand and is not part of the main job.
+
+The gate enables are needed in the comparison. With the unit's outputs alone, the skid gate without `take` and the skid gate without `!head_free` were also proved equivalent, because an extra pulse finds `skid_valid` low, when `skid_data` is never read, and the beat that sets `skid_valid` is loaded in the same cycle by both designs. `make lp2_equivalent_mutants_broken` runs the same jobs on the skid gate without `take` and on the output gate without `m_axis_tvalid`, and passes only when all four jobs report a difference. The checker found `skid_load` to differ after 6 frames and `out_load` after 4.
+
 ### Results
 
 | Proof | `test_mode` free | `test_mode` held at 0 | Limit |
@@ -125,8 +131,12 @@ Two more faults were tried once by hand. With the mask taken out of the lane sta
 | Masked lane, direct (own target) | equivalent, 149 s | equivalent, 166 s | 360 s |
 | Broken output gate | not equivalent, 2 s | not equivalent, 3 s | 60 s |
 | Broken head gate | not equivalent, 1 s | not equivalent, 2 s | 60 s |
+| Skid gate without `!skid_valid`, against the unmodified unit | equivalent, 9 s | equivalent, 9 s | 60 s |
+| Output gate without `spare_valid`, against the unmodified unit | equivalent, 2 s | equivalent, 2 s | 60 s |
+| Skid gate without `take`, against the unmodified unit | not equivalent, 0 s | not equivalent, 1 s | 60 s |
+| Output gate without `m_axis_tvalid`, against the unmodified unit | not equivalent, 2 s | not equivalent, 1 s | 60 s |
 
-`make lp2_rtl_equivalence` took 501 s from empty folders, synthesis included, with four threads, on a machine shared with other runs at a load of 15 to 18 on 15 cores, and `make lp2_rtl_equivalence_broken` took 9 s after it. An earlier run under a load of 15 to 20 took 625 s, with the lane at 223 s and 243 s. The limits add up to 1740 s, but only a run in which every proof reaches its limit would take that long, and such a run fails. The limit of each proof is the checker's own budget, and a run that overstays it by two minutes is stopped.
+`make lp2_rtl_equivalence` took 501 s from empty folders, synthesis included, with four threads, on a machine shared with other runs at a load of 15 to 18 on 15 cores, and `make lp2_rtl_equivalence_broken` took 9 s after it. An earlier run under a load of 15 to 20 took 625 s, with the lane at 223 s and 243 s. `make lp2_equivalent_mutants` took 24 s from empty folders, synthesis included, and `make lp2_equivalent_mutants_broken` 5 s. The limits add up to 1740 s, but only a run in which every proof reaches its limit would take that long, and such a run fails. The limit of each proof is the checker's own budget, and a run that overstays it by two minutes is stopped.
 
 Every pass is in replace mode with registers free, so the golden may power up in whatever state serves. The lane and mask proofs let registers that no reset sets be chosen after the reset. The control rule is the checker's best-effort guard, off in the top proof, so glitches on clocks and resets and the crossings between `clk` and `reg_clk` go unchecked there.
 
