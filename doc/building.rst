@@ -111,7 +111,7 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - the gate check with the port gates and the lane-clocked fine gates (``power/gate_checker.sv``, ``power/lp2_gate_check.sv``), each run repeated with ``test_mode`` high
      - 3 min
    * - ``make lp2_mutants``
-     - the 47 hand-made mutants of the second layout's enables and gate clocks (``scripts/lp2_mutants.py``), each of which must fail the bench, the gate check or the clock structure check on its own synthesis; two more are argued equivalent and must survive
+     - the 47 hand-made mutants of the second layout's enables and gate clocks (``scripts/lp2_mutants.py``), each of which must fail the bench, the gate check or the clock structure check on its own synthesis; two more must survive, and ``make lp2_equivalent_mutants`` proves them equivalent
      - 10 min
    * - ``make lp2_rtl_equivalence``, ``make lp2_rtl_equivalence_broken``, ``make lp2_masked_lane_equivalence``
      - the equivalence checker on the second low-power RTL against release 1.1's at every level, with ``test_mode`` free and held at 0, on two copies with a port gate's enable narrowed, where it must find the difference, and the masked lane proved directly (``formal/README.md``)

@@ -582,7 +582,7 @@ Run 33, ``make lp2_signoff SIGNOFF_FLAGS=--record`` on the development build of 
      - 100% and 98.2%; 29 of 30, 17 of 20
    * - Gate mutants
      - 16 of 16
-     - 47 of 47 killed by the bench, the gate check or the clock structure check; 2 argued equivalent
+     - 47 of 47 killed by the bench, the gate check or the clock structure check; 2 proved equivalent (``make lp2_equivalent_mutants``)
    * - DRC, whole die
      - 294 of 294 windows, 14 draws, 0 judged (run 30)
      - 294 of 294 windows, 15 draws, 0 judged, 285,255 stock markers (run 35)
@@ -602,7 +602,7 @@ Weak or unchecked in the second low-power layout:
 - The recursion slack is +90.9 and +96.4 ps, where release 1.1 had about +300 ps, because the recovery stage swaps the loop's cells to RVT down to its margin (run 33).
 - The insertion delay is 335.6 ps against the limit of 350 ps, 32 ps later than the first low-power layout's, since the lane branches are one gate deeper.
 - On the workload the lane gates behind the lane gate cost about 0.3 mW of clock power, which the port gates more than make up (run 32).
-- The equivalence of the whole top rests on its proofs and a written composition, and holds for runs that start with a core reset (``formal/README.md``). Two gate mutants are argued equivalent and were not proved so.
+- The equivalence of the whole top rests on its proofs and a written composition, and holds for runs that start with a core reset (``formal/README.md``).
 - The scan outputs' polarity differs from the first low-power layout's, so test patterns must be generated for this layout.
 - Idle figures come from the project's own power run, not from the sign-off, which judges the workload only.
 

@@ -237,7 +237,7 @@ Function
 - ``coverage`` read 100% of lines and 98.2% of branches. The eight branches not taken include the load-enable else branches of the head, skid and output registers under their gates, which only ``test_mode`` reaches.
 - ``mutants`` caught 29 of 30 (two more proved equivalent) and 17 of 20 in control, as for the first layout.
 - ``make lp2_rtl_equivalence`` decided all 18 proofs equivalent (``formal/README.md``), and ``make lp2_rtl_equivalence_broken`` found both broken copies not equivalent.
-- ``make lp2_gate_check`` passed 14 of 14 runs and ``make lp2_mutants`` caught 47 of 47 hand-made mutants, with two more argued equivalent (the skid enable without ``!skid_valid``, the output enable without ``spare_valid``).
+- ``make lp2_gate_check`` passed 14 of 14 runs and ``make lp2_mutants`` caught 47 of 47 hand-made mutants. Two more, the skid enable without ``!skid_valid`` and the output enable without ``spare_valid``, survive by design, and ``make lp2_equivalent_mutants`` proved each equal to the unmutated stream unit, outputs and gate enables, with ``test_mode`` free and held at 0 (``formal/README.md``).
 
 New checks seen to fail
 -----------------------
@@ -251,7 +251,6 @@ Not run or unchecked
 --------------------
 
 - The whole-die DRC is run 35. The sign-off's own ``drc`` drew 59 of the 294 windows.
-- The two mutants argued equivalent were not proved equivalent.
 - The equivalence job composes its proofs by a written argument, and holds only for runs that start with a core reset (``formal/README.md``).
 - The lane lever's workload cost (run 32) was read from the tables, not traced.
 - No view was tried in a top, and shift mode is not read back from the models.

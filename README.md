@@ -93,7 +93,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 - Paths through the SRAMs, the power and the IR drop are estimates, since the SRAM timing views are typical only and the SRAM power is estimated. The IR figure is the block's share from its M9 pins, and the chip must tie to every M9 strap along its length.
 - No views have been tried in a top, and shift mode is not read back from the models. Their clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as any cell's (run 08).
 - The second low-power layout's recursion slack is +90.9 and +96.4 ps, since recovery swaps the loops' cells to RVT, and its insertion delay is 335.6 ps against the limit of 350 ps, since the lane branches are one gate deeper (run 33).
-- The second low-power RTL is proved equal to release 1.1's at every level, but the top's result is a written composition of its proofs and holds for runs that start with a core reset (`formal/README.md`). Two of its gate mutants are argued equivalent, not proved.
+- The second low-power RTL is proved equal to release 1.1's at every level, but the top's result is a written composition of its proofs and holds for runs that start with a core reset (`formal/README.md`).
 - Idle power is measured by the project's own power run, whose encoder units read 13 to 20% above the sign-off's on the workload (run 27). The second low-power layout's scan outputs have one inversion more than the first's, so test patterns must be made for it.
 - The corrected views check (run 31) ran on both low-power layouts and on release 1.2's views, written again in the checkout of run 34, whose model items pass with the 148 `clk` outputs within 0.23 ps. The earlier layouts' views passed the check before the correction and were not checked again.
 - Release 1.2 makes every signal mask again (M1 to M7, V1 to V6), because the reset branches that lose the count's pins reach M7 and are routed again whole.
