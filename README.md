@@ -57,7 +57,7 @@ The project's sign-off is the installed `signoff` command (`signoff run` on a co
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | what CI runs | 58 min |
+| `make test` | what CI runs | 37 min |
 | `make lp2_signoff`, `make lp2_views` | the second low-power layout of release 1.1, the 800 MHz hand-off part, in `build/lp2/` with its whole sign-off, the project's checks and the idle power check, then its views | 33 min, 2 min |
 | `make lp2_power_levers`, `make lp2_power_tree`, `make lp2_idle_check` | the project's own power runs of the lever trials at placement and after the clock tree, and the idle check of the routed layout | 9 min, 10 min, 4 min |
 | `make lp2_rtl_equivalence` | the second low-power RTL proved equal to release 1.1's at every level, `test_mode` free and held at 0 | 9 min |
