@@ -30,7 +30,8 @@ LANE_UNITS = {
     "u_histogram": "histogram", "u_encoder": "encoder", "u_packer": "packer",
 }
 TOP_UNITS = {
-    "u_builder": "code builder", "u_axis_in": "axis in", "u_axis_out": "axis out", "u_regs": "regs",
+    "u_builder": "code builder", "u_beat_pool": "beat pool", "u_axis_in": "axis in", "u_axis_out": "axis out",
+    "u_regs": "regs",
     "u_core_reset_sync": "reset sync", "u_reg_reset_sync": "reset sync",
 }
 PORT_UNITS = [
