@@ -136,7 +136,9 @@ placed_check: global_place
 # spare stage and scan stitching with the same check and its own early sign-off, and the release
 # 1.2 model and bench on their patched sources with the bench's hand-made mutants of the clear,
 # and release 1.1's bench on the low-power RTL, the low-power layout through stitched global
-# placement with its checks and early sign-off, the gate check and the mutants of the gates.
+# placement with its checks and early sign-off, the gate check and the mutants of the gates, and
+# for releases 1.1.1 and 1.2.1 the bench with the runs of the mends, each layout through stitched
+# global placement with its early sign-off, and release 1.1.1's gate check.
 SIGNOFF_CONFIG := signoff/pershore_fpc.toml
 CORES ?= 8
 
@@ -162,6 +164,11 @@ test:
 	$(MAKE) lp2_gate_structure
 	$(MAKE) lp2_gate_check
 	$(MAKE) lp2_mutants
+	$(MAKE) r111_test
+	$(MAKE) r111_early
+	$(MAKE) r111_gate_check
+	$(MAKE) r121_test
+	$(MAKE) r121_early
 
 # PICTURE
 $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
@@ -202,4 +209,7 @@ include flow/grade_1g.mk
 include flow/grade_1g_spares.mk
 include flow/drop_clear.mk
 include flow/drop_clear_mutants.mk
+include flow/r111.mk
+include tools/r111_gate_check.mk
+include flow/r121.mk
 include flow/spares_picture.mk

@@ -26,7 +26,12 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 write_summary $reports/global_route_summary.txt
 
-repair_design
+# A layout may give repair options of its own.
+if {[info exists repair_design_options]} {
+    repair_design {*}$repair_design_options
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement

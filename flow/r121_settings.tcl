@@ -1,0 +1,1 @@
+source [file join [file dirname [info script]] grade_1g_spares_settings.tcl]
