@@ -177,7 +177,7 @@ Both reset pins are active low and asynchronous at the pin. Each goes into a two
      - 4 ``reg_clk`` cycles (20 ns) or more
      - 2 ``reg_clk`` cycles (10 ns)
 
-The interface specification gives only the stretch of the internal resets. The minimum at the pin is our reading of the synchronizer, which samples the pin on the rising edge of its clock, so a pulse that spans two edges is always caught. While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low. After a core reset the register block answers the core registers itself until ``STATUS.CORE_RESET`` falls, 32 to 40 core cycles plus two ``reg_clk`` cycles after ``rst_n`` rises.
+The interface specification gives only the stretch of the internal resets. The minimum at the pin is our reading of the synchronizer, which samples the pin on the rising edge of its clock, so a pulse that spans two edges is always caught. While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low, from the third ``clk`` edge after ``rst_n`` falls, and ``reg_ack`` is low from the third ``reg_clk`` edge after ``reg_rst_n`` falls. After a core reset the register block answers the core registers itself until ``STATUS.CORE_RESET`` falls, 34 to 36 core cycles plus one to three ``reg_clk`` cycles after ``rst_n`` rises.
 
 Register port
 -------------

@@ -1,7 +1,7 @@
 Pershore-FPC interface
 ======================
 
-Pershore-FPC compresses blocks of 16 x 16 x 16 FP32 values with a bound on the absolute error of every value. Blocks arrive on a 128-bit AXI4-Stream input, leave as bit-packed packets on a 128-bit AXI4-Stream output, and software sets up each job through a request and acknowledge register port. This note gives what is seen at the ports and registers of release 1.2, and the stream format, in enough detail to build a decoder and to verify the block against the reference model in ``model/``.
+Pershore-FPC compresses blocks of 16 x 16 x 16 FP32 values with a bound on the absolute error of every value. Blocks arrive on a 128-bit AXI4-Stream input, leave as bit-packed packets on a 128-bit AXI4-Stream output, and software sets up each job through a request and acknowledge register port. This note gives what is seen at the ports and registers of releases 1.1.1 and 1.2.1, the two that the chip takes, and the stream format, in enough detail to build a decoder and to verify the block against the reference model in ``model/``.
 
 The block has ``LANES`` lanes (2 in this design). Each lane runs one job at a time.
 
@@ -151,7 +151,7 @@ Software runs a job on a lane as follows.
 3. Write 1 to ``CTRL.START``. The lane samples ``BOUND`` and ``BLOCKS`` and becomes active.
 4. Read ``CTRL`` until ``ACTIVE`` is 1, then start the DMA for the lane.
 5. The lane's output packets, one a block, appear on the output with ``m_axis_tdest`` set to the lane.
-6. ``ACTIVE`` returns to 0 when the last beat of the job's last packet has been taken and the lane's histogram has been cleared.
+6. ``ACTIVE`` returns to 0 when the last beat of the job's last packet has been taken and the lane's histogram has been cleared, at most 32 ``clk`` cycles after that beat.
 7. Read the lane's ``OUTLIERS`` for the number of the job's values that were sent verbatim.
 
 A job is 1 to 65,535 blocks of one lane under one bound. The bound is 2^k with k a signed 8-bit value from -128 to 127.
@@ -163,7 +163,9 @@ A beat carries four values of one lane in raster order (x fastest, then y, then 
 
 A beat is taken in a cycle with ``s_axis_tvalid`` and ``s_axis_tready`` both high. It is dropped, and ``DROP_COUNT`` incremented, when ``s_axis_tdest`` names no lane (2 or 3), when the lane has no active job, or when the lane's job has already taken all of its ``BLOCKS`` x 1,024 beats. A dropped beat is still taken, so a beat for an idle lane never holds the input.
 
-Each lane has a FIFO of twelve beats. When the beat at the head of the input cannot enter its lane's FIFO, ``s_axis_tready`` falls for every lane until it can. The source must therefore interleave the active lanes in runs of at most eight beats. A source that keeps to this rule sees each lane take one value a cycle, except for the chunk-end stall given under Throughput.
+The beats wait in one pool of 22 beats that the lanes share. A lane counts as full when the pool is full, or when it holds 3 beats while no other lane's job is being fed, so that a job started on another lane finds the pool nearly empty. When the beat at the head of the input cannot enter the pool, ``s_axis_tready`` falls for every lane until it can. The source must therefore interleave the active lanes in runs of at most eight beats. A source that keeps to this rule sees each lane take one value a cycle, except for the chunk-end stall given under Throughput, and a lane loses no cycle at the other lane's chunk end. A new job can lose up to five cycles once at its start, when the source gives it one beat and then a whole run of the other lane.
+
+Release 1.2.1 and every release before 1.1.1 have a FIFO of twelve beats in each lane instead of the pool. There a lane that the source keeps at the pace of the other lane holds only what the last run brought, and loses up to 42 cycles at each chunk end of the other lane.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -173,12 +175,14 @@ Each block leaves as one packet on the lane's TDEST, with ``m_axis_tlast`` on it
 Throughput
 ~~~~~~~~~~
 
-Each lane takes one value a cycle. At the end of every chunk (eight blocks, 32,768 values) the lane stops for at most 47 cycles while its histogram is copied to the code builder and cleared. The lane's ``STALL`` register holds the longest such stop of the current job, counted from the cycle after the chunk's last value was taken from the lane FIFO to the cycle before the first value of the next chunk can be taken, whether or not that value is there. The clear after a job's last chunk has no next chunk and is not counted. With two lanes this gives 2 x 32,768 / (32,768 + 47) = 1.997 values a cycle, 1.598 Gvalues/s at 800 MHz.
+Each lane takes one value a cycle. At the end of every chunk (eight blocks, 32,768 values) the lane stops for at most 47 cycles while its histogram is copied to the code builder and cleared. The lane's ``STALL`` register holds the longest such stop of the current job, counted from the cycle after the chunk's last value was taken from the lane's input beats to the cycle before the first value of the next chunk can be taken, whether or not that value is there. Cycles in which the lane waits for the output are not counted. The clear after a job's last chunk has no next chunk and is not counted. With two lanes this gives 2 x 32,768 / (32,768 + 47) = 1.997 values a cycle, 1.598 Gvalues/s at 800 MHz.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word-aligned byte addresses. Bits not listed read 0 and ignore writes. An address not listed reads 0 and ignores writes, and every access is acknowledged. The core registers (0x0010 and up) live in the ``clk`` domain and are reached through a crossing, so their accesses take a few more ``reg_clk`` cycles than the local ones.
+Registers are 32 bits wide at word-aligned byte addresses. Bits not listed read 0 and ignore writes. An address not listed reads 0 and ignores writes, and every access is acknowledged. The core registers (0x0010 and up) live in the ``clk`` domain and are reached through a crossing, so their accesses take a few more ``reg_clk`` cycles than the local ones. The latencies are given under Register port protocol.
+
+Releases 1.1.1 and 1.2.1 mend the port handshakes at reset and the count of a dropped beat that waits behind a blocked one, and read the same ``ID`` as releases 1.1 and 1.2. In releases 1.2 and earlier ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` can still complete a handshake in the first cycle of their domain's internal reset, a register reset of two ``reg_clk`` cycles can hand the next access the acknowledge of the abandoned one, and a dropped beat that waits behind a blocked lane beat is counted only once the input moves again.
 
 Release 1.2 adds the clear of ``DROP_COUNT`` by a write. Release 1.1 differs in these points:
 
@@ -273,6 +277,8 @@ Register port protocol
 
 Accesses are four-phase handshakes on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. The master keeps the request and its fields stable until ``reg_ack`` rises, then lowers ``reg_req``. The block lowers ``reg_ack`` one or more cycles later, and the next request can be raised once ``reg_ack`` is low. A write takes effect in the core before its ``reg_ack`` rises.
 
+Counted in ``reg_clk`` edges after the edge that first sees ``reg_req`` high, ``reg_ack`` rises at the second edge for a local register and at the fifth for a core register, and at the seventh at most for a core register when a synchronizer captures late. An access to a core register that meets a core reset is answered by the register block, at the third to fifth edge and at the seventh at most.
+
 Where requests meet
 -------------------
 
@@ -310,13 +316,13 @@ Where requests meet
    * - Core reset while a core access is in flight
      - The access completes. A read returns 0 or the register's value from before the reset, and a write may or may not have taken effect before the reset, which then clears it.
    * - Register reset while an access is in flight
-     - The access is abandoned. A write may or may not take effect in the core, but the core only ever sees the written value or the old one.
+     - The access is abandoned. A write may or may not take effect in the core, but the core only ever sees the written value or the old one. A request still high when the reset ends is then served as a new access.
    * - Register reset while a ``DROP_COUNT`` write is in flight
      - ``DROP_COUNT`` is left either cleared or unchanged, and no other register changes.
    * - Access in the first ``reg_clk`` cycle after either reset ends
-     - Served normally. After a core reset the register block answers core registers itself until ``STATUS.CORE_RESET`` falls, which is 32 to 40 core cycles plus two ``reg_clk`` cycles after ``rst_n`` rises.
+     - Served normally. After a core reset the register block answers core registers itself until ``STATUS.CORE_RESET`` falls, which is 34 to 36 core cycles plus one to three ``reg_clk`` cycles after ``rst_n`` rises.
    * - ``DROP_COUNT`` write in the first ``reg_clk`` cycle after a core reset ends
-     - Answered by the register block and discarded, as is every core write until ``STATUS.CORE_RESET`` falls. Beats dropped after the reset are all counted.
+     - Answered by the register block and discarded, as is every core write until ``STATUS.CORE_RESET`` falls. Beats dropped after the core's internal reset are all counted.
    * - ``DROP_COUNT`` write in the first ``reg_clk`` cycle after a register reset ends
      - Served, and the count is cleared.
 
@@ -325,9 +331,9 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and are synchronized in their own domains. Each domain can be reset alone while the other runs.
 
-A core reset (``rst_n`` low) ends every job, empties the lane FIFOs, drops any packet in flight on the output, and clears ``DROP_COUNT``, ``BOUND``, ``BLOCKS``, ``STALL`` and ``OUTLIERS`` (the last since release 1.1). The core holds its internal reset for at least 32 ``clk`` cycles after ``rst_n`` rises, so that the register block always sees it and any request raised before the reset has been withdrawn. While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low, and each lane clears its histogram after the reset ends and before its next job.
+A core reset (``rst_n`` low) ends every job, empties the input beats, drops any packet in flight on the output, and clears ``DROP_COUNT``, ``BOUND``, ``BLOCKS``, ``STALL`` and ``OUTLIERS`` (the last since release 1.1). The core holds its internal reset for at least 32 ``clk`` cycles after ``rst_n`` rises, so that the register block always sees it and any request raised before the reset has been withdrawn. While the core is in reset ``s_axis_tready`` and ``m_axis_tvalid`` are low, from the third ``clk`` edge after ``rst_n`` falls, and ``s_axis_tready`` rises again 35 to 37 cycles after ``rst_n`` rises. A beat taken before then is lost to the reset, even if ``rst_n`` has already risen again, and is not counted. Each lane clears its histogram after the reset ends and before its next job.
 
-A register reset (``reg_rst_n`` low) holds ``reg_ack`` low and abandons any access. The register block holds its internal reset for at least four ``reg_clk`` cycles after ``reg_rst_n`` rises, and starts no new crossing until the core's acknowledge of the last one has fallen. Jobs in the core go on unaffected.
+A register reset (``reg_rst_n`` low) holds ``reg_ack`` low and abandons any access. ``reg_ack`` of an access already in flight can still rise until the second ``reg_clk`` edge after ``reg_rst_n`` falls, and is low from the third edge on. The register block holds its internal reset for at least four ``reg_clk`` cycles after ``reg_rst_n`` rises, and starts no new crossing until the core's acknowledge of the last one has fallen. Jobs in the core go on unaffected.
 
 Compression
 -----------
@@ -363,7 +369,7 @@ The residual r = X - pred is quantized to q = sign(r) x floor((|r| + 8) / 16), w
 
 Every reconstruction lies within +-(2^31 - 1): an in-range value has |X| <= 2^31 - 128 when |X| > 2^30, and R differs from X by at most 8.
 
-A decoder gets back R x 2^(k-4) for a coded value and the FP32 value itself for an outlier. The error of a coded value is at most half a bound plus half an LSB, so within the bound 2^k.
+A decoder gets back R x 2^(k-4) for a coded value and the FP32 value itself for an outlier. The error of a coded value is at most half a bound plus half an LSB, so within the bound 2^k. For k of 101 and above a value near the largest FP32 magnitude is coded, and R x 2^(k-4) can exceed that magnitude by up to 8 LSB. A decoder that writes FP32 rounds to nearest and saturates at the largest FP32 magnitude, which keeps every value within the bound.
 
 Chunks and codes
 ~~~~~~~~~~~~~~~~

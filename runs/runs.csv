@@ -35,3 +35,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 33_lp2_signoff,signoff,54.2,0.0,9.2,0,0,14085
 34_lp2_release,release,54.2,0.0,9.2,0,0,14085
 35_lp2_drc,drc,,,,,0,14085
+36_r111_signoff,signoff,37.0,0.0,8.7,0,0,14206
+37_r121_trial,signoff,113.7,0.0,5.3,0,0,14502
