@@ -4,7 +4,7 @@
 # 1.0's outline and pins. Every stage runs in one build folder.
 R121 = $(BUILD)/r121
 R121_SOURCES = $(R121)/src
-R121_PATCHES = $(DROP_CLEAR_PATCHES) eco/r121_rtl.patch eco/r121_bench.patch
+R121_PATCHES = $(DROP_CLEAR_PATCHES) eco/r121_rtl.patch eco/r121_bench.patch eco/r121_input_rtl.patch
 R121_SETTINGS = flow/r121_settings.tcl
 R121_CONFIG := signoff/pershore_fpc_r121.toml
 R121_REPORT = $(R121)/signoff/pershore_fpc_1g-r121/report.json
@@ -79,7 +79,8 @@ r121_spares_check: r121_eco
 r121_signoff: r121_gds r121_report
 	signoff run $(R121_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(dir $(R121_REPORT)); verdict=$$?; \
 	    GRADE=1g FLOW_SETTINGS=$(R121_SETTINGS) SPARE_PATTERN='spare_*' \
-	    scripts/project_checks.sh $(R121) $(R121)/10_eco $(R121_SOURCES)/design.json || verdict=1; exit $$verdict
+	    scripts/project_checks.sh $(R121) $(R121)/10_eco $(R121_SOURCES)/design.json \
+	    || verdict=1; python3 scripts/feed_points.py $(R121)/10_eco.def --check $(R121_CONFIG) || verdict=1; exit $$verdict
 
 r121_early: r121_placed_check
 	signoff run $(R121_CONFIG) --early $(R121)/6_scan_stitch.def -j $(CORES) -D build=$(BUILD) --out $(R121)/signoff/early
