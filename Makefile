@@ -20,7 +20,8 @@ include tools/flow.mk
 # CONTENT STAMPS
 # A stage reruns when the content of its script, the shared flow files or the constraints
 # changes, not when a file is only touched.
-SETTINGS_FILES := $(sort flow/settings.tcl $(FLOW_SETTINGS))
+# The settings files count with every settings file that they source.
+SETTINGS_FILES := $(sort flow/settings.tcl $(shell python3 scripts/sourced_settings.py $(FLOW_SETTINGS)))
 COMMON := flow/load.tcl $(SETTINGS_FILES) $(SDC) $(SHIFT_SDC) constraints/grade.tcl
 $(BUILD)/stamps/synth.sha: INPUTS = $(SYNTHESIS_SCRIPT) $(SETTINGS_FILES) $(SDC) constraints/grade.tcl $(RTL_FILES)
 $(BUILD)/stamps/%.sha: INPUTS = flow/$*.tcl $(COMMON)

@@ -93,8 +93,14 @@ proc barred {name} {
     return 0
 }
 
+proc output_slack {pin} {
+    set slack [get_property [get_pins $pin] slack_max]
+    return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
+}
+
 # LVT and SLVT data cells with an RVT twin that synthesis and repair may use.
 set candidates {}
+set untimed_kept 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
@@ -110,15 +116,17 @@ foreach inst [$block getInsts] {
         }
     }
     if {$output eq ""} continue
+    # A part may keep the cells whose output no timed path passes, such as the buffers of scan_en
+    # and test_mode, which functional mode holds by case analysis. Their slew is judged all the
+    # same, and the flow's timing cannot see it.
+    if {[info exists recover_keep_untimed] && $recover_keep_untimed && [output_slack $output] >= 1e9} {
+        incr untimed_kept
+        continue
+    }
     set margin [expr {[dict exists $sram_cells [$inst getName]] ? $recover_sram_margin : $recover_margin}]
     lappend candidates [list $inst $master $twin $output $margin]
 }
-puts "recover: [llength $candidates] LVT and SLVT data cells with an RVT twin"
-
-proc output_slack {pin} {
-    set slack [get_property [get_pins $pin] slack_max]
-    return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
-}
+puts "recover: [llength $candidates] LVT and SLVT data cells with an RVT twin, $untimed_kept untimed ones kept"
 
 proc leakage {} {
     return [lindex [sta::design_power [sta::find_corner ss]] 2]

@@ -26,11 +26,22 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 write_summary $reports/global_route_summary.txt
 
-# A layout may give repair options of its own.
+# A layout may give repair options of its own, and ports whose case analysis is lifted while
+# repair runs, as port and value pairs, so that their nets' slews are computed and repaired.
+if {[info exists repair_design_free_ports]} {
+    foreach {port value} $repair_design_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
 if {[info exists repair_design_options]} {
     repair_design {*}$repair_design_options
 } else {
     repair_design
+}
+if {[info exists repair_design_free_ports]} {
+    foreach {port value} $repair_design_free_ports {
+        set_case_analysis $value [get_ports $port]
+    }
 }
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
