@@ -71,6 +71,7 @@ r111_report: r111_sources
 r111_signoff: r111_gds r111_report
 	signoff run $(R111_CONFIG) -j $(CORES) -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(dir $(R111_REPORT)); verdict=$$?; \
 	    FLOW_SETTINGS=$(R111_SETTINGS) scripts/project_checks.sh $(R111) $(R111)/10_eco $(R111_SOURCES)/design.json \
+	    || verdict=1; python3 scripts/feed_points.py $(R111)/10_eco.def --check $(R111_CONFIG) \
 	    || verdict=1; $(MAKE) --no-print-directory r111_idle_check || verdict=1; exit $$verdict
 
 r111_early: r111_placed_check
