@@ -256,6 +256,16 @@ The feed that the block's IR analysis assumes is a requirement on the chip:
 
 The block's static IR figure is the block's share, measured from these pins, and the chip's drop adds to it. We split it this way because the block is a hard macro. The drop from the bumps to its pins depends on the chip's bump map, which the block cannot know, so each level owns its share and checks it against its limit. The block's limit is 2% of the supply on each rail. Its figures, measured from the M9 pins, are under Figures.
 
+Releases 1.1.1 and 1.2.1, which are not yet signed off, have a different grid and feed. Their M9
+straps are 2.0 um wide, one of each net every 6.0 um: 21 VDD and 22 VSS straps, 1 um apart. The chip
+feeds them from bump columns 50 um apart for each supply, with VDD and VSS columns 25 um apart. Each
+column is an 18 um Pad strap over 16 um bump pads, with a V9 array onto every M9 strap of its own
+supply that it crosses. The first VDD column is centred 14.6 um from the block's west edge. The
+2% static drop is split between the levels, since their drops add. The chip's bumps, pads and Pad
+straps take 0.3 points and the block, from the V9 arrays to its cells, 1.7. The sign-off feeds
+each supply at those V9 arrays and holds the block to its 1.7%. Release 1.2.1 reads 1.595% on VDD
+and 1.547% on VSS at 1 GHz. Release 1.1.1 has not yet been judged on this feed.
+
 Estimates
 ---------
 

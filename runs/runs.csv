@@ -37,3 +37,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 35_lp2_drc,drc,,,,,0,14085
 36_r111_signoff,signoff,37.0,0.0,8.7,0,0,14206
 37_r121_trial,signoff,113.7,0.0,5.3,0,0,14502
+38_r121_layout,eco,112.2,0.0,7.1,0,0,
+38_r111_layout,eco,30.0,0.0,8.4,0,0,

@@ -27,6 +27,7 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 | Pins | input west, output east, the rest south | ports, pins, pin order and outline of the 1.0 routed DEF, `frozen` (run 33) | ports, pins, pin order and outline of the 1.0 routed DEF, revision B's held figures (run 20); `frozen` (run 23) | met |
 | Layers | signals M1 to M7, power M8 and M9 | 0 signal nets above M7 (run 33) | M8, M9, V7 and V8 `frozen`; M1 to M7 and V1 to V6 made again (run 23) | met |
 | Static IR drop | at most 2% a rail from the M9 pins | 1.49%, 1.54% (run 33) | 1.57%, 1.56% (run 23) | met |
+| Static IR drop on the chip's bump feed | the block's share, at most 1.7% a rail, of the 2% | not judged on this layout; release 1.1.1's new layout not yet judged | not judged on this layout; release 1.2.1's new layout 1.595%, 1.547% (run 38) | open |
 | DRC | no class beyond a stock block's | none judged, 59 of 294 windows (run 33) | none judged, all 39 changed windows in 38 draws (run 23) | met |
 | DRC, whole die | all 294 windows checked, none judged | 294 of 294 windows in 15 draws, 0 judged; 285,255 stock markers in 16 rules (run 35) | 294 of 294 windows in 45 draws, 0 judged; 294,521 stock markers in 15 rules (run 26) | met |
 | LVS, routing, antennas | clean | clean (run 33) | clean (run 23) | met |
@@ -43,7 +44,7 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 
 ## Status
 
-Four faults were found in both hand-off layouts: a lane can lose up to 42 cycles at the other lane's chunk end, a two-cycle register reset can hand the next access the acknowledge of the abandoned one, and the ports can complete a handshake in the first cycle of their reset, a dropped beat waiting behind a blocked one is counted late, and the IR figure is judged on a feed along the whole M9 straps. Releases 1.1.1 (`make r111_signoff`) and 1.2.1 (`make r121_signoff`) mend the first three and are **not yet signed off**. Release 1.1.1 holds the input beats in a shared pool and passes every check but the slew check, with 27 pins of the test_mode net at up to 0.394 ns against 0.32 ns (run 36, `SIGNOFF FAIL`). Release 1.2.1 keeps the twelve-beat FIFOs, so its `neighbour_stall` run fails by 39 cycles and stands in `tb/pending` (run 37). The IR feed from the chip's bumps is not yet in either configuration. Until they sign off, the layouts below remain the parts of record, with the faults above.
+Four faults were found in both hand-off layouts: a lane can lose up to 42 cycles at the other lane's chunk end, a two-cycle register reset can hand the next access the acknowledge of the abandoned one, and the ports can complete a handshake in the first cycle of their reset, a dropped beat waiting behind a blocked one is counted late, and the IR figure was judged on a feed along the whole M9 straps. Releases 1.1.1 (`make r111_signoff`) and 1.2.1 (`make r121_signoff`) carry all four mends and are **not yet signed off**: no whole sign-off has run on their present layouts. Both hold the input beats in a shared pool of 22 and pass their bench with `neighbour_stall` at 0 extra cycles. Both are judged on the chip's bump feed (bump columns 50 um apart a supply, feed points at the V9 arrays under them) with the block's share bounded at 1.7% of the 2%, on M9 straps widened to 2.0 um at a 6.0 um pitch. Release 1.2.1's new layout passes the electrical and IR checks there, at 1.595% on VDD and 1.547% on VSS at 1 GHz (run 38, `--only electrical,ir`). Release 1.1.1's layout before this one failed the slew check, with 27 SE pins of the test_mode net at up to 0.41 ns against 0.32 ns (run 38; 0.394 ns in run 36). Its new layout repairs the scan_en and test_mode nets with their case analysis lifted, and the flow's own timing finds no slew violator on it. The sign-off has not judged it yet. Until the parts sign off, the layouts below remain the parts of record, with the faults above.
 
 Both hand-off layouts are **signed off**. The 800 MHz part, the second low-power layout of release 1.1, passed in run 33 with `--record` and in its release run 34 from a clean checkout of `624b0fc` (`SIGNOFF PASS`, 30 checks under the release bars), at 33.33 mW against the goal of 34.0 mW, and every project check passed, with the idle power check at 1.823 mW against 2.2 mW and the views check at 15 of 15. Release 1.2 passed in run 23 and in its release run 24 from a clean checkout of `bf7edf2`, with every project check passing. No item is on the pending list (`tb/pending`). The first low-power layout (runs 28 to 30) and release 1.1's first layout (runs 13, 14) stay buildable and signed off, and are described in the release notes. The first low-power layout's views check failed one item in run 28, through an error of the check that run 31 found and corrected.
 
