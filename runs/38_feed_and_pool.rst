@@ -63,3 +63,12 @@ The whole sign-off of either layout (power, timing, DRC, LVS, bench on the netli
 the record), release 1.1.1's IR on the new grid, the idle power, the views, the whole-die DRC
 draws and the release runs from clean checkouts. Release 1.1.1's power in run 36 was 33.86 mW
 against the goal of 34.0 mW, so its new layout may miss that goal.
+
+Placement check
+---------------
+
+``make r121_placed_check`` fails one item on release 1.2.1's new layout: with its 2112 spare
+cells the core is 55.3% used, 0.8 points over the 54.5% that the check allows around the 53%
+target. The shared pool brings the start of placement to 54.3%, against 53.4% with the twelve-beat
+FIFOs. The item is listed as ``utilization_with_spares`` in ``tb/pending``, and the check reports it
+as open.

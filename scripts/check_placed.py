@@ -175,7 +175,8 @@ def check_floorplan(checker, settings, start, placed, cells, legalized, spares=N
         with_spares = (area + spare_area) / (width * height)
         print(f"utilization with {count} spare cells ({spare_area:.1f} um2) {100 * with_spares:.1f}%")
         checker.check(count > 0, f"no placed cell matches the spare pattern {spares}")
-        checker.check(abs(with_spares - target) <= 0.015, f"utilization with spares {100 * with_spares:.1f}% is not within 1.5 points of {100 * target:.0f}%")
+        checker.check(abs(with_spares - target) <= 0.015, f"utilization with spares {100 * with_spares:.1f}% is not within 1.5 points of {100 * target:.0f}%",
+                      key="utilization_with_spares")
 
     ratio = width / height
     print(f"core {width:.2f} x {height:.2f} um, aspect ratio {ratio:.3f}")

@@ -44,9 +44,9 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 
 ## Status
 
-Four faults were found in both hand-off layouts: a lane can lose up to 42 cycles at the other lane's chunk end, a two-cycle register reset can hand the next access the acknowledge of the abandoned one, and the ports can complete a handshake in the first cycle of their reset, a dropped beat waiting behind a blocked one is counted late, and the IR figure was judged on a feed along the whole M9 straps. Releases 1.1.1 (`make r111_signoff`) and 1.2.1 (`make r121_signoff`) carry all four mends and are **not yet signed off**: no whole sign-off has run on their present layouts. Both hold the input beats in a shared pool of 22 and pass their bench with `neighbour_stall` at 0 extra cycles. Both are judged on the chip's bump feed (bump columns 50 um apart a supply, feed points at the V9 arrays under them) with the block's share bounded at 1.7% of the 2%, on M9 straps widened to 2.0 um at a 6.0 um pitch. Release 1.2.1's new layout passes the electrical and IR checks there, at 1.595% on VDD and 1.547% on VSS at 1 GHz (run 38, `--only electrical,ir`). Release 1.1.1's layout before this one failed the slew check, with 27 SE pins of the test_mode net at up to 0.41 ns against 0.32 ns (run 38; 0.394 ns in run 36). Its new layout repairs the scan_en and test_mode nets with their case analysis lifted, and the flow's own timing finds no slew violator on it. The sign-off has not judged it yet. Until the parts sign off, the layouts below remain the parts of record, with the faults above.
+Four faults were found in both hand-off layouts: a lane can lose up to 42 cycles at the other lane's chunk end, a two-cycle register reset can hand the next access the acknowledge of the abandoned one, and the ports can complete a handshake in the first cycle of their reset, a dropped beat waiting behind a blocked one is counted late, and the IR figure was judged on a feed along the whole M9 straps. Releases 1.1.1 (`make r111_signoff`) and 1.2.1 (`make r121_signoff`) carry all four mends and are **not yet signed off**: no whole sign-off has run on their present layouts. Both hold the input beats in a shared pool of 22 and pass their bench with `neighbour_stall` at 0 extra cycles. Both are judged on the chip's bump feed (bump columns 50 um apart a supply, feed points at the V9 arrays under them) with the block's share bounded at 1.7% of the 2%, on M9 straps widened to 2.0 um at a 6.0 um pitch. Release 1.2.1's new layout passes the electrical and IR checks there, at 1.595% on VDD and 1.547% on VSS at 1 GHz (run 38, `--only electrical,ir`). Release 1.1.1's layout before this one failed the slew check, with 27 SE pins of the test_mode net at up to 0.41 ns against 0.32 ns (run 38; 0.394 ns in run 36). Its new layout repairs the scan_en and test_mode nets with their case analysis lifted, and the flow's own timing finds no slew violator on it. The sign-off has not judged it yet. Release 1.2.1's core is 55.3% used with its spare cells, 0.8 points over the placement check's bound, and that item is listed in `tb/pending` (run 38). Until the parts sign off, the layouts below remain the parts of record, with the faults above.
 
-Both hand-off layouts are **signed off**. The 800 MHz part, the second low-power layout of release 1.1, passed in run 33 with `--record` and in its release run 34 from a clean checkout of `624b0fc` (`SIGNOFF PASS`, 30 checks under the release bars), at 33.33 mW against the goal of 34.0 mW, and every project check passed, with the idle power check at 1.823 mW against 2.2 mW and the views check at 15 of 15. Release 1.2 passed in run 23 and in its release run 24 from a clean checkout of `bf7edf2`, with every project check passing. No item is on the pending list (`tb/pending`). The first low-power layout (runs 28 to 30) and release 1.1's first layout (runs 13, 14) stay buildable and signed off, and are described in the release notes. The first low-power layout's views check failed one item in run 28, through an error of the check that run 31 found and corrected.
+Both hand-off layouts are **signed off**. The 800 MHz part, the second low-power layout of release 1.1, passed in run 33 with `--record` and in its release run 34 from a clean checkout of `624b0fc` (`SIGNOFF PASS`, 30 checks under the release bars), at 33.33 mW against the goal of 34.0 mW, and every project check passed, with the idle power check at 1.823 mW against 2.2 mW and the views check at 15 of 15. Release 1.2 passed in run 23 and in its release run 24 from a clean checkout of `bf7edf2`, with every project check passing. No item of theirs is on the pending list (`tb/pending`). The first low-power layout (runs 28 to 30) and release 1.1's first layout (runs 13, 14) stay buildable and signed off, and are described in the release notes. The first low-power layout's views check failed one item in run 28, through an error of the check that run 31 found and corrected.
 
 Every DRC window of both hand-off layouts has been checked by the sign-off's own DRC, with no marker in a judged rule. The second low-power layout's whole-die DRC, run 35, drew it with 15 seeds (`LP2_DRC_SEEDS` in `flow/lp2.mk`), and `make lp2_drc_die` ended `PASS drc whole die: 294 of 294 windows checked by 15 draws, 0 with judged markers`. Release 1.2's, run 26, counts 45 draws, the first low-power layout's, run 30, 14 draws, and release 1.1's first layout's, run 25, 22 draws. The draw favours windows that hold more signal wires, so the seeds of runs 30 and 35 were chosen from the sign-off's window ranking reckoned outside the project, as those runs describe. The tables are committed (`runs/35_lp2_drc_windows.tsv`, `runs/30_lp_drc_windows.tsv`, `runs/26_drop_clear_drc_windows.tsv`, `runs/25_outliers_drc_windows.tsv`). The checkout of run 34 rebuilt all seven routed DEFs with their recorded SHA-256 values.
 
