@@ -59,6 +59,27 @@ pershore_fpc_1g-drop-clear,setup_slack_ns,0.111328
 pershore_fpc_1g-drop-clear,synth_cells,78026
 pershore_fpc_1g-drop-clear,timed_endpoints,83284
 pershore_fpc_1g-drop-clear,wire_length_um,520356
+pershore_fpc_1g-r121,bench_chunk_stall_cycles,39
+pershore_fpc_1g-r121,bench_neighbour_alone_cycles,8206
+pershore_fpc_1g-r121,bench_neighbour_chunk_end_cycles,8206
+pershore_fpc_1g-r121,bench_neighbour_extra_cycles,0
+pershore_fpc_1g-r121,bench_neighbour_extra_limit,4
+pershore_fpc_1g-r121,bench_neighbour_single_alone_cycles,8206
+pershore_fpc_1g-r121,bench_neighbour_single_chunk_end_cycles,8206
+pershore_fpc_1g-r121,bench_values_per_kcycle,1999
+pershore_fpc_1g-r121,cell_area_um2,14894.5
+pershore_fpc_1g-r121,core_area_um2,26296.1
+pershore_fpc_1g-r121,die_area_um2,27754.6
+pershore_fpc_1g-r121,excepted_endpoints,480
+pershore_fpc_1g-r121,exceptions,16
+pershore_fpc_1g-r121,hold_slack_ns,0.003268
+pershore_fpc_1g-r121,max_delays_ns,1
+pershore_fpc_1g-r121,period_ns,1
+pershore_fpc_1g-r121,power_mw,48.1763
+pershore_fpc_1g-r121,setup_slack_ns,0.116748
+pershore_fpc_1g-r121,synth_cells,80262
+pershore_fpc_1g-r121,timed_endpoints,82902
+pershore_fpc_1g-r121,wire_length_um,558669
 pershore_fpc_1g-spares,bench_chunk_stall_cycles,39
 pershore_fpc_1g-spares,bench_values_per_kcycle,1998
 pershore_fpc_1g-spares,cell_area_um2,14527.8
