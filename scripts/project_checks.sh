@@ -45,7 +45,15 @@ mkdir -p "$checks"
 # FLOORPLAN AND SCAN TARGETS
 python3 scripts/check_placed.py --settings "$settings" --pending "$pending" --start "$start" \
     --placed "$build/7_detail_place.def" ${spares:+--spares "$spares"} > "$checks/floorplan.log" 2>&1
-judge pershore_fpc_floorplan $? "$(grep -E 'utilization|aspect|passed' "$checks/floorplan.log" | tr '\n' ' ')"
+status=$?
+floorplan="$(grep -E 'utilization|aspect|passed' "$checks/floorplan.log" | tr '\n' ' ')"
+# The placement check passes with its listed items open; each such item counts as open here.
+if [ "$status" -eq 0 ] && grep -qE ', [1-9][0-9]* open' "$checks/floorplan.log"; then
+    echo "OPEN  pershore_fpc_floorplan  $floorplan"
+    open=$((open + 1))
+else
+    judge pershore_fpc_floorplan $status "$floorplan"
+fi
 
 # INSERTION DELAY AND RECURSION SLACK
 # Both come from the hand-off report of the final layout, timed one corner a session.
