@@ -32,8 +32,14 @@ $(VIEW).lef: $(ROUTED_DB) flow/views.tcl
 $(VIEW).v $(VIEW)_physical.v &: $(ROUTED_DB) flow/views.tcl
 	$(call session,netlist,VIEW=netlist $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
 
-$(VIEW)_%.sdc: constraints/%.sdc $(ROUTED_DB) flow/views.tcl
-	$(call session,sdc_$*,VIEW=sdc MODE=$* SDC=$< $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
+# One file a mode and corner, written with that corner's libraries and parasitics: the port
+# delays name the register nearest the tree's mean arrival at that corner, as the sign-off picks
+# it in each of its sessions.
+$(VIEW)_func_%.sdc: constraints/func.sdc $(VIEW)_%.spef $(ROUTED_DB) flow/views.tcl
+	$(call session,sdc_func_$*,VIEW=sdc MODE=func CORNER=$* SDC=$< SPEF=$(VIEW)_$*.spef $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
+
+$(VIEW)_shift_%.sdc: constraints/shift.sdc $(VIEW)_%.spef $(ROUTED_DB) flow/views.tcl
+	$(call session,sdc_shift_$*,VIEW=sdc MODE=shift CORNER=$* SDC=$< SPEF=$(VIEW)_$*.spef $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
 
 # The place and route tool's own extraction read the block 9 ps slower than sign-off at SS, so
 # OpenROAD extracts the SPEF with the sign-off's rules and cut resistances.
@@ -49,7 +55,7 @@ $(MODEL_SDC): $(SDC)
 $(VIEW)_%.lib: $(VIEW)_%.spef $(MODEL_SDC) $(ROUTED_DB) flow/views.tcl
 	$(call session,model_$*,VIEW=model CORNER=$* SDC=$(MODEL_SDC) SPEF=$< $(VIEW_ENV) $(LAYOUT) flow/views.tcl)
 
-VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v $(VIEW)_func.sdc $(VIEW)_shift.sdc \
+VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v $(VIEW)_func_ss.sdc $(VIEW)_func_ff.sdc $(VIEW)_shift_ss.sdc $(VIEW)_shift_ff.sdc \
     $(VIEW)_ss.spef $(VIEW)_ff.spef $(VIEW)_ss.lib $(VIEW)_ff.lib
 
 # READ-BACK CHECK
@@ -57,8 +63,8 @@ $(VIEWS_WORK)/ports_ss.tsv: $(VIEW)_ss.spef $(MODEL_SDC) $(ROUTED_DB) scripts/ch
 	$(call session,check_ports,CHECK=ports CORNER=ss SDC=$(MODEL_SDC) SPEF=$< OUT=$@ ROUTED_DB=$(ROUTED_DB) \
 	    $(LAYOUT) scripts/check_views.tcl)
 
-$(VIEWS_WORK)/readback_%.tsv: $(VIEW).v $(VIEW)_%.spef $(VIEW)_func.sdc scripts/check_views.tcl
-	$(call session,check_readback_$*,CHECK=readback CORNER=$* TOP=$(BLOCK) NETLIST=$< SDC=$(VIEW)_func.sdc \
+$(VIEWS_WORK)/readback_%.tsv: $(VIEW).v $(VIEW)_%.spef $(VIEW)_func_%.sdc scripts/check_views.tcl
+	$(call session,check_readback_$*,CHECK=readback CORNER=$* TOP=$(BLOCK) NETLIST=$< SDC=$(VIEW)_func_$*.sdc \
 	    SPEF=$(VIEW)_$*.spef OUT=$@ $(LAYOUT) scripts/check_views.tcl)
 
 CHECK_INPUTS = $(VIEWS_WORK)/ports_ss.tsv $(VIEWS_WORK)/readback_ss.tsv $(VIEWS_WORK)/readback_ff.tsv

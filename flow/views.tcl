@@ -89,11 +89,13 @@ switch $view {
 
     sdc {
         # CONSTRAINTS
-        # Written from the routed design, so the port delays name the reference pins that the
-        # clock tree gave them and the file needs no helper script.
+        # Written from the routed design with one corner's parasitics, so the port delays name
+        # the reference pins that the clock tree gives them at that corner and the file needs no
+        # helper script.
+        read_spef $::env(SPEF)
         set ::clock_tree_built 1
         read_sdc $::env(SDC)
-        write_sdc $views/${top}_$::env(MODE).sdc
+        write_sdc $views/${top}_$::env(MODE)_${corner}.sdc
     }
 
     model {

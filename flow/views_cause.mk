@@ -3,11 +3,11 @@
 # and timed in a top around the model, with the block's paths to PIN_LOAD_PORTS (run 31).
 PIN_LOAD ?= $(VIEWS_WORK)/pin_load
 PIN_LOAD_PORTS ?= m_axis_tvalid m_axis_tdest[0]
-PIN_LOAD_ARGS = --name $(BLOCK) --sdc $(VIEW)_func.sdc --ports $(VIEWS_WORK)/ports_ss.tsv
+PIN_LOAD_ARGS = --name $(BLOCK) --sdc $(VIEW)_func_ss.sdc --ports $(VIEWS_WORK)/ports_ss.tsv
 
 .PHONY: views_pin_load lp_views_pin_load
 
-$(PIN_LOAD)/top.v $(PIN_LOAD)/top.sdc &: $(VIEW).v $(VIEW)_func.sdc $(VIEWS_WORK)/ports_ss.tsv scripts/model_pin_load.py
+$(PIN_LOAD)/top.v $(PIN_LOAD)/top.sdc &: $(VIEW).v $(VIEW)_func_ss.sdc $(VIEWS_WORK)/ports_ss.tsv scripts/model_pin_load.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/model_pin_load.py top $(PIN_LOAD_ARGS) --netlist $(VIEW).v \
 	    --top $(PIN_LOAD)/top.v --top-sdc $(PIN_LOAD)/top.sdc

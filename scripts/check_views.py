@@ -461,7 +461,7 @@ def main():
                   f"ports differ: {sorted(set(physical) ^ (set(ports) | set(SUPPLIES)))[:5]}")
     libraries = {corner: check_liberty(results, path, corner, args.name, ports)
                  for corner, path in zip(("ss", "ff"), liberty_paths)}
-    check_model(results, libraries["ss"], args.name, f"{view}_func.sdc", args.ports)
+    check_model(results, libraries["ss"], args.name, f"{view}_func_ss.sdc", args.ports)
     check_signoff(results, args.report, args.def_file, f"{view}.gds", args.readback)
 
     print(f"views: {results.passed} passed, {results.failed} failed")
