@@ -133,16 +133,16 @@ pershore_fpc_lp2-r111,bench_neighbour_extra_limit,4
 pershore_fpc_lp2-r111,bench_neighbour_single_alone_cycles,8206
 pershore_fpc_lp2-r111,bench_neighbour_single_chunk_end_cycles,8206
 pershore_fpc_lp2-r111,bench_values_per_kcycle,1999
-pershore_fpc_lp2-r111,cell_area_um2,14205.8
+pershore_fpc_lp2-r111,cell_area_um2,14208.8
 pershore_fpc_lp2-r111,core_area_um2,26296.1
 pershore_fpc_lp2-r111,die_area_um2,27754.6
 pershore_fpc_lp2-r111,excepted_endpoints,476
 pershore_fpc_lp2-r111,exceptions,16
-pershore_fpc_lp2-r111,hold_slack_ns,0.008749
+pershore_fpc_lp2-r111,hold_slack_ns,0.008359
 pershore_fpc_lp2-r111,max_delays_ns,1.25
 pershore_fpc_lp2-r111,period_ns,1.25
-pershore_fpc_lp2-r111,power_mw,33.858
-pershore_fpc_lp2-r111,setup_slack_ns,0.037048
+pershore_fpc_lp2-r111,power_mw,33.8465
+pershore_fpc_lp2-r111,setup_slack_ns,0.051243
 pershore_fpc_lp2-r111,synth_cells,77609
 pershore_fpc_lp2-r111,timed_endpoints,82682
-pershore_fpc_lp2-r111,wire_length_um,557181
+pershore_fpc_lp2-r111,wire_length_um,556944
