@@ -63,9 +63,12 @@ $(VIEWS_WORK)/ports_ss.tsv: $(VIEW)_ss.spef $(MODEL_SDC) $(ROUTED_DB) scripts/ch
 	$(call session,check_ports,CHECK=ports CORNER=ss SDC=$(MODEL_SDC) SPEF=$< OUT=$@ ROUTED_DB=$(ROUTED_DB) \
 	    $(LAYOUT) scripts/check_views.tcl)
 
+# The read-back times the views in OpenSTA, the sign-off's timer, as a chip's top would. The
+# place and route tool's timer read one AO32x1 arc of release 1.1.1 7.5 ps slower than OpenSTA
+# with the same netlist, parasitics and constraints, and so missed the sign-off's setup by 8 ps.
 $(VIEWS_WORK)/readback_%.tsv: $(VIEW).v $(VIEW)_%.spef $(VIEW)_func_%.sdc scripts/check_views.tcl
 	$(call session,check_readback_$*,CHECK=readback CORNER=$* TOP=$(BLOCK) NETLIST=$< SDC=$(VIEW)_func_$*.sdc \
-	    SPEF=$(VIEW)_$*.spef OUT=$@ $(LAYOUT) scripts/check_views.tcl)
+	    SPEF=$(VIEW)_$*.spef OUT=$@ sta -no_splash -exit scripts/check_views.tcl)
 
 CHECK_INPUTS = $(VIEWS_WORK)/ports_ss.tsv $(VIEWS_WORK)/readback_ss.tsv $(VIEWS_WORK)/readback_ff.tsv
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --name $(BLOCK) --def $(ROUTED_DEF) \

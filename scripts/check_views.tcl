@@ -1,5 +1,8 @@
 source $::env(FLOW_SETTINGS)
-set_thread_count $::env(THREADS)
+# The read-back runs in OpenSTA, which has no thread setting.
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count $::env(THREADS)
+}
 set check $::env(CHECK)
 set corner $::env(CORNER)
 
