@@ -24,8 +24,8 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - What it does
      - Time
    * - ``make test``
-     - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test``, ``make drop_clear_mutants``, ``make lp_test``, ``make lp_early``, ``make lp_gate_check``, ``make lp_mutants``, ``make lp2_test``, ``make lp2_early``, ``make lp2_gate_structure``, ``make lp2_gate_check`` and ``make lp2_mutants``
-     - 37 min
+     - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test``, ``make drop_clear_mutants``, ``make lp_test``, ``make lp_early``, ``make lp_gate_check``, ``make lp_mutants``, ``make lp2_test``, ``make lp2_early``, ``make lp2_gate_structure``, ``make lp2_gate_check``, ``make lp2_mutants``, ``make r111_test``, ``make r111_early``, ``make r111_gate_check``, ``make r121_test`` and ``make r121_early``
+     - 86 min
    * - ``make route``
      - synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in ``build/`` and reruns only when its inputs' content changes
      - 5 min
@@ -98,6 +98,18 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
    * - ``make drop_clear_drc_die``
      - run by hand, not in CI: reads every draw folder of release 1.2's layout, writes the whole-die window table and compares it with the committed one (``runs/26_drop_clear_drc_windows.tsv``), with the same exits as ``make outliers_drc_die``
      - 3 min
+   * - ``make r111_signoff``
+     - release 1.1.1, the 800 MHz hand-off part: the second low-power layout's sources with ``eco/r111_rtl.patch``, ``eco/r111_input_rtl.patch`` and ``eco/r111_bench.patch`` in ``build/r111/src/``, synthesized and laid out with ``flow/r111_settings.tcl`` on the M9 mesh of ``flow/feed_grid.tcl``, then the whole ``signoff run signoff/pershore_fpc_r111.toml``, the project's checks, the feed check (``scripts/feed_points.py --check``) and the idle power check
+     - 55 min
+   * - ``make r121_signoff``
+     - release 1.2.1, the 1 GHz hand-off part: release 1.2's sources with ``eco/r121_rtl.patch``, ``eco/r121_bench.patch`` and ``eco/r121_input_rtl.patch`` in ``build/r121/src/``, synthesized at 1.0 ns and laid out with its spare groups with ``flow/r121_settings.tcl``, then the whole ``signoff run signoff/pershore_fpc_r121.toml``, the project's checks with the spare check, and the feed check
+     - 50 min
+   * - ``make r111_test``, ``make r121_test``, ``make r111_early``, ``make r121_early``, ``make r111_gate_check``
+     - the bench of each part with the runs of the mends (``neighbour_stall``, ``short_resets``, ``held_drop``), each layout through stitched global placement with its floorplan and scan check and its early sign-off, and release 1.1.1's gate check
+     - 2 to 10 min each
+   * - ``make r111_views``, ``make r121_views``
+     - the views of each part in ``build/r111/views/`` and ``build/r121/views/`` with their check, and for release 1.2.1 the spare table
+     - 8 min
    * - ``make lp2_signoff``
      - the second low-power layout of release 1.1: the first one's sources with ``eco/lp2_bench.patch`` and ``eco/lp2_rtl.patch`` in ``build/lp2/src/``, synthesized and laid out as the first with ``flow/lp2_settings.tcl``, whose ``output_path_cells`` fixes every output path at detailed placement, then the whole ``signoff run signoff/pershore_fpc_lp2.toml``, the project's checks with the port-path check, and ``make lp2_idle_check``
      - 33 min
@@ -165,7 +177,7 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - the grade's hand-off views in ``build/1g/views/``, with their read-back check
      - 2 min
    * - ``make views``
-     - the hand-off views of the routed block in ``build/views/``, then their read-back check (``scripts/check_views.py``); ``ROUTED_DB`` names the routed database and ``SIGNOFF_REPORT`` the sign-off report to compare with
+     - the hand-off views of the routed block in ``build/views/``, then their read-back check (``scripts/check_views.py``, with the read-back timed in OpenSTA); ``ROUTED_DB`` names the routed database and ``SIGNOFF_REPORT`` the sign-off report to compare with
      - 3 min
 
 Repository
@@ -184,7 +196,7 @@ Repository
    * - ``tb/``
      - the self-checking top-level testbench of release 1.0 (seven runs) and the pending list
    * - ``eco/``
-     - the release 1.1 and 1.2 patches of the RTL and of the bench, model and vectors, the table of the read terms that the 1.1 ECO ORs into their flops, release 1.2's gate table (``drop_clear_patch.tsv``, written by ``scripts/drop_clear_table.py``), and the low-power layout's clock-gate patch
+     - the release 1.1 and 1.2 patches of the RTL and of the bench, model and vectors, the table of the read terms that the 1.1 ECO ORs into their flops, release 1.2's gate table (``drop_clear_patch.tsv``, written by ``scripts/drop_clear_table.py``), the low-power layout's clock-gate patch, and the patches of releases 1.1.1 and 1.2.1 (``r111_*``, ``r121_*``)
    * - ``model/``
      - the Python reference model, its decoder and tests, and the vector generator
    * - ``tests/cases/``
@@ -192,11 +204,11 @@ Repository
    * - ``constraints/``
      - the SDC of the ``func`` and ``shift`` modes, and the period and crossing bound of each speed grade
    * - ``flow/``
-     - one Tcl script a stage, and the settings by stage; ``outliers_*`` are the release 1.1 ECO stages, ``grade_1g*`` the 1 GHz grade's make targets and settings, ``grade_1g_spares*`` revision B's, ``spares.tcl`` its spare stage, ``drop_clear*`` release 1.2's stages and make targets, ``lp*`` the low-power layout's, ``recover.tcl`` its leakage recovery stage, and ``power_run.mk`` with ``activity_power.tcl`` the project's own power run
+     - one Tcl script a stage, and the settings by stage; ``outliers_*`` are the release 1.1 ECO stages, ``grade_1g*`` the 1 GHz grade's make targets and settings, ``grade_1g_spares*`` revision B's, ``spares.tcl`` its spare stage, ``drop_clear*`` release 1.2's stages and make targets, ``lp*`` the low-power layout's, ``r111*`` and ``r121*`` those of releases 1.1.1 and 1.2.1, ``feed_grid.tcl`` their M9 mesh, ``recover.tcl`` the leakage recovery stage, and ``power_run.mk`` with ``activity_power.tcl`` the project's own power run
    * - ``scripts/``
      - the project's own checks (the spare check among them), the scripts that the ECOs and the grade run (patches, gate table, splice of routed nets, changed masks, DRC windows, pin table, design files, mutants of the clear and of the low-power gates, the gate check) and the power comparison, the activity probe and the power table
    * - ``signoff/``
-     - the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1 GHz grade, of its revision B, of release 1.2 and of the low-power layout, and the locked limits of 1.0, of the grade and of the low-power layout
+     - the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1 GHz grade, of its revision B, of release 1.2, of the low-power layouts and of releases 1.1.1 and 1.2.1 with their feed points, and the locked limits of 1.0, of the grade and of the low-power layout
    * - ``power/``
      - the gate check bound into the low-power RTL, the idle bench and the activity counter of the project's own power run
    * - ``formal/``

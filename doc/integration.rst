@@ -3,7 +3,7 @@ Pershore-FPC integration notes
 
 Pershore-FPC goes into the chip as a hard macro, ``pershore_fpc``, one flat ASAP7 block that closes at 800 MHz at SS (0.63 V, 100 C, 5% OCV). The die measures 209.36 x 132.57 um, the outline fixed at RTL freeze. Signals use M1 to M7, and the block's power mesh takes M8 and M9. Every port is driven by a flop or captured in a flop next to its pin, except the clocks, the resets, ``scan_en`` and ``test_mode``. The ports, registers and stream format are specified in *Pershore-FPC interface*, and the floorplan and clocking in *Pershore-FPC design plan*.
 
-These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``, and in sections of their own its low-power layout, which is the 800 MHz hand-off part, its 1 GHz grade, the grade's revision B and release 1.2. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
+These notes describe release 1.1, which adds an outlier count to each lane and a release field to ``ID``, and in sections of their own the hand-off parts, releases 1.1.1 at 800 MHz and 1.2.1 at 1 GHz, and the earlier layouts: release 1.1's two low-power layouts, its 1 GHz grade, the grade's revision B and release 1.2. Release 1.1 is a functional ECO on the routed database of release 1.0: the outline, the pins and their order, and the place of every 1.0 cell are unchanged, so a chip floorplanned for 1.0 takes 1.1 as it is. Its timing views differ from 1.0's only by the new read path inside the block, and the figures below are those of 1.1.
 
 Views
 -----
@@ -256,15 +256,9 @@ The feed that the block's IR analysis assumes is a requirement on the chip:
 
 The block's static IR figure is the block's share, measured from these pins, and the chip's drop adds to it. We split it this way because the block is a hard macro. The drop from the bumps to its pins depends on the chip's bump map, which the block cannot know, so each level owns its share and checks it against its limit. The block's limit is 2% of the supply on each rail. Its figures, measured from the M9 pins, are under Figures.
 
-Releases 1.1.1 and 1.2.1, which are not yet signed off, have a different grid and feed. Their M9
-straps are 2.0 um wide, one of each net every 6.0 um: 21 VDD and 22 VSS straps, 1 um apart. The chip
-feeds them from bump columns 50 um apart for each supply, with VDD and VSS columns 25 um apart. Each
-column is an 18 um Pad strap over 16 um bump pads, with a V9 array onto every M9 strap of its own
-supply that it crosses. The first VDD column is centred 14.6 um from the block's west edge. The
-2% static drop is split between the levels, since their drops add. The chip's bumps, pads and Pad
-straps take 0.3 points and the block, from the V9 arrays to its cells, 1.7. The sign-off feeds
-each supply at those V9 arrays and holds the block to its 1.7%. Release 1.2.1 reads 1.595% on VDD
-and 1.547% on VSS at 1 GHz. Release 1.1.1 has not yet been judged on this feed.
+Releases 1.1.1 and 1.2.1 have a different grid and feed, and the feed is a requirement on the chip. Their M9 straps are 2.0 um wide, one of each net every 6.0 um: 21 VDD and 22 VSS straps, 1 um apart. The chip feeds them from bump columns 50 um apart for each supply, with VDD and VSS columns 25 um apart. Each column is an 18 um Pad strap over 16 um bump pads, with a V9 array onto every M9 strap of its own supply that it crosses. The first VDD column is centred 14.6 um from the block's west edge.
+
+The 2% static drop of the requirements is split between the levels, since their drops add. The chip's bumps, pads and Pad straps over the block take 0.3 points, and the block, from the V9 arrays to its cells, 1.7. The chip's part is the short path from each bump through its pad and Pad strap to the V9 arrays under it, while the block's runs through nine metal layers to every cell, so the block takes the larger share. At 1 GHz the block draws about 76 mA (48.2 mW at 0.63 V), about 19 mA for each of the four columns of a supply, so the 0.3 points (1.9 mV) hold while each column's bumps, pads and Pad strap stay under about 0.1 ohm to its V9 arrays. The sign-off feeds each supply at those V9 arrays (777 VDD and 792 VSS points) and holds the block to its 1.7%. Release 1.1.1 reads 1.286% on VDD and 1.245% on VSS at 800 MHz, and release 1.2.1 1.595% and 1.547% at 1 GHz (run 39).
 
 Estimates
 ---------
@@ -318,10 +312,68 @@ The figures below come from run 13, the whole sign-off of the release 1.1 ECO fr
      - VDD 1.49% (9.37 mV), VSS 1.54% (9.70 mV), at histogram SRAMs
      - 2%
 
+Releases 1.1.1 and 1.2.1
+------------------------
+
+Releases 1.1.1 and 1.2.1 are the hand-off parts: release 1.1.1 at 800 MHz and release 1.2.1 for the chip's faster part at 1 GHz. Each is a new layout with the mends of four faults of the earlier layouts, which *Pershore-FPC releases* lists under Faults of the earlier layouts. Both passed their whole sign-off in run 39 (``make r111_signoff``, ``make r121_signoff``).
+
+These are the same as in the earlier layouts:
+
+- the die (209.36 x 132.57 um), the ports, every pin's layer, shape and place, and the pin order, which sign-off's ``frozen`` check holds equal to release 1.0's routed DEF, and the macro places
+- the registers, ``ID`` (0x5046_0112 for release 1.1.1, 0x5046_0122 for release 1.2.1), the port budgets in ps with the same driver and load, and the 16 scan chains with their ports
+- release 1.1.1 has the second low-power layout's clock gates and output paths, so its scan outputs invert as that layout's do; release 1.2.1 has revision B's spare groups, 96 of 22 cells
+
+These differ at the chip:
+
+- The supply pins are 21 VDD and 22 VSS straps on M9, 2.0 um wide, one of each net every 6.0 um, and the chip feeds them from its bumps as given under Power. The LEF gives every strap.
+- The lanes' input beats wait in one shared pool of 22 beats, so a lane takes one value a cycle while the other lane stops at its chunk end (*Pershore-FPC interface*, section Input stream).
+- ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are low from the third edge of their clock after their reset pin falls, a register reset of two ``reg_clk`` cycles no longer hands the next access an old acknowledge, and a dropped beat reaches ``DROP_COUNT`` within the four cycles that the interface gives.
+- The constraints come as one file a mode and corner (``pershore_fpc_func_ss.sdc`` and so on), since the port delays name the register nearest the tree's mean arrival at each corner, and the sign-off picks it for each corner.
+- The scan chains' order and lengths are each layout's own: release 1.1.1 has fifteen chains of 1,352 or 1,353 flops and one of 103, release 1.2.1 fifteen of 1,365 or 1,366 and one of 103. Test patterns must be made for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 39)
+     - Release 1.1.1 at 800 MHz
+     - Release 1.2.1 at 1 GHz
+   * - Setup at SS, hold at FF, inside the block
+     - +51.2 ps, +8.4 ps
+     - +116.7 ps, +3.3 ps
+   * - Output ports, setup at SS and hold at FF
+     - +416 ps, +53 ps
+     - +266 ps, +36 ps
+   * - Insertion delay of ``clk`` at SS, at FF
+     - 206.0 to 345.5 ps, 132.0 to 213.8 ps, latest at lane 0's histogram SRAM ``wclk``
+     - 196.6 to 328.0 ps, 123.9 to 204.1 ps, latest at the same pin
+   * - Insertion delay of ``reg_clk`` at SS, at FF
+     - 48.9 to 61.7 ps, 30.7 to 38.5 ps
+     - 49.3 to 61.7 ps, 31.0 to 38.3 ps
+   * - Port register skew at SS, clock slew at TT
+     - 7.5 ps, 34.9 ps
+     - 6.8 ps, 30.7 ps
+   * - Worst clock-to-output in the SS model
+     - 468.1 ps at ``m_axis_tdest[1]`` (``clk``), 257.0 ps at ``reg_rdata[9]`` (``reg_clk``)
+     - 404.2 ps at ``scan_out[1]`` (``clk``), 232.6 ps at ``reg_rdata[2]`` (``reg_clk``)
+   * - Power in the workload run at SS, SRAM estimates included
+     - 33.85 mW
+     - 48.18 mW
+   * - Idle power apart from the SRAM estimates (own run)
+     - 1.873 mW
+     - not measured
+   * - Static IR drop on the bump feed, VDD and VSS
+     - 1.286% (8.1 mV), 1.245% (7.84 mV)
+     - 1.595% (10.1 mV), 1.547% (9.75 mV)
+   * - Threshold voltage of placed logic cells
+     - RVT 96.94%, LVT 1.29%, SLVT 1.78%
+     - LVT 98.13%, SLVT 1.87%
+
+The views (``build/r111/views/``, ``build/r121/views/``) pass every item of the views check, and read back the sign-off's setup at SS and hold at FF within 0.2 ps (run 39).
+
 The second low-power layout of release 1.1
 ------------------------------------------
 
-The second low-power layout is the 800 MHz hand-off part. It is the first low-power layout with its fine clock gates moved behind the lane gates, gates on the stream units' data registers and fixed output paths, laid out again in the same slot. Function, registers, ``ID`` (0x5046_0112), ports and scan ports are release 1.1's, and it replaces either earlier layout of release 1.1 at the chip without a floorplan change.
+The second low-power layout was the 800 MHz hand-off part until release 1.1.1. It is the first low-power layout with its fine clock gates moved behind the lane gates, gates on the stream units' data registers and fixed output paths, laid out again in the same slot. Function, registers, ``ID`` (0x5046_0112), ports and scan ports are release 1.1's, and it replaces either earlier layout of release 1.1 at the chip without a floorplan change.
 
 These are the same as in release 1.1 and the first low-power layout:
 
@@ -482,7 +534,7 @@ Revision B's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF,
 Release 1.2 on revision B
 -------------------------
 
-Release 1.2 is revision B with ``DROP_COUNT`` cleared by a write, made in the metal and via layers alone from revision B's spare cells. The chip keeps revision B's base layers and makes again only the changed signal masks.
+Release 1.2 was the 1 GHz hand-off part until release 1.2.1. It is revision B with ``DROP_COUNT`` cleared by a write, made in the metal and via layers alone from revision B's spare cells. The chip keeps revision B's base layers and makes again only the changed signal masks.
 
 For software:
 
@@ -596,12 +648,14 @@ The views must come from the routed database that sign-off judged, so they are b
    make outliers_signoff
    make outliers_views
 
-For release 1.0 the same is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``, for release 1.2 ``make drop_clear_signoff`` and ``make drop_clear_views``, for the second low-power layout of release 1.1 ``make lp2_signoff`` and ``make lp2_views``, and for the first one ``make lp_signoff`` and ``make lp_views``.
+For the hand-off parts the same is ``make r111_signoff`` and ``make r111_views`` for release 1.1.1, and ``make r121_signoff`` and ``make r121_views`` for release 1.2.1. For release 1.0 it is ``make signoff``, ``make views`` and ``make report``, for the 1 GHz grade ``make grade_1g_signoff`` and ``make grade_1g_views``, for its revision B ``make grade_1g_spares_signoff`` and ``make grade_1g_spares_views``, for release 1.2 ``make drop_clear_signoff`` and ``make drop_clear_views``, for the second low-power layout of release 1.1 ``make lp2_signoff`` and ``make lp2_views``, and for the first one ``make lp_signoff`` and ``make lp_views``.
 
 Open items
 ----------
 
-The second low-power layout of release 1.1 is signed off (run 33, ``SIGNOFF PASS`` with ``--record``, and the release run 34 from a clean checkout) and is the 800 MHz hand-off part. Its views read back and their check passes every item. Its setup at SS is +54.2 ps and hold at FF +9.2 ps inside the block. The notes below on release 1.1 hold for it too, except the setup figure and the scan outputs' polarity.
+Releases 1.1.1 and 1.2.1, the hand-off parts, are signed off (run 39, ``SIGNOFF PASS`` with ``--record``; the release runs from a clean checkout are run 40). Their views pass every item of the views check. Release 1.2.1's placement check leaves one item of the project's own open, the core's use with its spare cells at 55.3% (``tb/pending``), and its hold at FF is +3.3 ps on a scan input's path, so flat timing at the top may read a few ps less. The whole-die DRC draws have not been run on either part: their sign-offs each checked 59 of the 294 windows with no marker in a judged rule.
+
+The second low-power layout of release 1.1 is signed off (run 33, ``SIGNOFF PASS`` with ``--record``, and the release run 34 from a clean checkout) and was the 800 MHz hand-off part until release 1.1.1. Its views read back and their check passes every item. Its setup at SS is +54.2 ps and hold at FF +9.2 ps inside the block. The notes below on release 1.1 hold for it too, except the setup figure and the scan outputs' polarity.
 
 The first low-power layout of release 1.1 stays signed off (runs 28 and 29) and buildable. Its views are correct, and the 2.8 ps that its views check reported on ``m_axis_tvalid`` was the check's own error (run 31).
 

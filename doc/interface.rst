@@ -165,7 +165,7 @@ A beat is taken in a cycle with ``s_axis_tvalid`` and ``s_axis_tready`` both hig
 
 The beats wait in one pool of 22 beats that the lanes share. A lane counts as full when the pool is full, or when it holds 3 beats while no other lane's job is being fed, so that a job started on another lane finds the pool nearly empty. When the beat at the head of the input cannot enter the pool, ``s_axis_tready`` falls for every lane until it can. The source must therefore interleave the active lanes in runs of at most eight beats. A source that keeps to this rule sees each lane take one value a cycle, except for the chunk-end stall given under Throughput, and a lane loses no cycle at the other lane's chunk end. A new job can lose up to five cycles once at its start, when the source gives it one beat and then a whole run of the other lane.
 
-Release 1.2.1 and every release before 1.1.1 have a FIFO of twelve beats in each lane instead of the pool. There a lane that the source keeps at the pace of the other lane holds only what the last run brought, and loses up to 42 cycles at each chunk end of the other lane.
+Every release before 1.1.1 and 1.2.1 has a FIFO of twelve beats in each lane instead of the pool. There a lane that the source keeps at the pace of the other lane holds only what the last run brought, and loses up to 42 cycles at each chunk end of the other lane.
 
 Output stream
 ~~~~~~~~~~~~~
