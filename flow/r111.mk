@@ -98,3 +98,22 @@ r111_idle_check:
 	    POWER_SPEF=$(R111)/handoff/routed.spef POWER_SOURCES=$(R111_SOURCES) POWER_SETTINGS=$(R111_SETTINGS) \
 	    POWER_LIMITS=$(R111_LIMITS) POWER_OUT=$(R111)/power/routed
 	python3 scripts/idle_power_check.py $(R111)/power/routed/idle/summary.tsv --limit $(LP2_IDLE_LIMIT_MW)
+
+# WHOLE-DIE DRC
+# Each sign-off DRC draw checks 59 of the die's 294 windows. The draws take plain seeds in
+# order, each in its own folder, with the whole sign-off's own draw beside them; the table counts
+# the windows that they checked, and fails while any window is left.
+R111_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+R111_DRC_DRAWS = signoff=$(dir $(R111_REPORT))drc $(foreach seed,$(R111_DRC_SEEDS),seed$(seed)=$(R111)/signoff/drc_seed$(seed)/drc)
+
+.PHONY: r111_drc_draws r111_drc_die
+
+r111_drc_draws: r111_gds
+	for seed in $(R111_DRC_SEEDS); do \
+	    signoff run $(R111_CONFIG) --only drc --seed $$seed -j $(CORES) -D build=$(BUILD) \
+	        --out $(R111)/signoff/drc_seed$$seed || exit 1; \
+	done
+
+r111_drc_die:
+	$(DRC_WINDOWS) --whole-die --def $(R111)/10_eco.def --run-name pershore_fpc_lp2-r111 --jobs $(CORES) \
+	    --table $(R111)/reports/drc_die.tsv $(R111_DRC_DRAWS)

@@ -96,3 +96,22 @@ r121_test: $(R121)/design.json
 r121_views: r121_gds
 	$(R121_MAKE) views spares_check SIGNOFF_REPORT=$(R121_REPORT)
 	cp $(R121)/reports/spare_cells.tsv $(R121)/views/pershore_fpc_spares.tsv
+
+# WHOLE-DIE DRC
+# Each sign-off DRC draw checks 59 of the die's 294 windows. The draws take plain seeds in
+# order, each in its own folder, with the whole sign-off's own draw beside them; the table counts
+# the windows that they checked, and fails while any window is left.
+R121_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+R121_DRC_DRAWS = signoff=$(dir $(R121_REPORT))drc $(foreach seed,$(R121_DRC_SEEDS),seed$(seed)=$(R121)/signoff/drc_seed$(seed)/drc)
+
+.PHONY: r121_drc_draws r121_drc_die
+
+r121_drc_draws: r121_gds
+	for seed in $(R121_DRC_SEEDS); do \
+	    signoff run $(R121_CONFIG) --only drc --seed $$seed -j $(CORES) -D build=$(BUILD) \
+	        --out $(R121)/signoff/drc_seed$$seed || exit 1; \
+	done
+
+r121_drc_die:
+	$(DRC_WINDOWS) --whole-die --def $(R121)/10_eco.def --run-name pershore_fpc_1g-r121 --jobs $(CORES) \
+	    --table $(R121)/reports/drc_die.tsv $(R121_DRC_DRAWS)
