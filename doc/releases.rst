@@ -1019,7 +1019,7 @@ Release 1.1.1 is the 800 MHz hand-off part: the second low-power layout's source
 - The M9 straps are 2.0 um wide, one of each net every 6.0 um, 21 VDD and 22 VSS straps (``flow/feed_grid.tcl``), and the sign-off feeds each supply at the chip's bumps: 777 VDD and 792 VSS feed points on V9 arrays under bump columns 50 um apart, written by ``scripts/feed_points.py``. An ``ir_drop_pct`` goal holds the block to 1.7%, and the chip keeps 0.3 points (integration notes, section Power).
 - The route stage repairs the ``scan_en`` and ``test_mode`` nets with their case analysis lifted (``repair_design_free_ports``), and leakage recovery keeps the threshold voltage of untimed cells (``recover_keep_untimed``). Run 36's layout, repaired under case analysis, missed the slew limit on 27 SE pins of the ``test_mode`` net, at up to 0.394 ns against 0.32 ns.
 
-Run 39, ``make r111_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``be0cf4a``, ended ``SIGNOFF PASS`` with 29 checks, and every project check, the feed check and the idle power check passed. The release run from a clean checkout is run 40.
+Release 1.1.1 is commit ``c34bd17``, the checkout of run 40. Run 39, ``make r111_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``be0cf4a``, ended ``SIGNOFF PASS`` with 29 checks, and every project check, the feed check and the idle power check passed. Run 40, ``make r111_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``c34bd17`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 39's 23 recorded figures compared), every project check, the feed check and the idle check passed, and its routed DEF has run 39's SHA-256. The commits after ``be0cf4a`` change the views' constraints and read-back, the tool check, the summary line of the project's checks, the DRC targets, documents and run records, none of which enters the layout.
 
 ``make r111_signoff`` rebuilds the layout from a clean checkout into ``build/r111/``: the patched sources, ``build/r111/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the picture and the hand-off report. ``make r111_views`` writes its views into ``build/r111/views/``.
 
@@ -1110,7 +1110,7 @@ Release 1.2.1
 
 Release 1.2.1 is the 1 GHz hand-off part: release 1.2's sources with the same mends as release 1.1.1, synthesized at 1.0 ns and laid out anew as revision B was, with its 96 groups of spare cells through the core, on the wider M9 mesh. It is a new layout, not a change in the metal layers of release 1.2, so the chip makes every mask again. Its function, registers, ``ID`` (0x5046_0122), outline, ports, pins and pin order are release 1.2's. Its sources are the frozen 1.0 sources with release 1.1's and 1.2's patches and its own (``eco/r121_rtl.patch``, ``eco/r121_bench.patch``, ``eco/r121_input_rtl.patch``), which make applies in ``build/r121/src/``. The mends and the feed are release 1.1.1's, listed above.
 
-Run 39, ``make r121_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``be0cf4a``, ended ``SIGNOFF PASS`` with 29 checks. The project's checks and the feed check passed, with one item of the placement check open: with its 2,112 spare cells the core is 55.3% used, 0.8 points over the project's own bound of 53 +/- 1.5%. The specification's 53% at the start of placement is met at 54.3%; the pool takes about one point more than the twelve-beat FIFOs. The item is listed as ``utilization_with_spares`` in ``tb/pending``. The release run from a clean checkout is run 40.
+Run 39, ``make r121_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``be0cf4a``, ended ``SIGNOFF PASS`` with 29 checks. The project's checks and the feed check passed, with one item of the placement check open: with its 2,112 spare cells the core is 55.3% used, 0.8 points over the project's own bound of 53 +/- 1.5%. The specification's 53% at the start of placement is met at 54.3%; the pool takes about one point more than the twelve-beat FIFOs. The item is listed as ``utilization_with_spares`` in ``tb/pending``. Release 1.2.1 is commit ``c34bd17``, the checkout of run 40: ``make r121_signoff SIGNOFF_FLAGS=--release`` from a clean checkout with the locked files beside it ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 39's 23 recorded figures compared), the project's checks and the feed check passed with the same item open, and its routed DEF has run 39's SHA-256.
 
 ``make r121_signoff`` rebuilds the layout from a clean checkout into ``build/r121/``: the patched sources, ``build/r121/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the spare picture and the hand-off report. ``make r121_views`` writes its views into ``build/r121/views/``, with ``pershore_fpc_spares.tsv``, every spare cell.
 

@@ -39,5 +39,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 37_r121_trial,signoff,113.7,0.0,5.3,0,0,14502
 38_r121_layout,eco,112.2,0.0,7.1,0,0,
 38_r111_layout,eco,30.0,0.0,8.4,0,0,
-39_r121_signoff,signoff,116.7,0.0,3.3,0,0,14895
+39_r121_signoff,signoff,116.7,0.0,3.3,0,0,14894
 39_r111_signoff,signoff,51.2,0.0,8.4,0,0,14209
+40_r121_release,release,116.7,0.0,3.3,0,0,14894
+40_r111_release,release,51.2,0.0,8.4,0,0,14209

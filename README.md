@@ -10,7 +10,7 @@ Release 1.1.1's routed layout of run 39, drawn by `make r111_gds` (`flow/picture
 
 ## Targets
 
-SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so paths through the SRAMs are estimates. The figures are those of run 39, the whole sign-off of both parts with `--record` on the development build of commit `be0cf4a`; the release runs from a clean checkout are run 40.
+SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so paths through the SRAMs are estimates. The figures are those of run 39, the whole sign-off of both parts with `--record` on the development build of commit `be0cf4a`. Run 40, the release runs of both parts from a clean checkout of commit `c34bd17` with the locked files beside it, found every recorded figure equal and rebuilt both routed DEFs bit for bit.
 
 | Target | Limit | Release 1.1.1 at 800 MHz | Release 1.2.1 at 1 GHz | Verdict |
 |---|---|---|---|---|
@@ -45,9 +45,7 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 
 Four faults were found in the earlier hand-off layouts, the second low-power layout of release 1.1 and release 1.2, and in every earlier release: a lane could lose up to 42 cycles at the other lane's chunk end; a two-cycle register reset could hand the next access the acknowledge of the abandoned one, and the ports could complete a handshake in the first cycle of their reset; a dropped beat waiting behind a blocked one was counted late; and the IR figure was judged on a feed along the whole M9 straps, with the whole 2% given to the block. Releases 1.1.1 and 1.2.1 carry all four mends, each with a bench run or a check that fails without it.
 
-Both parts are **signed off** on the development build: `make r111_signoff SIGNOFF_FLAGS=--record` and `make r121_signoff SIGNOFF_FLAGS=--record` each ended `SIGNOFF PASS` with 29 checks in run 39, and the project's checks, the feed check and, for release 1.1.1, the idle power check passed. Release 1.2.1's placement check leaves one item open: with its 2,112 spare cells the core is 55.3% used, 0.8 points over the project's own bound of 53 +/- 1.5%, because the pool adds about one point; the specification's 53% at the start of placement is met at 54.3%. The item is listed as `utilization_with_spares` in `tb/pending`.
-
-The release runs from a clean checkout (run 40) are under way; until they end, the figures above are those of the development build.
+Both parts are **signed off**. `make r111_signoff SIGNOFF_FLAGS=--record` and `make r121_signoff SIGNOFF_FLAGS=--record` each ended `SIGNOFF PASS` with 29 checks on the development build (run 39), and `make r111_signoff SIGNOFF_FLAGS=--release` and `make r121_signoff SIGNOFF_FLAGS=--release` each ended `SIGNOFF PASS` with 30 checks, the lock and the 23 recorded figures among them, from a clean checkout of commit `c34bd17` (run 40). In both runs the project's checks, the feed check and, for release 1.1.1, the idle power check passed. Release 1.2.1's placement check leaves one item open: with its 2,112 spare cells the core is 55.3% used, 0.8 points over the project's own bound of 53 +/- 1.5%, because the pool adds about one point; the specification's 53% at the start of placement is met at 54.3%. The item is listed as `utilization_with_spares` in `tb/pending`.
 
 Not done on the new layouts: the whole-die DRC draws (each sign-off checks 59 of the 294 windows, and the earlier layouts took 14 to 45 draws to cover the die), and the equivalence proofs of the low-power RTL against release 1.1's, which covered the second low-power layout's RTL and were not run again on release 1.1.1's. The earlier layouts stay buildable and signed off with their faults named in the release notes; the chip no longer takes them.
 
@@ -59,7 +57,7 @@ The project's sign-off is the installed `signoff` command (`signoff run` on a co
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | what CI runs | 86 min |
+| `make test` | what CI runs | 48 min (`.ci/run` on a clean clone of `c34bd17` with an empty HOME, beside DRC draws) |
 | `make r111_signoff`, `make r111_views` | release 1.1.1, the 800 MHz hand-off part, in `build/r111/` with its whole sign-off, the project's checks, the feed check and the idle power check, then its views | 50 min, 8 min |
 | `make r121_signoff`, `make r121_views` | release 1.2.1, the 1 GHz hand-off part, in `build/r121/` with its whole sign-off, the project's checks, the spare check and the feed check, then its views and spare table | 50 min, 8 min |
 | `make r111_test`, `make r121_test`, `make r111_early`, `make r121_early` | the bench of each with the runs of the mends, and each layout through stitched global placement with its early sign-off | |
