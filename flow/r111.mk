@@ -102,8 +102,9 @@ r111_idle_check:
 # WHOLE-DIE DRC
 # Each sign-off DRC draw checks 59 of the die's 294 windows. The draws take plain seeds in
 # order, each in its own folder, with the whole sign-off's own draw beside them; the table counts
-# the windows that they checked, and fails while any window is left.
-R111_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+# the windows that they checked, compares them with run 41's table, and fails while any window is
+# left (22 of 294 on release 1.1.1 and 18 on release 1.2.1 after 27 draws).
+R111_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27
 R111_DRC_DRAWS = signoff=$(dir $(R111_REPORT))drc $(foreach seed,$(R111_DRC_SEEDS),seed$(seed)=$(R111)/signoff/drc_seed$(seed)/drc)
 
 .PHONY: r111_drc_draws r111_drc_die
@@ -116,4 +117,5 @@ r111_drc_draws: r111_gds
 
 r111_drc_die:
 	$(DRC_WINDOWS) --whole-die --def $(R111)/10_eco.def --run-name pershore_fpc_lp2-r111 --jobs $(CORES) \
-	    --table $(R111)/reports/drc_die.tsv $(R111_DRC_DRAWS)
+	    --table $(R111)/reports/drc_die.tsv \
+	    --compare runs/41_r111_drc_windows.tsv $(R111_DRC_DRAWS)

@@ -43,3 +43,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 39_r111_signoff,signoff,51.2,0.0,8.4,0,0,14209
 40_r121_release,release,116.7,0.0,3.3,0,0,14894
 40_r111_release,release,51.2,0.0,8.4,0,0,14209
+41_r121_drc,drc,,,,,0,14894
+41_r111_drc,drc,,,,,0,14209
