@@ -653,7 +653,7 @@ For the hand-off parts the same is ``make r111_signoff`` and ``make r111_views``
 Open items
 ----------
 
-Releases 1.1.1 and 1.2.1, the hand-off parts, are signed off (run 39, ``SIGNOFF PASS`` with ``--record``, and run 40, ``SIGNOFF PASS`` under the release bars from a clean checkout of commit ``c34bd17`` with the same figures and routed DEFs). Their views pass every item of the views check. Release 1.2.1's placement check leaves one item of the project's own open, the core's use with its spare cells at 55.3% (``tb/pending``), and its hold at FF is +3.3 ps on a scan input's path, so flat timing at the top may read a few ps less. The whole-die DRC draws have not been run on either part: their sign-offs each checked 59 of the 294 windows with no marker in a judged rule.
+Releases 1.1.1 and 1.2.1, the hand-off parts, are signed off (run 39, ``SIGNOFF PASS`` with ``--record``, and run 40, ``SIGNOFF PASS`` under the release bars from a clean checkout of commit ``c34bd17`` with the same figures and routed DEFs). Their views pass every item of the views check. Release 1.2.1's placement check leaves one item of the project's own open, the core's use with its spare cells at 55.3% (``tb/pending``), and its hold at FF is +3.3 ps on a scan input's path, so flat timing at the top may read a few ps less. The whole die is not DRC-checked on either part: 27 draws of the sign-off's DRC with plain seeds checked 272 of the 294 windows of release 1.1.1 and 276 of release 1.2.1 with no marker in a judged rule, and left 22 and 18 windows, most over the SRAMs' edge rows and in the corners, unchecked (run 41).
 
 The second low-power layout of release 1.1 is signed off (run 33, ``SIGNOFF PASS`` with ``--record``, and the release run 34 from a clean checkout) and was the 800 MHz hand-off part until release 1.1.1. Its views read back and their check passes every item. Its setup at SS is +54.2 ps and hold at FF +9.2 ps inside the block. The notes below on release 1.1 hold for it too, except the setup figure and the scan outputs' polarity.
 

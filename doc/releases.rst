@@ -1087,7 +1087,7 @@ Release 1.1.1 is commit ``c34bd17``, the checkout of run 40. Run 39, ``make r111
      - 100% and 98.2%; 30 of 30, 18 of 20
    * - DRC
      - 294 of 294 windows, 15 draws (run 35)
-     - 59 of 294 windows, none judged; the whole die not drawn
+     - 272 of 294 windows, 27 draws, none judged; 22 windows unchecked (run 41)
    * - Views check
      - 15 of 15
      - 15 of 15, 148 ``clk`` outputs within 0.15 ps
@@ -1099,7 +1099,7 @@ Release 1.1.1 is commit ``c34bd17``, the checkout of run 40. Run 39, ``make r111
 
 Weak or unchecked in release 1.1.1:
 
-- The whole-die DRC draws were not run: the sign-off's draw checked 59 of the 294 windows.
+- The whole die is not DRC-checked: 27 draws with plain seeds checked 272 of the 294 windows with no judged marker and left 22, most over the SRAMs' edge rows and in the corners (run 41).
 - The equivalence proofs of the low-power RTL against release 1.1's (``make lp2_rtl_equivalence``) cover the second low-power layout's RTL, not release 1.1.1's, whose input unit and register block differ. Release 1.1.1 rests on its bench, coverage and mutants, and on the sign-off's proofs of its netlists against its own RTL.
 - The insertion delay is 345.5 ps against the limit of 350 ps.
 - A new job can still lose a few cycles once at its start, when the source gives it one beat and then a whole run of the other lane (interface note, section Input stream).
@@ -1175,7 +1175,7 @@ Run 39, ``make r121_signoff SIGNOFF_FLAGS=--record`` on the development build of
      - 100% and 99.6%; 30 of 30, 18 of 20
    * - DRC
      - 294 of 294 windows, 45 draws (run 26)
-     - 59 of 294 windows, none judged; the whole die not drawn
+     - 276 of 294 windows, 27 draws, none judged; 18 windows unchecked (run 41)
    * - Views check
      - 15 of 15
      - 15 of 15, hold read back within 0.2 ps
@@ -1189,7 +1189,7 @@ Weak or unchecked in release 1.2.1:
 
 - Hold at FF is +3.3 ps, on a scan input's path. Flat timing at the top may read a few ps less.
 - The core is 55.3% used with its spares, over the project's own bound (``tb/pending``).
-- The whole-die DRC draws were not run: the sign-off's draw checked 59 of the 294 windows.
+- The whole die is not DRC-checked: 27 draws with plain seeds checked 276 of the 294 windows with no judged marker and left 18, most over the SRAMs' edge rows and in the corners (run 41).
 - Its 2,112 spares carry no timing path, so a later fix must be timed on its own.
 - A new job can still lose a few cycles once at its start, as in release 1.1.1.
 

@@ -28,7 +28,7 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 | Layers | signals M1 to M7, power M8 and M9 | 0 signal nets above M7 | 0 signal nets above M7 | met |
 | Static IR drop on the chip's bump feed | 2% a rail in all; the block's share at most 1.7% | VDD 1.286%, VSS 1.245% | VDD 1.595%, VSS 1.547% | met |
 | DRC | no class beyond a stock block's | none judged, 59 of 294 windows | none judged, 59 of 294 windows | met |
-| DRC, whole die | all 294 windows checked, none judged | not run | not run | open |
+| DRC, whole die | all 294 windows checked, none judged | 272 of 294 checked by 27 draws, none judged (run 41) | 276 of 294 checked by 27 draws, none judged (run 41) | open |
 | LVS, routing, antennas | clean | clean | clean | met |
 | Spare reach | every cell within 20 um of a spare of every kind | no spares | 16.6 um, 2,112 spares unused | met |
 | Throughput, chunk-end stall | at least 1996 values per kcycle, at most 47 cycles | 1999, 39 | 1999, 39 | met |
@@ -47,7 +47,7 @@ Four faults were found in the earlier hand-off layouts, the second low-power lay
 
 Both parts are **signed off**. `make r111_signoff SIGNOFF_FLAGS=--record` and `make r121_signoff SIGNOFF_FLAGS=--record` each ended `SIGNOFF PASS` with 29 checks on the development build (run 39), and `make r111_signoff SIGNOFF_FLAGS=--release` and `make r121_signoff SIGNOFF_FLAGS=--release` each ended `SIGNOFF PASS` with 30 checks, the lock and the 23 recorded figures among them, from a clean checkout of commit `c34bd17` (run 40). In both runs the project's checks, the feed check and, for release 1.1.1, the idle power check passed. Release 1.2.1's placement check leaves one item open: with its 2,112 spare cells the core is 55.3% used, 0.8 points over the project's own bound of 53 +/- 1.5%, because the pool adds about one point; the specification's 53% at the start of placement is met at 54.3%. The item is listed as `utilization_with_spares` in `tb/pending`.
 
-Not done on the new layouts: the whole-die DRC draws (each sign-off checks 59 of the 294 windows, and the earlier layouts took 14 to 45 draws to cover the die), and the equivalence proofs of the low-power RTL against release 1.1's, which covered the second low-power layout's RTL and were not run again on release 1.1.1's. The earlier layouts stay buildable and signed off with their faults named in the release notes; the chip no longer takes them.
+Not done on the new layouts: the whole-die DRC, where 27 draws with plain seeds checked 272 and 276 of the 294 windows with no judged marker and left 22 and 18 windows, most over the SRAMs' edge rows, unchecked (run 41); and the equivalence proofs of the low-power RTL against release 1.1's, which covered the second low-power layout's RTL and were not run again on release 1.1.1's. The earlier layouts stay buildable and signed off with their faults named in the release notes; the chip no longer takes them.
 
 ## Sign-off and tools
 
@@ -61,6 +61,7 @@ The project's sign-off is the installed `signoff` command (`signoff run` on a co
 | `make r111_signoff`, `make r111_views` | release 1.1.1, the 800 MHz hand-off part, in `build/r111/` with its whole sign-off, the project's checks, the feed check and the idle power check, then its views | 50 min, 8 min |
 | `make r121_signoff`, `make r121_views` | release 1.2.1, the 1 GHz hand-off part, in `build/r121/` with its whole sign-off, the project's checks, the spare check and the feed check, then its views and spare table | 50 min, 8 min |
 | `make r111_test`, `make r121_test`, `make r111_early`, `make r121_early` | the bench of each with the runs of the mends, and each layout through stitched global placement with its early sign-off | |
+| `make r111_drc_draws`, `make r111_drc_die`, `make r121_drc_draws`, `make r121_drc_die` | by hand: each part's DRC draws with the seeds 2 to 27, then its whole-die window table, compared with run 41's; it fails while a window is unchecked | 19 min a draw at `CORES=2`, 1 min |
 | `make lp2_signoff`, `make lp2_views` | the second low-power layout of release 1.1, the earlier 800 MHz part, in `build/lp2/` with its whole sign-off, the project's checks and the idle power check, then its views | 33 min, 2 min |
 | `make lp2_power_levers`, `make lp2_power_tree`, `make lp2_idle_check` | the project's own power runs of the lever trials at placement and after the clock tree, and the idle check of the routed layout | 9 min, 10 min, 4 min |
 | `make lp2_rtl_equivalence` | the second low-power RTL proved equal to release 1.1's at every level, `test_mode` free and held at 0 | 9 min |
@@ -95,7 +96,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 ## Weak or unchecked
 
 - Paths through the SRAMs, the power and the IR drop are estimates, since the SRAM timing views are typical only and the SRAM power is estimated. The IR figures of releases 1.1.1 and 1.2.1 rest on the chip's bump feed as the integration notes give it.
-- The whole-die DRC draws were not run on releases 1.1.1 and 1.2.1: their sign-offs each checked 59 of the 294 windows.
+- The whole die is not DRC-checked on either hand-off part: 27 draws of the sign-off's DRC with plain seeds left 22 of the 294 windows of release 1.1.1 and 18 of release 1.2.1 unchecked, most over the SRAMs' edge rows and in the corners (run 41). No checked window holds a judged marker.
 - Release 1.2.1's core is 55.3% used with its spares, over the project's own bound (`tb/pending`), and its hold at FF is +3.3 ps, on a scan input's path. Flat timing at the top may read a few ps less.
 - Release 1.1.1's insertion delay is 345.5 ps against the limit of 350 ps.
 - The equivalence proofs of the low-power RTL against release 1.1's cover the second low-power layout's RTL, not release 1.1.1's; release 1.1.1 rests on its bench, coverage and mutants and on the sign-off's proofs of its netlists against its own RTL.
