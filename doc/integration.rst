@@ -247,16 +247,16 @@ Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` (pin ``Y``), and 
 Power
 -----
 
-The block's VDD and VSS pins are its M9 straps. They run east-west across the core (x = 2.16 um to 207.20 um) and are 1.6 um wide, with one strap of each net every 10.8 um and the two nets interleaved 5.4 um apart. In run 11's layout, whose grid the ECO leaves as it is, each net has 12 straps, VDD centred from y = 9.56 um to 128.36 um and VSS from y = 4.16 um to 122.96 um. The vertical M8 straps and the M1 and M2 rails below them are internal to the block.
+The block's VDD and VSS pins are its M9 straps. On the layouts before releases 1.1.1 and 1.2.1 they run east-west across the core (x = 2.16 um to 207.20 um) and are 1.6 um wide, with one strap of each net every 10.8 um and the two nets interleaved 5.4 um apart. In run 11's layout, whose grid the ECO leaves as it is, each net has 12 straps, VDD centred from y = 9.56 um to 128.36 um and VSS from y = 4.16 um to 122.96 um. The vertical M8 straps and the M1 and M2 rails below them are internal to the block.
 
-The feed that the block's IR analysis assumes is a requirement on the chip:
+The feed that those layouts' IR analysis assumes:
 
 - The chip's grid ties to every M9 strap of both supplies along its whole length, either from the Pad layer above through V9 or by continuing the straps on M9 (they end 2.16 um inside the die edge).
 - The chip holds the straps at the supply within its own share of the drop.
 
-The block's static IR figure is the block's share, measured from these pins, and the chip's drop adds to it. We split it this way because the block is a hard macro. The drop from the bumps to its pins depends on the chip's bump map, which the block cannot know, so each level owns its share and checks it against its limit. The block's limit is 2% of the supply on each rail. Its figures, measured from the M9 pins, are under Figures.
+Those layouts were judged from these pins with the whole 2% given to the block, while the chip's drop adds to it. That leaves the chip no share, and is one of the faults of the earlier layouts (*Pershore-FPC releases*, section Faults of the earlier layouts). Their figures, measured from the M9 pins, are under Figures.
 
-Releases 1.1.1 and 1.2.1 have a different grid and feed, and the feed is a requirement on the chip. Their M9 straps are 2.0 um wide, one of each net every 6.0 um: 21 VDD and 22 VSS straps, 1 um apart. The chip feeds them from bump columns 50 um apart for each supply, with VDD and VSS columns 25 um apart. Each column is an 18 um Pad strap over 16 um bump pads, with a V9 array onto every M9 strap of its own supply that it crosses. The first VDD column is centred 14.6 um from the block's west edge.
+Releases 1.1.1 and 1.2.1, the hand-off parts, have a different grid and feed, and the feed is a requirement on the chip. Their M9 straps are 2.0 um wide, one of each net every 6.0 um: 21 VDD and 22 VSS straps, 1 um apart. The chip feeds them from bump columns 50 um apart for each supply, with VDD and VSS columns 25 um apart. Each column is an 18 um Pad strap over 16 um bump pads, with a V9 array onto every M9 strap of its own supply that it crosses. The first VDD column is centred 14.6 um from the block's west edge.
 
 The 2% static drop of the requirements is split between the levels, since their drops add. The chip's bumps, pads and Pad straps over the block take 0.3 points, and the block, from the V9 arrays to its cells, 1.7. The chip's part is the short path from each bump through its pad and Pad strap to the V9 arrays under it, while the block's runs through nine metal layers to every cell, so the block takes the larger share. At 1 GHz the block draws about 76 mA (48.2 mW at 0.63 V), about 19 mA for each of the four columns of a supply, so the 0.3 points (1.9 mV) hold while each column's bumps, pads and Pad strap stay under about 0.1 ohm to its V9 arrays. The sign-off feeds each supply at those V9 arrays (777 VDD and 792 VSS points) and holds the block to its 1.7%. Release 1.1.1 reads 1.286% on VDD and 1.245% on VSS at 800 MHz, and release 1.2.1 1.595% and 1.547% at 1 GHz (run 39).
 
