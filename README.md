@@ -103,7 +103,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 - A new job can still lose a few cycles once at its start, when the source gives it one beat and then a whole run of the other lane (*Pershore-FPC interface*, section Input stream).
 - No views have been tried in a top, and shift mode is not read back from the models. Their clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as any cell's (run 08).
 - Idle power is measured by the project's own power run, whose encoder units read 13 to 20% above the sign-off's on the workload (run 27).
-- Each die carries 60,000 to 65,000 markers a draw of the rules that stock blocks break too, which the sign-off counts and does not judge.
+- Each die carries 58,000 to 67,000 markers a draw (runs 40 and 41) in the rules that stock blocks break too, which the sign-off counts and does not judge.
 - Release 1.2.1's 2,112 spares carry no timing path, so a later fix must be timed on its own.
 
 Each release's full list is in [Pershore-FPC releases](doc/releases.rst).
