@@ -4,7 +4,7 @@
 # second low-power layout's settings in release 1.0's outline and pins.
 R111 = $(BUILD)/r111
 R111_SOURCES = $(R111)/src
-R111_PATCHES = $(LP2_PATCHES) eco/r111_rtl.patch eco/r111_input_rtl.patch eco/r111_bench.patch eco/r111_start_rtl.patch
+R111_PATCHES = $(LP2_PATCHES) eco/r111_rtl.patch eco/r111_input_rtl.patch eco/r111_bench.patch eco/r111_start_rtl.patch eco/r111_start_bench.patch
 R111_SETTINGS = flow/r111_settings.tcl
 R111_CONFIG := signoff/pershore_fpc_r111.toml
 R111_LIMITS = signoff/pershore_fpc_lp2.limits.toml

@@ -4,7 +4,7 @@
 # 1.0's outline and pins. Every stage runs in one build folder.
 R121 = $(BUILD)/r121
 R121_SOURCES = $(R121)/src
-R121_PATCHES = $(DROP_CLEAR_PATCHES) eco/r121_rtl.patch eco/r121_bench.patch eco/r121_input_rtl.patch eco/r121_start_rtl.patch
+R121_PATCHES = $(DROP_CLEAR_PATCHES) eco/r121_rtl.patch eco/r121_bench.patch eco/r121_input_rtl.patch eco/r121_start_rtl.patch eco/r121_start_bench.patch
 R121_SETTINGS = flow/r121_settings.tcl
 R121_CONFIG := signoff/pershore_fpc_r121.toml
 R121_REPORT = $(R121)/signoff/pershore_fpc_1g-r121/report.json
