@@ -277,7 +277,7 @@ Register port protocol
 
 Accesses are four-phase handshakes on ``reg_clk``. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds it until ``reg_req`` falls. The master keeps the request and its fields stable until ``reg_ack`` rises, then lowers ``reg_req``. The block lowers ``reg_ack`` one or more cycles later, and the next request can be raised once ``reg_ack`` is low. A write takes effect in the core before its ``reg_ack`` rises.
 
-Counted in ``reg_clk`` edges after the edge that first sees ``reg_req`` high, ``reg_ack`` rises at the second edge for a local register and at the fifth for a core register, and at the seventh at most for a core register when a synchronizer captures late. An access to a core register that meets a core reset is answered by the register block, at the third to fifth edge and at the seventh at most.
+Counted in ``reg_clk`` edges after the edge that first sees ``reg_req`` high, ``reg_ack`` rises at the second edge for a local register and at the fifth for a core register, and at the seventh at most for a core register when a synchronizer captures late. An access raised in the first eight ``reg_clk`` cycles after ``reg_rst_n`` rises, or held through a register reset, waits for the register block's reset to end: counted from the first ``reg_clk`` edge after the rise, ``reg_ack`` rises at the tenth edge at most for a local register and at the fifteenth for a core register, and at the ninth and twelfth when no synchronizer captures late. An access to a core register that meets a core reset is answered by the register block, at the third to fifth edge and at the seventh at most.
 
 Where requests meet
 -------------------
