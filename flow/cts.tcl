@@ -69,11 +69,13 @@ foreach {iterm flop} $sram_clocks {
     $iterm connect [dict get $sram_buffers [$inst getName]]
 }
 
-# The nets between tree cells, above the leaf nets, keep to the upper clock layers.
-set tree_masters [concat $clock_buffers $clock_gate_cells]
+# The nets between tree cells, above the leaf nets, keep to the upper clock layers. The root
+# buffer counts as a tree cell where the buffer list leaves it out.
+set tree_buffers [lsort -unique [concat $clock_buffers [list $clock_root_buffer]]]
+set tree_masters [concat $tree_buffers $clock_gate_cells]
 set trunk_nets {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $clock_buffers} continue
+    if {[[$inst getMaster] getName] ni $tree_buffers} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]

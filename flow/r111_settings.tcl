@@ -13,3 +13,10 @@ set repair_design_free_ports {scan_en 0 test_mode 0}
 set recover_keep_untimed 1
 
 source [file join [file dirname [info script]] feed_grid.tcl]
+
+# CLOCK TREE
+# With the whole buffer list the tree builder put BUFx16f at 58 leaf nets of about 22 sinks each,
+# where the layout before had 16, and the clock took 0.29 mW more at the workload: 34.15 mW against
+# the goal of 34.0. The leaves are now built of BUFx4 to BUFx12f, and the root buffer stays BUFx16f:
+# 33.93 mW, with 348.4 ps of insertion delay at the tree stage and 333.4 ps once routed.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
