@@ -45,3 +45,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 40_r111_release,release,51.2,0.0,8.4,0,0,14209
 41_r121_drc,drc,,,,,0,14894
 41_r111_drc,drc,,,,,0,14209
+42_r111_first_layout,preview,37.6,0.0,7.4,0,,
+42_r121_signoff,signoff,92.4,0.0,6.9,0,0,14825
+42_r111_signoff,signoff,76.2,0.0,7.7,0,0,14196

@@ -67,19 +67,19 @@ pershore_fpc_1g-r121,bench_neighbour_extra_limit,4
 pershore_fpc_1g-r121,bench_neighbour_single_alone_cycles,8206
 pershore_fpc_1g-r121,bench_neighbour_single_chunk_end_cycles,8206
 pershore_fpc_1g-r121,bench_values_per_kcycle,1999
-pershore_fpc_1g-r121,cell_area_um2,14894.5
+pershore_fpc_1g-r121,cell_area_um2,14825
 pershore_fpc_1g-r121,core_area_um2,26296.1
 pershore_fpc_1g-r121,die_area_um2,27754.6
 pershore_fpc_1g-r121,excepted_endpoints,480
 pershore_fpc_1g-r121,exceptions,16
-pershore_fpc_1g-r121,hold_slack_ns,0.003268
+pershore_fpc_1g-r121,hold_slack_ns,0.006929
 pershore_fpc_1g-r121,max_delays_ns,1
 pershore_fpc_1g-r121,period_ns,1
-pershore_fpc_1g-r121,power_mw,48.1763
-pershore_fpc_1g-r121,setup_slack_ns,0.116748
-pershore_fpc_1g-r121,synth_cells,80262
+pershore_fpc_1g-r121,power_mw,48.1114
+pershore_fpc_1g-r121,setup_slack_ns,0.092351
+pershore_fpc_1g-r121,synth_cells,78920
 pershore_fpc_1g-r121,timed_endpoints,82902
-pershore_fpc_1g-r121,wire_length_um,558669
+pershore_fpc_1g-r121,wire_length_um,575639
 pershore_fpc_1g-spares,bench_chunk_stall_cycles,39
 pershore_fpc_1g-spares,bench_values_per_kcycle,1998
 pershore_fpc_1g-spares,cell_area_um2,14527.8
@@ -133,16 +133,16 @@ pershore_fpc_lp2-r111,bench_neighbour_extra_limit,4
 pershore_fpc_lp2-r111,bench_neighbour_single_alone_cycles,8206
 pershore_fpc_lp2-r111,bench_neighbour_single_chunk_end_cycles,8206
 pershore_fpc_lp2-r111,bench_values_per_kcycle,1999
-pershore_fpc_lp2-r111,cell_area_um2,14208.8
+pershore_fpc_lp2-r111,cell_area_um2,14195.6
 pershore_fpc_lp2-r111,core_area_um2,26296.1
 pershore_fpc_lp2-r111,die_area_um2,27754.6
 pershore_fpc_lp2-r111,excepted_endpoints,476
 pershore_fpc_lp2-r111,exceptions,16
-pershore_fpc_lp2-r111,hold_slack_ns,0.008359
+pershore_fpc_lp2-r111,hold_slack_ns,0.0077
 pershore_fpc_lp2-r111,max_delays_ns,1.25
 pershore_fpc_lp2-r111,period_ns,1.25
-pershore_fpc_lp2-r111,power_mw,33.8465
-pershore_fpc_lp2-r111,setup_slack_ns,0.051243
-pershore_fpc_lp2-r111,synth_cells,77609
+pershore_fpc_lp2-r111,power_mw,33.9267
+pershore_fpc_lp2-r111,setup_slack_ns,0.076204
+pershore_fpc_lp2-r111,synth_cells,78836
 pershore_fpc_lp2-r111,timed_endpoints,82682
-pershore_fpc_lp2-r111,wire_length_um,556944
+pershore_fpc_lp2-r111,wire_length_um,549143
