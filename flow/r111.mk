@@ -100,11 +100,12 @@ r111_idle_check:
 	python3 scripts/idle_power_check.py $(R111)/power/routed/idle/summary.tsv --limit $(LP2_IDLE_LIMIT_MW)
 
 # WHOLE-DIE DRC
-# Each sign-off DRC draw checks 59 of the die's 294 windows. The draws take plain seeds in
-# order, each in its own folder, with the whole sign-off's own draw beside them; the table counts
-# the windows that they checked, compares them with run 41's table, and fails while any window is
-# left (22 of 294 on release 1.1.1 and 18 on release 1.2.1 after 27 draws).
-R111_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27
+# Each sign-off DRC draw checks 59 of the die's 294 windows, and favours windows that hold more
+# signal wires. The seeds were chosen so that these draws and the whole sign-off's own draw
+# (seed 0) together take in every window (run 43). Each draw runs in its own folder; the table
+# counts the windows that they checked, compares them with run 43's table, and fails while any
+# window is left, a draw read another DEF, or a checked window holds a marker of a judged rule.
+R111_DRC_SEEDS ?= 325598 1319554 249644 781441 58561 334214 77749 1706051 1583239 7452 3527
 R111_DRC_DRAWS = signoff=$(dir $(R111_REPORT))drc $(foreach seed,$(R111_DRC_SEEDS),seed$(seed)=$(R111)/signoff/drc_seed$(seed)/drc)
 
 .PHONY: r111_drc_draws r111_drc_die
@@ -118,4 +119,4 @@ r111_drc_draws: r111_gds
 r111_drc_die:
 	$(DRC_WINDOWS) --whole-die --def $(R111)/10_eco.def --run-name pershore_fpc_lp2-r111 --jobs $(CORES) \
 	    --table $(R111)/reports/drc_die.tsv \
-	    --compare runs/41_r111_drc_windows.tsv $(R111_DRC_DRAWS)
+	    --compare runs/43_r111_drc_windows.tsv $(R111_DRC_DRAWS)

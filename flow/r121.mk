@@ -98,11 +98,12 @@ r121_views: r121_gds
 	cp $(R121)/reports/spare_cells.tsv $(R121)/views/pershore_fpc_spares.tsv
 
 # WHOLE-DIE DRC
-# Each sign-off DRC draw checks 59 of the die's 294 windows. The draws take plain seeds in
-# order, each in its own folder, with the whole sign-off's own draw beside them; the table counts
-# the windows that they checked, compares them with run 41's table, and fails while any window is
-# left (22 of 294 on release 1.1.1 and 18 on release 1.2.1 after 27 draws).
-R121_DRC_SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27
+# Each sign-off DRC draw checks 59 of the die's 294 windows, and favours windows that hold more
+# signal wires. The seeds were chosen so that these draws and the whole sign-off's own draw
+# (seed 0) together take in every window (run 43). Each draw runs in its own folder; the table
+# counts the windows that they checked, compares them with run 43's table, and fails while any
+# window is left, a draw read another DEF, or a checked window holds a marker of a judged rule.
+R121_DRC_SEEDS ?= 188647 2832826 662437 304850 2047800 549293 732257 234607 16894 722206 852812 798
 R121_DRC_DRAWS = signoff=$(dir $(R121_REPORT))drc $(foreach seed,$(R121_DRC_SEEDS),seed$(seed)=$(R121)/signoff/drc_seed$(seed)/drc)
 
 .PHONY: r121_drc_draws r121_drc_die
@@ -116,4 +117,4 @@ r121_drc_draws: r121_gds
 r121_drc_die:
 	$(DRC_WINDOWS) --whole-die --def $(R121)/10_eco.def --run-name pershore_fpc_1g-r121 --jobs $(CORES) \
 	    --table $(R121)/reports/drc_die.tsv \
-	    --compare runs/41_r121_drc_windows.tsv $(R121_DRC_DRAWS)
+	    --compare runs/43_r121_drc_windows.tsv $(R121_DRC_DRAWS)
