@@ -48,3 +48,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 42_r111_first_layout,preview,37.6,0.0,7.4,0,,
 42_r121_signoff,signoff,92.4,0.0,6.9,0,0,14825
 42_r111_signoff,signoff,76.2,0.0,7.7,0,0,14196
+43_r121_drc,drc,,,,,0,14825
+43_r111_drc,drc,,,,,0,14196
+44_r121_release,release,92.4,0.0,6.9,0,0,14825
+44_r111_release,release,76.2,0.0,7.7,0,0,14196
