@@ -99,20 +99,20 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - run by hand, not in CI: reads every draw folder of release 1.2's layout, writes the whole-die window table and compares it with the committed one (``runs/26_drop_clear_drc_windows.tsv``), with the same exits as ``make outliers_drc_die``
      - 3 min
    * - ``make r111_signoff``
-     - release 1.1.1, the 800 MHz hand-off part: the second low-power layout's sources with ``eco/r111_rtl.patch``, ``eco/r111_input_rtl.patch`` and ``eco/r111_bench.patch`` in ``build/r111/src/``, synthesized and laid out with ``flow/r111_settings.tcl`` on the M9 mesh of ``flow/feed_grid.tcl``, then the whole ``signoff run signoff/pershore_fpc_r111.toml``, the project's checks, the feed check (``scripts/feed_points.py --check``) and the idle power check
+     - release 1.1.1, the 800 MHz hand-off part: the second low-power layout's sources with ``eco/r111_rtl.patch``, ``eco/r111_input_rtl.patch``, ``eco/r111_bench.patch``, ``eco/r111_start_rtl.patch`` and ``eco/r111_start_bench.patch`` in ``build/r111/src/``, synthesized and laid out with ``flow/r111_settings.tcl`` on the M9 mesh of ``flow/feed_grid.tcl``, then the whole ``signoff run signoff/pershore_fpc_r111.toml``, the project's checks, the feed check (``scripts/feed_points.py --check``) and the idle power check
      - 55 min
    * - ``make r121_signoff``
-     - release 1.2.1, the 1 GHz hand-off part: release 1.2's sources with ``eco/r121_rtl.patch``, ``eco/r121_bench.patch`` and ``eco/r121_input_rtl.patch`` in ``build/r121/src/``, synthesized at 1.0 ns and laid out with its spare groups with ``flow/r121_settings.tcl``, then the whole ``signoff run signoff/pershore_fpc_r121.toml``, the project's checks with the spare check, and the feed check
+     - release 1.2.1, the 1 GHz hand-off part: release 1.2's sources with ``eco/r121_rtl.patch``, ``eco/r121_bench.patch``, ``eco/r121_input_rtl.patch``, ``eco/r121_start_rtl.patch`` and ``eco/r121_start_bench.patch`` in ``build/r121/src/``, synthesized at 1.0 ns and laid out with its spare groups with ``flow/r121_settings.tcl``, then the whole ``signoff run signoff/pershore_fpc_r121.toml``, the project's checks with the spare check, and the feed check
      - 50 min
    * - ``make r111_test``, ``make r121_test``, ``make r111_early``, ``make r121_early``, ``make r111_gate_check``
-     - the bench of each part with the runs of the mends (``neighbour_stall``, ``short_resets``, ``held_drop``), each layout through stitched global placement with its floorplan and scan check and its early sign-off, and release 1.1.1's gate check
+     - the bench of each part with the runs of the mends (``neighbour_stall``, ``short_resets``, ``held_drop``, ``held_start``), each layout through stitched global placement with its floorplan and scan check and its early sign-off, and release 1.1.1's gate check
      - 2 to 10 min each
    * - ``make r111_views``, ``make r121_views``
      - the views of each part in ``build/r111/views/`` and ``build/r121/views/`` with their check, and for release 1.2.1 the spare table
      - 8 min
    * - ``make r111_drc_draws``, ``make r111_drc_die``, ``make r121_drc_draws``, ``make r121_drc_die``
-     - run by hand: the sign-off's DRC on each part with the plain seeds of ``R111_DRC_SEEDS`` or ``R121_DRC_SEEDS`` (2 to 17), each in its own folder, then the whole-die window table of those draws and the whole sign-off's own, compared with the committed table of run 41; the table fails while a window is unchecked
-     - 19 min a draw at ``CORES=2``, 1 min
+     - run by hand: the sign-off's DRC on each part with the seeds of ``R111_DRC_SEEDS`` or ``R121_DRC_SEEDS`` (11 and 12 seeds, chosen in run 43), each in its own folder, then the whole-die window table of those draws and the whole sign-off's own, compared with the committed table of run 43; the table fails while a window is unchecked
+     - 19 to 45 min a draw at ``CORES=2``, by the load beside it; 1 min
    * - ``make lp2_signoff``
      - the second low-power layout of release 1.1: the first one's sources with ``eco/lp2_bench.patch`` and ``eco/lp2_rtl.patch`` in ``build/lp2/src/``, synthesized and laid out as the first with ``flow/lp2_settings.tcl``, whose ``output_path_cells`` fixes every output path at detailed placement, then the whole ``signoff run signoff/pershore_fpc_lp2.toml``, the project's checks with the port-path check, and ``make lp2_idle_check``
      - 33 min

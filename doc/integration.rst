@@ -258,7 +258,7 @@ Those layouts were judged from these pins with the whole 2% given to the block, 
 
 Releases 1.1.1 and 1.2.1, the hand-off parts, have a different grid and feed, and the feed is a requirement on the chip. Their M9 straps are 2.0 um wide, one of each net every 6.0 um: 21 VDD and 22 VSS straps, 1 um apart. The chip feeds them from bump columns 50 um apart for each supply, with VDD and VSS columns 25 um apart. Each column is an 18 um Pad strap over 16 um bump pads, with a V9 array onto every M9 strap of its own supply that it crosses. The first VDD column is centred 14.6 um from the block's west edge.
 
-The 2% static drop of the requirements is split between the levels, since their drops add. The chip's bumps, pads and Pad straps over the block take 0.3 points, and the block, from the V9 arrays to its cells, 1.7. The chip's part is the short path from each bump through its pad and Pad strap to the V9 arrays under it, while the block's runs through nine metal layers to every cell, so the block takes the larger share. At 1 GHz the block draws about 76 mA (48.2 mW at 0.63 V), about 19 mA for each of the four columns of a supply, so the 0.3 points (1.9 mV) hold while each column's bumps, pads and Pad strap stay under about 0.1 ohm to its V9 arrays. The sign-off feeds each supply at those V9 arrays (777 VDD and 792 VSS points) and holds the block to its 1.7%. Release 1.1.1 reads 1.286% on VDD and 1.245% on VSS at 800 MHz, and release 1.2.1 1.595% and 1.547% at 1 GHz (run 39).
+The 2% static drop of the requirements is split between the levels, since their drops add. The chip's bumps, pads and Pad straps over the block take 0.3 points, and the block, from the V9 arrays to its cells, 1.7. The chip's part is the short path from each bump through its pad and Pad strap to the V9 arrays under it, while the block's runs through nine metal layers to every cell, so the block takes the larger share. At 1 GHz the block draws about 76 mA (48.1 mW at 0.63 V), about 19 mA for each of the four columns of a supply, so the 0.3 points (1.9 mV) hold while each column's bumps, pads and Pad strap stay under about 0.1 ohm to its V9 arrays. The sign-off feeds each supply at those V9 arrays (777 VDD and 792 VSS points) and holds the block to its 1.7%. Release 1.1.1 reads 1.286% on VDD and 1.249% on VSS at 800 MHz, and release 1.2.1 1.601% and 1.550% at 1 GHz (run 42).
 
 Estimates
 ---------
@@ -315,7 +315,7 @@ The figures below come from run 13, the whole sign-off of the release 1.1 ECO fr
 Releases 1.1.1 and 1.2.1
 ------------------------
 
-Releases 1.1.1 and 1.2.1 are the hand-off parts: release 1.1.1 at 800 MHz and release 1.2.1 for the chip's faster part at 1 GHz. Each is a new layout with the mends of four faults of the earlier layouts, which *Pershore-FPC releases* lists under Faults of the earlier layouts. Both passed their whole sign-off in run 39 (``make r111_signoff``, ``make r121_signoff``).
+Releases 1.1.1 and 1.2.1 are the hand-off parts: release 1.1.1 at 800 MHz and release 1.2.1 for the chip's faster part at 1 GHz. Each is a new layout with the mends of five faults of the earlier layouts, which *Pershore-FPC releases* lists under Faults of the earlier layouts. Both passed their whole sign-off in run 42 (``make r111_signoff``, ``make r121_signoff``).
 
 These are the same as in the earlier layouts:
 
@@ -327,48 +327,48 @@ These differ at the chip:
 
 - The supply pins are 21 VDD and 22 VSS straps on M9, 2.0 um wide, one of each net every 6.0 um, and the chip feeds them from its bumps as given under Power. The LEF gives every strap.
 - The lanes' input beats wait in one shared pool of 22 beats, so a lane takes one value a cycle while the other lane stops at its chunk end (*Pershore-FPC interface*, section Input stream).
-- ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are low from the third edge of their clock after their reset pin falls, a register reset of two ``reg_clk`` cycles no longer hands the next access an old acknowledge, and a dropped beat reaches ``DROP_COUNT`` within the four cycles that the interface gives.
+- ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are low from the third edge of their clock after their reset pin falls, a register reset of two ``reg_clk`` cycles no longer hands the next access an old acknowledge, a dropped beat reaches ``DROP_COUNT`` within the four cycles that the interface gives, and a ``START`` is taken only when ``CTRL.ACTIVE`` reads 0, so one written while a job's last beats wait at the output is ignored.
 - The constraints come as one file a mode and corner (``pershore_fpc_func_ss.sdc`` and so on), since the port delays name the register nearest the tree's mean arrival at each corner, and the sign-off picks it for each corner.
 - The scan chains' order and lengths are each layout's own: release 1.1.1 has fifteen chains of 1,352 or 1,353 flops and one of 103, release 1.2.1 fifteen of 1,365 or 1,366 and one of 103. Test patterns must be made for each.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 39)
+   * - Figure (run 42)
      - Release 1.1.1 at 800 MHz
      - Release 1.2.1 at 1 GHz
    * - Setup at SS, hold at FF, inside the block
-     - +51.2 ps, +8.4 ps
-     - +116.7 ps, +3.3 ps
+     - +76.2 ps, +7.7 ps
+     - +92.4 ps, +6.9 ps
    * - Output ports, setup at SS and hold at FF
-     - +416 ps, +53 ps
-     - +266 ps, +36 ps
+     - +448 ps, +42 ps
+     - +217 ps, +40 ps
    * - Insertion delay of ``clk`` at SS, at FF
-     - 206.0 to 345.5 ps, 132.0 to 213.8 ps, latest at lane 0's histogram SRAM ``wclk``
-     - 196.6 to 328.0 ps, 123.9 to 204.1 ps, latest at the same pin
+     - 188.9 to 333.4 ps, 121.3 to 205.6 ps, latest at lane 0's histogram SRAM ``wclk``
+     - 195.8 to 336.1 ps, 125.0 to 209.1 ps, latest at lane 1's histogram SRAM ``rclk``
    * - Insertion delay of ``reg_clk`` at SS, at FF
-     - 48.9 to 61.7 ps, 30.7 to 38.5 ps
-     - 49.3 to 61.7 ps, 31.0 to 38.3 ps
+     - 57.4 to 70.6 ps, 34.1 to 42.1 ps
+     - 58.9 to 72.6 ps, 35.5 to 44.4 ps
    * - Port register skew at SS, clock slew at TT
-     - 7.5 ps, 34.9 ps
-     - 6.8 ps, 30.7 ps
+     - 9.4 ps, 34.5 ps
+     - 11.4 ps, 31.8 ps
    * - Worst clock-to-output in the SS model
-     - 468.1 ps at ``m_axis_tdest[1]`` (``clk``), 257.0 ps at ``reg_rdata[9]`` (``reg_clk``)
-     - 404.2 ps at ``scan_out[1]`` (``clk``), 232.6 ps at ``reg_rdata[2]`` (``reg_clk``)
+     - 448.7 ps at ``scan_out[0]`` (``clk``), 241.9 ps at ``reg_rdata[16]`` (``reg_clk``)
+     - 416.1 ps at ``m_axis_tvalid`` (``clk``), 216.3 ps at ``reg_rdata[27]`` (``reg_clk``)
    * - Power in the workload run at SS, SRAM estimates included
-     - 33.85 mW
-     - 48.18 mW
+     - 33.93 mW
+     - 48.11 mW
    * - Idle power apart from the SRAM estimates (own run)
-     - 1.873 mW
+     - 1.846 mW
      - not measured
    * - Static IR drop on the bump feed, VDD and VSS
-     - 1.286% (8.1 mV), 1.245% (7.84 mV)
-     - 1.595% (10.1 mV), 1.547% (9.75 mV)
+     - 1.286% (8.1 mV), 1.249% (7.87 mV)
+     - 1.601% (10.1 mV), 1.550% (9.76 mV)
    * - Threshold voltage of placed logic cells
-     - RVT 96.94%, LVT 1.29%, SLVT 1.78%
-     - LVT 98.13%, SLVT 1.87%
+     - RVT 96.73%, LVT 1.27%, SLVT 2.01%
+     - LVT 98.17%, SLVT 1.83%
 
-The views (``build/r111/views/``, ``build/r121/views/``) pass every item of the views check, and read back the sign-off's setup at SS and hold at FF within 0.2 ps (run 39).
+The views (``build/r111/views/``, ``build/r121/views/``) pass every item of the views check, and read back the sign-off's setup at SS and hold at FF as at sign-off (run 42).
 
 The second low-power layout of release 1.1
 ------------------------------------------
@@ -653,7 +653,7 @@ For the hand-off parts the same is ``make r111_signoff`` and ``make r111_views``
 Open items
 ----------
 
-Releases 1.1.1 and 1.2.1, the hand-off parts, are signed off (run 39, ``SIGNOFF PASS`` with ``--record``, and run 40, ``SIGNOFF PASS`` under the release bars from a clean checkout of commit ``c34bd17`` with the same figures and routed DEFs). Their views pass every item of the views check. Release 1.2.1's placement check leaves one item of the project's own open, the core's use with its spare cells at 55.3% (``tb/pending``), and its hold at FF is +3.3 ps on a scan input's path, so flat timing at the top may read a few ps less. The whole die is not DRC-checked on either part: 27 draws of the sign-off's DRC with plain seeds checked 272 of the 294 windows of release 1.1.1 and 276 of release 1.2.1 with no marker in a judged rule, and left 22 and 18 windows, most over the SRAMs' edge rows and in the corners, unchecked (run 41).
+Releases 1.1.1 and 1.2.1, the hand-off parts, are signed off (run 42, ``SIGNOFF PASS`` with ``--record``, and run 44, ``SIGNOFF PASS`` under the release bars from a clean checkout of commit ``f0f6ff5`` with the same figures and routed DEFs). Their views pass every item of the views check. Release 1.2.1's placement check leaves one item of the project's own open, the core's use with its spare cells at 55.2% (``tb/pending``), and its hold at FF is +6.9 ps on a scan input's path, so flat timing at the top may read a few ps less. The whole-die DRC is open on both parts: draws of the sign-off's DRC took in all 294 windows of each with no marker in a judged rule, but their reports record no input, so the whole-die table cannot tie them to the routed DEF and fails until they are drawn again by the make targets (run 43).
 
 The second low-power layout of release 1.1 is signed off (run 33, ``SIGNOFF PASS`` with ``--record``, and the release run 34 from a clean checkout) and was the 800 MHz hand-off part until release 1.1.1. Its views read back and their check passes every item. Its setup at SS is +54.2 ps and hold at FF +9.2 ps inside the block. The notes below on release 1.1 hold for it too, except the setup figure and the scan outputs' polarity.
 

@@ -155,7 +155,7 @@ Clock and power
 
 Signals use M1 to M7, and the router starts at M2, so M1 carries only the cells' own shapes. Power uses only the M1 and M2 rails and a mesh on M8 and M9, where the supply pins are. Vertical M8 straps (0.62 um) cross the rails every 12 um for each net, and over every SRAM every 3.24 um, so that each M4 supply stripe of a histogram SRAM is reached at two points. Horizontal M9 straps are the block's supply pins: on the hand-off parts, releases 1.1.1 and 1.2.1, they are 2.0 um wide with one of each net every 6.0 um (21 VDD and 22 VSS straps), and on the earlier layouts 1.6 um wide every 10.8 um. Every via stack from the rails and the SRAM stripes to M8 has at least five cuts on every level, since a single-cut stack from M8 to M4 is about 46 ohm and would drop more than 2% at a plane SRAM's current. The kit's own V5 rule gives one cut at these widths, so the grid uses a V5 via of our own with five cuts, each exactly as tall as the M6 landing.
 
-Static IR drop must stay within 2% of the supply on each rail, with 5 mW for each plane SRAM and 2 mW for each histogram SRAM at 800 MHz (both estimates). The drops of the chip and the block add, so the 2% is split between the two levels, from a feed that the chip can provide. For each supply the chip runs a bump column over the block every 50 um, with the VDD and VSS columns 25 um apart; each column is an 18 um Pad strap over 16 um bump pads, with a V9 array onto every M9 strap of its own supply that it crosses. The chip's part of the drop is the short path from each bump through its pad and Pad strap to those V9 arrays, while the block's runs through nine metal layers to every cell, so the block takes the larger share: 1.7% for the block and 0.3 points for the chip. At 1 GHz the block draws about 76 mA, about 19 mA for each of a supply's four columns, so the chip's 1.9 mV holds while each column stays under about 0.1 ohm from its bumps to its V9 arrays. The sign-off feeds both supplies alike at the V9 arrays of that feed (777 VDD and 792 VSS points) and holds the block to its 1.7% (``ir_drop_pct`` in each hand-off configuration). On that feed the straps of the earlier layouts read far more (run 10: 5.53% and 11.87% on a 50 um bump grid), so the hand-off parts have the wider and denser M9 straps given above, and read 1.286% and 1.245% (release 1.1.1) and 1.595% and 1.547% (release 1.2.1) in run 39. The integration notes state the feed as a requirement on the chip. The earlier layouts were judged with both supplies fed along their M9 pins and the whole 2% given to the block; the release notes name this as a fault of those layouts.
+Static IR drop must stay within 2% of the supply on each rail, with 5 mW for each plane SRAM and 2 mW for each histogram SRAM at 800 MHz (both estimates). The drops of the chip and the block add, so the 2% is split between the two levels, from a feed that the chip can provide. For each supply the chip runs a bump column over the block every 50 um, with the VDD and VSS columns 25 um apart; each column is an 18 um Pad strap over 16 um bump pads, with a V9 array onto every M9 strap of its own supply that it crosses. The chip's part of the drop is the short path from each bump through its pad and Pad strap to those V9 arrays, while the block's runs through nine metal layers to every cell, so the block takes the larger share: 1.7% for the block and 0.3 points for the chip. At 1 GHz the block draws about 76 mA, about 19 mA for each of a supply's four columns, so the chip's 1.9 mV holds while each column stays under about 0.1 ohm from its bumps to its V9 arrays. The sign-off feeds both supplies alike at the V9 arrays of that feed (777 VDD and 792 VSS points) and holds the block to its 1.7% (``ir_drop_pct`` in each hand-off configuration). On that feed the straps of the earlier layouts read far more (run 10: 5.53% and 11.87% on a 50 um bump grid), so the hand-off parts have the wider and denser M9 straps given above, and read 1.286% and 1.249% (release 1.1.1) and 1.601% and 1.550% (release 1.2.1) in run 42. The integration notes state the feed as a requirement on the chip. The earlier layouts were judged with both supplies fed along their M9 pins and the whole 2% given to the block; the release notes name this as a fault of those layouts.
 
 LVT is used without restriction. SLVT is held to 32% of cells for the chip's leakage budget, so it goes only on the clock tree, the recursion, the lookups and the code swap.
 

@@ -1,7 +1,7 @@
 Pershore-FPC releases
 =====================
 
-Pershore-FPC has nine signed-off layouts. The chip takes two of them: release 1.1.1 at 800 MHz and release 1.2.1 for the chip's faster part at 1 GHz. Both are new layouts with the mends of four faults that every earlier layout has (section Faults of the earlier layouts). Release 1.0, release 1.1's three layouts, the grade's first layout, revision B and release 1.2 are earlier layouts, which the two hand-off parts supersede for the chip. Each layout is rebuilt from a clean checkout of its commit by one make target, and the SHA-256 of every routed DEF is recorded. The release run of release 1.2 (run 24) rebuilt the five routed DEFs before it with their recorded values, the checkout of run 29 rebuilt all six, and the checkout of run 34 all seven.
+Pershore-FPC has nine signed-off layouts. The chip takes two of them: release 1.1.1 at 800 MHz and release 1.2.1 for the chip's faster part at 1 GHz. Both are new layouts with the mends of five faults that every earlier layout has (section Faults of the earlier layouts). Release 1.0, release 1.1's three layouts, the grade's first layout, revision B and release 1.2 are earlier layouts, which the two hand-off parts supersede for the chip. Each layout is rebuilt from a clean checkout of its commit by one make target, and the SHA-256 of every routed DEF is recorded. The release run of release 1.2 (run 24) rebuilt the five routed DEFs before it with their recorded values, the checkout of run 29 rebuilt all six, and the checkout of run 34 all seven.
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +48,13 @@ Pershore-FPC has nine signed-off layouts. The chip takes two of them: release 1.
      - ``build/drop_clear/13_final.def``
      - ``make drop_clear_signoff``
    * - Release 1.1.1, hand-off at 800 MHz
-     - ``e3a4ecd``
-     - 36, 38 to 40
+     - ``f0f6ff5``
+     - 36, 38 to 44
      - ``build/r111/10_eco.def``
      - ``make r111_signoff``
    * - Release 1.2.1, hand-off at 1 GHz
-     - ``e3a4ecd``
-     - 37 to 40
+     - ``f0f6ff5``
+     - 37 to 44
      - ``build/r121/10_eco.def``
      - ``make r121_signoff``
 
@@ -155,7 +155,7 @@ These limits hold for every release. The verdicts are those of every release tha
      - met
    * - Power
      - reported; the low-power layout at most 36.7 mW, the second low-power layout and release 1.1.1 at most 34.0 mW in the workload run at SS
-     - reported; met by the low-power layouts (33.77 mW, run 28; 33.33 mW, run 33) and release 1.1.1 (33.85 mW, run 39)
+     - reported; met by the low-power layouts (33.77 mW, run 28; 33.33 mW, run 33) and release 1.1.1 (33.93 mW, run 42)
 
 Hand-off views
 --------------
@@ -281,7 +281,7 @@ Run 11's sign-off DRC checked 59 of the die's 294 windows, with no marker in a j
 
 Weak or unchecked in release 1.0:
 
-- It has the four faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
+- It has the five faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
 - Hold at FF is +6.2 ps, on a scan path. Flat timing at the top may read a few ps less.
 - Five mutants survive and are argued equivalent, not proved (run 09).
 
@@ -401,7 +401,7 @@ Release 1.1's views read back +87.8 ps of setup at SS and +6.2 ps of hold at FF,
 
 Weak or unchecked in release 1.1:
 
-- It has the four faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
+- It has the five faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
 - The worst setup path is the outlier counter's ripple carry, +88.0 ps against 1.0's +262 ps.
 - Hold at FF is +6.2 ps, on a 1.0 scan path, and flat timing at the top may read a few ps less.
 - 25 of the 56 new flops join a chain over a link of more than 40 um, up to 143 um, because the chains are vertical strips. Each such link is buffered at both ends.
@@ -509,7 +509,7 @@ The views read back +38.2 ps of setup at SS and +6.2 ps of hold at FF, against +
 
 Weak or unchecked in the low-power layout:
 
-- It has the four faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
+- It has the five faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
 - Setup at SS is +38.4 ps where release 1.1 had +88.0 ps, and the recursion slack of lane 1 is +87.9 ps where it was +299.6 ps, because RVT cells are slower.
 - The top was not proved equal to release 1.1's directly. The proof covers the changed blocks and the whole lane, and the top follows by substitution (``formal/README.md``).
 - The new gates' own behaviour is checked in simulation by the gate check, not by a formal property, and only with ``test_mode`` at 0.
@@ -620,7 +620,7 @@ The views read back +53.1 ps of setup at SS and +9.3 ps of hold at FF, against +
 
 Weak or unchecked in the second low-power layout:
 
-- It has the four faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
+- It has the five faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
 - The recursion slack is +90.9 and +96.4 ps, where release 1.1 had about +300 ps, because the recovery stage swaps the loop's cells to RVT down to its margin (run 33).
 - The insertion delay is 335.6 ps against the limit of 350 ps, 32 ps later than the first low-power layout's, since the lane branches are one gate deeper.
 - On the workload the lane gates behind the lane gate cost about 0.3 mW of clock power, which the port gates more than make up (run 32).
@@ -743,7 +743,7 @@ The grade's views read back +94.7 ps of setup at SS and +7.4 ps of hold at FF, a
 
 Weak or unchecked in the grade's first layout:
 
-- It has the four faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
+- It has the five faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
 - The worst setup path (+94.7 ps) runs through a histogram SRAM, whose timing view is typical only.
 - Synthesized at 1.0 ns, the outlier counter is a faster structure than release 1.1's (+142 ps at its first placement, run 15).
 - Hold at FF is +7.4 ps, and flat timing at the top may read a few ps less.
@@ -859,7 +859,7 @@ Revision B's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF,
 
 Weak or unchecked in revision B:
 
-- It has the four faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
+- It has the five faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
 - The plan put two of the four kept-out groups in the channels between a lane's SRAMs. The spare stage puts all four there, folded into three rows, because a one-row group does not fit a channel and the groups moved along the rows left 22 cells beyond the 20 um reach (run 19).
 - The spares cost 0.53 mW of power, against about 0.22 mW in the plan, mostly in the clock tree that drives the 192 spare flops, and 13.8 ps of insertion delay (327.3 ps against 350 ps). The tree builder gave the branch to lane 0's histogram SRAM one more buffer level with the 192 more sinks (run 20).
 - The core chains are 13 flops longer than the first layout's, so a scan pattern set made for one does not fit the other.
@@ -985,7 +985,7 @@ Release 1.2's views, from run 23's layout, read back +111.1 ps of setup at SS an
 
 Weak or unchecked in release 1.2:
 
-- It has the four faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
+- It has the five faults listed under Faults of the earlier layouts, which releases 1.1.1 and 1.2.1 mend.
 - Release 1.2 makes every signal mask again (M1 to M7, V1 to V6), not only the lower ones, because the four reset branches that lose the count's reset pins run up to M7 and are routed again whole. Trimming a branch's wiring back from the pins it loses would keep the upper masks, and the flow does not do that.
 - The 1.2 bench cannot see at the ports in which core cycle the clear acts, so the rule that a beat dropped in the clear's own cycle is not counted is checked exactly only by the model's tests. In traffic the bench accepts any single cut inside the write's window. The interface note's bound of four core cycles from a dropped beat to the count is a promise the bench relies on, not a measured figure (the RTL takes two).
 - The changed windows took 38 DRC draws to cover, because the reset branches spread the change over 39 windows. Several were taken by only one or two draws, so a plain sign-off of a later change would check little of it.
@@ -999,33 +999,36 @@ The whole-die DRC of release 1.2 is run 26. ``make drop_clear_drc_draws`` draws 
 Faults of the earlier layouts
 -----------------------------
 
-Four faults were found after release 1.2 in both hand-off parts of the time, the second low-power layout of release 1.1 and release 1.2. The first three lie in the RTL that every release up to 1.2 shares, so every layout above has them. Releases 1.1.1 and 1.2.1 mend all four, each with a bench run that fails on the earlier RTL or a check that fails on the earlier configuration.
+Five faults were found after release 1.2. Faults 1 to 3 and 5 lie in the RTL that every earlier release shares, so every layout above has them, and fault 5 was also in the first layouts of releases 1.1.1 and 1.2.1 (commit ``c34bd17``), which the chip no longer takes. Releases 1.1.1 and 1.2.1 mend all five, each with a bench run that fails on the earlier RTL or a check that fails on the earlier configuration.
 
 1. A lane runs dry while the other lane stops at its chunk end. The input unit holds a beat at its head until its lane's FIFO has room, and holds ``s_axis_tready`` low for every lane meanwhile. With a source that interleaves the lanes in runs of eight beats, the lane that paces the source is the one whose FIFO is full, and the other lane's FIFO holds only what the last run brought. When the full lane stops for its 39-cycle histogram copy and clear, the other lane runs dry and loses up to 42 cycles at each of its chunk ends: lane 1's two-block job took 8,245 cycles across lane 0's chunk end against 8,206 inside one of lane 0's chunks. The interface note promised one value a lane a cycle apart from the lane's own chunk-end stall. The bench run ``neighbour_stall`` measures it.
 2. The ports can complete a handshake while the logic behind them is in reset. ``s_axis_tready`` and ``reg_ack`` stay high in the first cycle of their domain's internal reset, so a beat offered then is taken and discarded. A register reset that only two ``reg_clk`` edges see low can hand the next access, raised in the first cycle after it, the acknowledge of the access that the reset abandoned: the write is not made and a read returns 0, ``ID`` included. The bench run ``short_resets`` cuts a core write with two-edge register resets and short core resets.
 3. A dropped beat taken behind a lane beat that waits at the input's head is counted only when the head moves, so ``DROP_COUNT`` reads one short for as long as the output is held (17 with 18 dropped in the bench), and in release 1.2 a clear in that time leaves a beat that was dropped before it. The bench run ``held_drop`` reads the count under a held output.
 4. The static IR drop was judged with each supply fed along the whole length of the block's M9 pins, and the whole 2% of the requirements was given to the block, leaving the chip no share although the chip's drop adds to the block's. The earlier layouts use 1.49% to 1.57% of it on their M9 pins, and on a 50 um bump grid read 5.53% on VDD and 11.87% on VSS (run 10). The feed check (``scripts/feed_points.py --check``) fails on their configurations.
+5. A lane takes a ``START`` as a new job while its job's last words still wait in the output register and its spare, although ``CTRL.ACTIVE`` reads 1 and the interface note gives such a ``START`` as ignored. The lane's own active flag falls as soon as its packer is empty, up to the time the output takes the job's last beat, and the ``START`` then samples ``BOUND`` and ``BLOCKS``, clears ``OUTLIERS`` and ``STALL``, and leaves the lane active and waiting for the new job's beats. The bench run ``held_start`` writes a ``START`` while the output holds the last two beats.
 
 The earlier layouts stay buildable and signed off to the targets of their time, and the chip no longer takes them.
 
 Release 1.1.1
 -------------
 
-Release 1.1.1 is the 800 MHz hand-off part: the second low-power layout's sources with the mends of faults 1 to 3, laid out anew on the wider M9 mesh of fault 4's mend with the second low-power layout's settings. Its function, registers, ``ID`` (0x5046_0112), outline, ports, pins, pin order and macro places are those of the second low-power layout. Its sources are the frozen 1.0 sources with release 1.1's, the low-power layouts' and its own patches (``eco/r111_rtl.patch``, ``eco/r111_input_rtl.patch``, ``eco/r111_bench.patch``), which make applies in ``build/r111/src/``.
+Release 1.1.1 is the 800 MHz hand-off part: the second low-power layout's sources with the mends of faults 1 to 3 and 5, laid out anew on the wider M9 mesh of fault 4's mend with the second low-power layout's settings. Its function, registers, ``ID`` (0x5046_0112), outline, ports, pins, pin order and macro places are those of the second low-power layout. Its sources are the frozen 1.0 sources with release 1.1's, the low-power layouts' and its own patches (``eco/r111_rtl.patch``, ``eco/r111_input_rtl.patch``, ``eco/r111_bench.patch``, ``eco/r111_start_rtl.patch``, ``eco/r111_start_bench.patch``), which make applies in ``build/r111/src/``.
 
 - The lanes' input beats sit in one pool of 22 beats that the lanes share (``fpc_beat_pool``), in place of a twelve-beat FIFO in each lane. A lane counts as full when the pool is full, or when it holds 3 beats while no other lane's job is fed. ``neighbour_stall``: 8,206 cycles across lane 0's chunk end and alone, 0 extra against the limit of 4. The interface note, section Input stream, gives the rule.
 - ``s_axis_tready``, ``m_axis_tvalid`` and ``reg_ack`` are low from the third edge of their clock after their reset pin falls. The register port clears from the edge that raises the register block's reset, so ``reg_ack`` is low in every cycle of that reset and a late acknowledge of an abandoned access cannot set it (``short_resets``).
 - A dropped beat that waits in the input's skid register is counted within three cycles of the cycle that took it (``held_drop``).
+- A lane takes a ``START`` only while none of its words waits in the output register or its spare (``word_held`` from ``fpc_axis_out``), so exactly when ``CTRL.ACTIVE`` reads 0. ``held_start`` holds the output with a job's last two beats in the output register and its spare, writes ``BLOCKS``, ``BOUND`` and ``START``, and checks that ``ACTIVE`` reads 0 within 32 cycles of the last beat, that ``OUTLIERS`` keeps the job's count, and that a later beat for the lane is dropped.
 - The M9 straps are 2.0 um wide, one of each net every 6.0 um, 21 VDD and 22 VSS straps (``flow/feed_grid.tcl``), and the sign-off feeds each supply at the chip's bumps: 777 VDD and 792 VSS feed points on V9 arrays under bump columns 50 um apart, written by ``scripts/feed_points.py``. An ``ir_drop_pct`` goal holds the block to 1.7%, and the chip keeps 0.3 points (integration notes, section Power).
 - The route stage repairs the ``scan_en`` and ``test_mode`` nets with their case analysis lifted (``repair_design_free_ports``), and leakage recovery keeps the threshold voltage of untimed cells (``recover_keep_untimed``). Run 36's layout, repaired under case analysis, missed the slew limit on 27 SE pins of the ``test_mode`` net, at up to 0.394 ns against 0.32 ns.
+- The clock tree's leaves are built of BUFx4 to BUFx12f, with BUFx16f at the root only (``flow/r111_settings.tcl``). With BUFx16f in the list the tree put it on 58 leaf nets, and the layout drew 34.15 mW against the goal of 34.0 mW (run 42).
 
-Release 1.1.1 is commit ``c34bd17``, the checkout of run 40. Run 39, ``make r111_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``be0cf4a``, ended ``SIGNOFF PASS`` with 29 checks, and every project check, the feed check and the idle power check passed. Run 40, ``make r111_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``c34bd17`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 39's 23 recorded figures compared), every project check, the feed check and the idle check passed, and its routed DEF has run 39's SHA-256. The commits after ``be0cf4a`` change the views' constraints and read-back, the tool check, the summary line of the project's checks, the DRC targets, documents and run records, none of which enters the layout.
+Release 1.1.1 is commit ``f0f6ff5``. Run 42, ``make r111_signoff SIGNOFF_FLAGS=--record`` on the development build with the layout inputs of ``f0f6ff5``, ended ``SIGNOFF PASS`` with 29 checks, and every project check, the feed check and the idle power check passed. Run 44, ``make r111_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``f0f6ff5`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 42's 23 recorded figures compared), every project check, the feed check and the idle check passed, and its routed DEF has run 42's SHA-256. The commits after ``f0f6ff5`` change documents, run records and the committed DRC tables, none of which enters the layout.
 
 ``make r111_signoff`` rebuilds the layout from a clean checkout into ``build/r111/``: the patched sources, ``build/r111/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the picture and the hand-off report. ``make r111_views`` writes its views into ``build/r111/views/``.
 
 .. code-block:: text
 
-   build/r111/10_eco.def  b8cf9e1236535f6857b14ed25f13f9a2dd2cc268d9f27313a25d5f9b30032ec3
+   build/r111/10_eco.def  11410097beea0124fb81cc2e57bef8864e23e0abb1fd759ebd4a5c177057daec
 
 .. list-table::
    :header-rows: 1
@@ -1033,90 +1036,91 @@ Release 1.1.1 is commit ``c34bd17``, the checkout of run 40. Run 39, ``make r111
 
    * - Figure
      - Second low-power layout (run 33)
-     - Release 1.1.1 (run 39)
+     - Release 1.1.1 (run 42)
    * - Power in the workload run at SS
      - 33.33 mW
-     - 33.85 mW against the goal of 34.0 mW
+     - 33.93 mW against the goal of 34.0 mW
    * - Idle power apart from the SRAM estimates (own run)
      - 1.823 mW
-     - 1.873 mW against the limit of 2.2 mW: SRAM models 0.518, sequential 0.413, clock network 0.741, combinational 0.200
+     - 1.846 mW against the limit of 2.2 mW: SRAM models 0.518, sequential 0.415, clock network 0.694, combinational 0.219
    * - Setup at SS, ``clk``
      - +54.2 ps, in lane 0's predictor
-     - +51.2 ps, lane 1's encoder to its packer
+     - +76.2 ps, lane 0's histogram count to its SRAM's write data
    * - Hold at FF, both modes
      - +9.2 ps, at ``reg_wdata[4]``
-     - +8.4 ps, at ``reg_wdata[5]``
+     - +7.7 ps, a scan input of lane 1's packer
    * - Scan shift
      - setup +535 ps at SS, hold +9.2 ps at FF
-     - setup +550 ps at SS, hold +8.4 ps at FF
+     - setup +587 ps at SS, hold +7.7 ps at FF
    * - Port budgets
      - output setup +466 ps at SS, output hold +47 ps at FF
-     - output setup +416 ps at SS, output hold +53 ps at FF
+     - output setup +448 ps at SS, output hold +42 ps at FF
    * - Insertion delay at SS
      - 335.6 ps at lane 1's histogram SRAM
-     - 345.5 ps at lane 0's histogram SRAM ``wclk`` (limit 350)
+     - 333.4 ps at lane 0's histogram SRAM ``wclk`` (limit 350)
    * - Skew at the port registers, clock slew at TT
      - 14.8 ps, 34.4 ps
-     - 7.5 ps, 34.9 ps
+     - 9.4 ps, 34.5 ps
    * - Threshold voltage of placed logic cells
      - RVT 96.65%, LVT 1.33%, SLVT 2.01%
-     - RVT 96.94%, LVT 1.29%, SLVT 1.78%
+     - RVT 96.73%, LVT 1.27%, SLVT 2.01%
    * - Outline, pins
      - release 1.0's outline, 53.4%, ``frozen``
      - the same outline, 54.1% at the start of placement, ``frozen``
    * - Static IR drop
      - VDD 1.49%, VSS 1.54%, fed along the M9 pins
-     - VDD 1.286% (8.1 mV), VSS 1.245% (7.84 mV) on the chip's bump feed, against the block's 1.7%
+     - VDD 1.286% (8.1 mV), VSS 1.249% (7.87 mV) on the chip's bump feed, against the block's 1.7%
    * - Slew and capacitance
      - met
-     - worst slew 0.277 ns at an SE pin of the builder (limit 0.32)
+     - worst slew 0.292 ns at SS, at a repair buffer's input (limit 0.32)
    * - Throughput, chunk-end stall, neighbour lane
      - 1998, 39; the neighbour lane lost up to 42 cycles
      - 1999, 39; 0 extra cycles
    * - Bit-exact against the model
      - seven runs on the RTL and both netlists
-     - ten runs, with ``neighbour_stall``, ``short_resets`` and ``held_drop``, on the RTL and both netlists from four start states
+     - eleven runs, with ``neighbour_stall``, ``short_resets``, ``held_drop`` and ``held_start``, on the RTL and both netlists from four start states
    * - Recursion slack at SS
      - lane 0 +90.9 ps, lane 1 +96.4 ps
-     - lane 0 +131.7 ps, lane 1 +151.2 ps
+     - lane 0 +113.8 ps, lane 1 +115.3 ps
    * - Size
      - 77,187 synthesized, 88,213 placed
-     - 77,609 synthesized, 87,602 placed
+     - 78,836 synthesized, 88,894 placed
    * - Coverage, drawn mutants
      - 100% and 98.2%; 29 of 30, 17 of 20
      - 100% and 98.2%; 30 of 30, 18 of 20
    * - DRC
      - 294 of 294 windows, 15 draws (run 35)
-     - 272 of 294 windows, 27 draws, none judged; 22 windows unchecked (run 41)
+     - 294 of 294 windows drawn by 12 draws, none judged; open, since 11 draws record no input (run 43)
    * - Views check
      - 15 of 15
-     - 15 of 15, 148 ``clk`` outputs within 0.15 ps
+     - 15 of 15, 148 ``clk`` outputs within 0.16 ps
 
 .. figure:: r111_layout.png
    :alt: Release 1.1.1 routed layout
 
-   Release 1.1.1's layout of run 39, drawn by ``make r111_gds`` (``flow/picture.tcl`` on the routed DEF). The M9 straps, 2.0 um every 6.0 um a supply, cover most of the core.
+   Release 1.1.1's layout of run 42, drawn by ``make r111_gds`` (``flow/picture.tcl`` on the routed DEF). The M9 straps, 2.0 um every 6.0 um a supply, cover most of the core.
 
 Weak or unchecked in release 1.1.1:
 
-- The whole die is not DRC-checked: 27 draws with plain seeds checked 272 of the 294 windows with no judged marker and left 22, most over the SRAMs' edge rows and in the corners (run 41).
+- The whole-die DRC is open: the draws of run 43 took in all 294 windows with no judged marker, but were given the build folder by its absolute path and record no input, so ``make r111_drc_die`` fails until ``make r111_drc_draws`` draws them again.
+- Power in the workload run is 33.93 mW against the goal of 34.0 mW, a margin of 0.07 mW.
 - The equivalence proofs of the low-power RTL against release 1.1's (``make lp2_rtl_equivalence``) cover the second low-power layout's RTL, not release 1.1.1's, whose input unit and register block differ. Release 1.1.1 rests on its bench, coverage and mutants, and on the sign-off's proofs of its netlists against its own RTL.
-- The insertion delay is 345.5 ps against the limit of 350 ps.
+- The bench run ``held_start`` holds the output from the third-to-last beat of the job's packet, so that the last two beats wait in the output register and its spare, and runs at the workload's bound. Held from the cycle after the last input beat, the block still has three words due and one of them in the packer, which keeps the lane active, so that case passes without the mend too.
 - A new job can still lose a few cycles once at its start, when the source gives it one beat and then a whole run of the other lane (interface note, section Input stream).
 - The IR figure rests on the chip's feed as the integration notes give it, and the SRAM currents are estimates.
 
 Release 1.2.1
 -------------
 
-Release 1.2.1 is the 1 GHz hand-off part: release 1.2's sources with the same mends as release 1.1.1, synthesized at 1.0 ns and laid out anew as revision B was, with its 96 groups of spare cells through the core, on the wider M9 mesh. It is a new layout, not a change in the metal layers of release 1.2, so the chip makes every mask again. Its function, registers, ``ID`` (0x5046_0122), outline, ports, pins and pin order are release 1.2's. Its sources are the frozen 1.0 sources with release 1.1's and 1.2's patches and its own (``eco/r121_rtl.patch``, ``eco/r121_bench.patch``, ``eco/r121_input_rtl.patch``), which make applies in ``build/r121/src/``. The mends and the feed are release 1.1.1's, listed above.
+Release 1.2.1 is the 1 GHz hand-off part: release 1.2's sources with the same mends as release 1.1.1, synthesized at 1.0 ns and laid out anew as revision B was, with its 96 groups of spare cells through the core, on the wider M9 mesh. It is a new layout, not a change in the metal layers of release 1.2, so the chip makes every mask again. Its function, registers, ``ID`` (0x5046_0122), outline, ports, pins and pin order are release 1.2's. Its sources are the frozen 1.0 sources with release 1.1's and 1.2's patches and its own (``eco/r121_rtl.patch``, ``eco/r121_bench.patch``, ``eco/r121_input_rtl.patch``, ``eco/r121_start_rtl.patch``, ``eco/r121_start_bench.patch``), which make applies in ``build/r121/src/``. The mends and the feed are release 1.1.1's, listed above.
 
-Run 39, ``make r121_signoff SIGNOFF_FLAGS=--record`` on the development build of commit ``be0cf4a``, ended ``SIGNOFF PASS`` with 29 checks. The project's checks and the feed check passed, with one item of the placement check open: with its 2,112 spare cells the core is 55.3% used, 0.8 points over the project's own bound of 53 +/- 1.5%. The specification's 53% at the start of placement is met at 54.3%; the pool takes about one point more than the twelve-beat FIFOs. The item is listed as ``utilization_with_spares`` in ``tb/pending``. Release 1.2.1 is commit ``c34bd17``, the checkout of run 40: ``make r121_signoff SIGNOFF_FLAGS=--release`` from a clean checkout with the locked files beside it ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 39's 23 recorded figures compared), the project's checks and the feed check passed with the same item open, and its routed DEF has run 39's SHA-256.
+Release 1.2.1 is commit ``f0f6ff5``. Run 42, ``make r121_signoff SIGNOFF_FLAGS=--record`` on the development build with the layout inputs of ``f0f6ff5``, ended ``SIGNOFF PASS`` with 29 checks. The project's checks and the feed check passed, with one item of the placement check open: with its 2,112 spare cells the core is 55.2% used, 0.7 points over the project's own bound of 53 +/- 1.5%. The specification's 53% at the start of placement is met at 54.3%; the pool takes about one point more than the twelve-beat FIFOs. The item is listed as ``utilization_with_spares`` in ``tb/pending``. Run 44, ``make r121_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``f0f6ff5`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 42's 23 recorded figures compared), the project's checks and the feed check passed with the same item open, and its routed DEF has run 42's SHA-256.
 
 ``make r121_signoff`` rebuilds the layout from a clean checkout into ``build/r121/``: the patched sources, ``build/r121/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the spare picture and the hand-off report. ``make r121_views`` writes its views into ``build/r121/views/``, with ``pershore_fpc_spares.tsv``, every spare cell.
 
 .. code-block:: text
 
-   build/r121/10_eco.def  caff1b7b4c0887618e5d5d9f47d5cbef461f4ee7b78e9109cf244e0f044853c2
+   build/r121/10_eco.def  8960c78b3710bcff68c1b6a956a5df98eccdfc71787393a767b43259849486ea
 
 .. list-table::
    :header-rows: 1
@@ -1124,72 +1128,73 @@ Run 39, ``make r121_signoff SIGNOFF_FLAGS=--record`` on the development build of
 
    * - Figure
      - Release 1.2 (run 23)
-     - Release 1.2.1 (run 39)
+     - Release 1.2.1 (run 42)
    * - Power in the workload run at SS
      - 50.94 mW
-     - 48.18 mW
+     - 48.11 mW
    * - Setup at SS, ``clk`` at 1.0 ns
      - +111.3 ps
-     - +116.7 ps, lane 0's histogram SRAM read to its write
+     - +92.4 ps, in lane 1's predictor
    * - Hold at FF, both modes
      - +7.4 ps
-     - +3.3 ps, ``scan_in[1]`` to a scan input in lane 1's predictor
+     - +6.9 ps, ``scan_in[3]`` to a scan input in lane 1's predictor
    * - Scan shift
      - setup +437.5 ps, hold +7.4 ps
-     - setup +407 ps, hold +3.3 ps
+     - setup +410 ps, hold +6.9 ps
    * - Port budgets
      - output setup +281 ps, output hold +36 ps
-     - output setup +266 ps, output hold +36 ps
+     - output setup +217 ps, output hold +40 ps
    * - Insertion delay at SS
      - 327.3 ps
-     - 328.0 ps at lane 0's histogram SRAM ``wclk``
+     - 336.1 ps at lane 1's histogram SRAM ``rclk``
    * - Skew at the port registers, clock slew at TT
      - 4.5 ps, 30.9 ps
-     - 6.8 ps, 30.7 ps
+     - 11.4 ps, 31.8 ps
    * - Threshold voltage of placed logic cells
      - SLVT 1.71%
-     - LVT 98.13%, SLVT 1.87%
+     - LVT 98.17%, SLVT 1.83%
    * - Outline, pins
      - revision B's, 53.4%, 54.4% with spares
-     - release 1.0's outline and pins, ``frozen``; 54.3% at the start of placement, 55.3% with spares (open)
+     - release 1.0's outline and pins, ``frozen``; 54.3% at the start of placement, 55.2% with spares (open)
    * - Spares
      - 9 used, 2,103 unused
-     - 2,112 unused, the worst cell 16.6 um from a spare of some kind
+     - 2,112 unused, the worst cell 16.7 um from a spare of some kind
    * - Static IR drop
      - VDD 1.57%, VSS 1.56%, fed along the M9 pins
-     - VDD 1.595% (10.1 mV), VSS 1.547% (9.75 mV) on the chip's bump feed, against the block's 1.7%
+     - VDD 1.601% (10.1 mV), VSS 1.550% (9.76 mV) on the chip's bump feed, against the block's 1.7%
    * - Throughput, chunk-end stall, neighbour lane
      - 1998, 39; the neighbour lane lost up to 42 cycles
      - 1999, 39; 0 extra cycles
    * - Bit-exact against the model
      - eight runs on the RTL and both netlists
-     - eleven runs, with ``neighbour_stall``, ``short_resets`` and ``held_drop``, on the RTL and both netlists from four start states
+     - twelve runs, with ``neighbour_stall``, ``short_resets``, ``held_drop`` and ``held_start``, on the RTL and both netlists from four start states
    * - Recursion slack at SS
      - +124.2 ps, +145.6 ps
-     - +164.1 ps, +157.9 ps
+     - +141.0 ps, +113.6 ps
    * - Size
      - 92,423 placed
-     - 80,262 synthesized, 96,845 placed with the spares
+     - 78,920 synthesized, 94,942 placed with the spares
    * - Coverage, drawn mutants
      - 100% and 99.8%; 29 of 30, 17 of 20
      - 100% and 99.6%; 30 of 30, 18 of 20
    * - DRC
      - 294 of 294 windows, 45 draws (run 26)
-     - 276 of 294 windows, 27 draws, none judged; 18 windows unchecked (run 41)
+     - 294 of 294 windows drawn by 13 draws, none judged; open, since 12 draws record no input (run 43)
    * - Views check
      - 15 of 15
-     - 15 of 15, hold read back within 0.2 ps
+     - 15 of 15, setup and hold read back as at sign-off
 
 .. figure:: r121_layout.png
    :alt: Release 1.2.1 routed layout with its spare groups
 
-   Release 1.2.1's layout of run 39, drawn by ``make r121_gds`` (``flow/spares_picture.tcl``), with the 96 spare groups framed and named.
+   Release 1.2.1's layout of run 42, drawn by ``make r121_gds`` (``flow/spares_picture.tcl``), with the 96 spare groups framed and named.
 
 Weak or unchecked in release 1.2.1:
 
-- Hold at FF is +3.3 ps, on a scan input's path. Flat timing at the top may read a few ps less.
-- The core is 55.3% used with its spares, over the project's own bound (``tb/pending``).
-- The whole die is not DRC-checked: 27 draws with plain seeds checked 276 of the 294 windows with no judged marker and left 18, most over the SRAMs' edge rows and in the corners (run 41).
+- Hold at FF is +6.9 ps, on a scan input's path. Flat timing at the top may read a few ps less.
+- The core is 55.2% used with its spares, over the project's own bound (``tb/pending``).
+- The whole-die DRC is open: the draws of run 43 took in all 294 windows with no judged marker, but record no input, so ``make r121_drc_die`` fails until ``make r121_drc_draws`` draws them again.
+- The bench holds twelve runs, the most that the sign-off's bench check allows, so a further run must take the place of one.
 - Its 2,112 spares carry no timing path, so a later fix must be timed on its own.
 - A new job can still lose a few cycles once at its start, as in release 1.1.1.
 
