@@ -25,7 +25,7 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - Time
    * - ``make test``
      - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test``, ``make drop_clear_mutants``, ``make lp_test``, ``make lp_early``, ``make lp_gate_check``, ``make lp_mutants``, ``make lp2_test``, ``make lp2_early``, ``make lp2_gate_structure``, ``make lp2_gate_check``, ``make lp2_mutants``, ``make r111_test``, ``make r111_early``, ``make r111_gate_check``, ``make r121_test`` and ``make r121_early``
-     - 48 min (``.ci/run`` on a clean clone of ``c34bd17`` with an empty ``HOME``, beside four DRC draws)
+     - 91 min (CI's run of ``.ci/run`` on commit ``41f1774``, 5,438 s)
    * - ``make route``
      - synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in ``build/`` and reruns only when its inputs' content changes
      - 5 min
@@ -111,7 +111,7 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - the views of each part in ``build/r111/views/`` and ``build/r121/views/`` with their check, and for release 1.2.1 the spare table
      - 8 min
    * - ``make r111_drc_draws``, ``make r111_drc_die``, ``make r121_drc_draws``, ``make r121_drc_die``
-     - run by hand: the sign-off's DRC on each part with the seeds of ``R111_DRC_SEEDS`` or ``R121_DRC_SEEDS`` (11 and 12 seeds, chosen in run 43), each in its own folder, then the whole-die window table of those draws and the whole sign-off's own, compared with the committed table of run 43; the table fails while a window is unchecked
+     - run by hand: the sign-off's DRC on each part with the seeds of ``R111_DRC_SEEDS`` or ``R121_DRC_SEEDS`` (11 and 12 seeds, chosen in run 43), each in its own folder, then the whole-die window table of those draws and the whole sign-off's own, compared with the committed table of run 43, which the draws of run 45 equal; the table fails while a window is unchecked
      - 19 to 45 min a draw at ``CORES=2``, by the load beside it; 1 min
    * - ``make lp2_signoff``
      - the second low-power layout of release 1.1: the first one's sources with ``eco/lp2_bench.patch`` and ``eco/lp2_rtl.patch`` in ``build/lp2/src/``, synthesized and laid out as the first with ``flow/lp2_settings.tcl``, whose ``output_path_cells`` fixes every output path at detailed placement, then the whole ``signoff run signoff/pershore_fpc_lp2.toml``, the project's checks with the port-path check, and ``make lp2_idle_check``

@@ -575,17 +575,21 @@ Release 1.2's views read back +111.1 ps of setup at SS and +7.3 ps of hold at FF
 DRC of the hand-off layouts
 ---------------------------
 
-Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts, and of the first low-power layout and release 1.1's first layout, has been checked by the sign-off's own ASAP7 DRC, which draws 59 windows a run. Markers of the rules that stock blocks break too are counted by the sign-off apart from the judged ones, and the chip team should expect them in the macro's GDS. The tables are ``runs/35_lp2_drc_windows.tsv``, ``runs/30_lp_drc_windows.tsv``, ``runs/25_outliers_drc_windows.tsv`` and ``runs/26_drop_clear_drc_windows.tsv``, with a row for each window, the draws that checked it and its markers by rule.
+Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts, releases 1.1.1 and 1.2.1, and of the earlier hand-off layouts, the second low-power layout of release 1.1 and release 1.2, and of the first low-power layout and release 1.1's first layout, has been checked by the sign-off's own ASAP7 DRC, which draws 59 windows a run. Markers of the rules that stock blocks break too are counted by the sign-off apart from the judged ones, and the chip team should expect them in the macro's GDS. The tables are ``runs/43_r111_drc_windows.tsv`` and ``runs/43_r121_drc_windows.tsv`` (the draws of run 45 wrote the same tables), ``runs/35_lp2_drc_windows.tsv``, ``runs/30_lp_drc_windows.tsv``, ``runs/25_outliers_drc_windows.tsv`` and ``runs/26_drop_clear_drc_windows.tsv``, with a row for each window, the draws that checked it and its markers by rule.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 1.1.1 (run 45)
+     - Release 1.2.1 (run 45)
      - Second low-power layout (run 35)
      - First low-power layout (run 30)
      - Release 1.1's first layout (run 25)
      - Release 1.2 (run 26)
    * - Windows checked
+     - 294 of 294, by 12 draws
+     - 294 of 294, by 13 draws
      - 294 of 294, by 15 draws
      - 294 of 294, by 14 draws
      - 294 of 294, by 22 draws
@@ -595,12 +599,18 @@ Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts
      - 0
      - 0
      - 0
+     - 0
+     - 0
    * - Markers of stock rules
+     - 288,570 (16 rules)
+     - 302,768 (15 rules)
      - 285,255 (16 rules)
      - 284,461 (16 rules)
      - 293,860 (15 rules)
      - 294,521
    * - ``V5.M6.AUX.2``, ``V7.M8.AUX.2``, ``V2.M3.AUX.2``
+     - 62,039, 49,902, 46,014
+     - 73,112, 49,902, 46,014
      - 59,276, 49,902, 46,014
      - 58,552, 49,902, 46,014
      - 66,436, 49,902, 46,014
@@ -610,33 +620,45 @@ Every one of the die's 294 DRC windows (9.97 x 9.47 um) of both hand-off layouts
      - 41,585, 33,268
      - 41,585, 33,268
      - 41,585, 33,268
+     - 41,585, 33,268
+     - 41,585, 33,268
    * - ``M1.S.2``, ``LIG.S.4-5``
+     - 20,428, 20,396
+     - 20,630, 20,589
      - 20,533, 20,504
      - 20,531, 20,504
      - 20,539, 20,504
      - 20,734, 20,696
    * - ``M5.W.2``, ``M4.S.5``, ``M5.S.5``
+     - 8,317, 5,252, 658
+     - 8,317, 6,502, 1,294
      - 8,317, 4,620, 566
      - 8,317, 4,618, 488
      - 8,317, 5,790, 892
      - 8,317, 6,014, 822
    * - ``LIG.LISD.S.7``, ``V0.S.1``
      - 376, 211
+     - 1,144, 319
+     - 376, 211
      - 376, 207
      - 376, 103
      - 1,144, 295
    * - ``M4.S.3``, ``M4.S.4``, ``V1.S.4``
+     - 59, 33, 10
+     - 50, 32, 10
      - 42, 20, 10
      - 43, 35, 10
      - 80, 44, 10
      - 69, 39, 10
    * - ``GATE.S.1``
+     - 22
+     - 0
      - 11
      - 11
      - 0
      - 0
 
-Each window's markers are counted once, in the window that holds their centre. The windows over the plane SRAMs (7,1 and 7,12) hold the most, about 1,580 each, all of them in the V4 to V7 via rules and ``M5.W.2``. ``LIG.LISD.S.7`` and ``V0.S.1`` lie where tie cells abut: the columns of ``TIEHIx1`` cells at each histogram register file in both layouts, and in release 1.2 also the tie cells of the 96 spare groups. On the first low-power layout, 11 ``GATE.S.1`` markers lie in window 10,2, where an RVT flop of the builder abuts an RVT filler, and the second has 11 in window 9,2. These rules are broken by stock blocks too, and the sign-off does not judge them. A chip deck that judges them will find them in the macro. Release 1.0, the grade's first layout and revision B were sampled only (59 windows a draw) and are superseded by releases 1.1 and 1.2.
+Each window's markers are counted once, in the window that holds their centre. The windows over the plane SRAMs (7,1 and 7,12) hold the most, about 1,580 each, all of them in the V4 to V7 via rules and ``M5.W.2``. ``LIG.LISD.S.7`` and ``V0.S.1`` lie where tie cells abut: the columns of ``TIEHIx1`` cells at each histogram register file in every layout, and in releases 1.2 and 1.2.1 also the tie cells of the 96 spare groups. On the first low-power layout, 11 ``GATE.S.1`` markers lie in window 10,2, where an RVT flop of the builder abuts an RVT filler, the second has 11 in window 9,2, and release 1.1.1 has 11 in each of windows 9,2 and 12,13. These rules are broken by stock blocks too, and the sign-off does not judge them. A chip deck that judges them will find them in the macro. Release 1.0, the grade's first layout and revision B were sampled only (59 windows a draw) and are superseded by releases 1.1 and 1.2.
 
 Rebuilding the views
 --------------------
@@ -653,7 +675,7 @@ For the hand-off parts the same is ``make r111_signoff`` and ``make r111_views``
 Open items
 ----------
 
-Releases 1.1.1 and 1.2.1, the hand-off parts, are signed off (run 42, ``SIGNOFF PASS`` with ``--record``, and run 44, ``SIGNOFF PASS`` under the release bars from a clean checkout of commit ``f0f6ff5`` with the same figures and routed DEFs). Their views pass every item of the views check. Release 1.2.1's placement check leaves one item of the project's own open, the core's use with its spare cells at 55.2% (``tb/pending``), and its hold at FF is +6.9 ps on a scan input's path, so flat timing at the top may read a few ps less. The whole-die DRC is open on both parts: draws of the sign-off's DRC took in all 294 windows of each with no marker in a judged rule, but their reports record no input, so the whole-die table cannot tie them to the routed DEF and fails until they are drawn again by the make targets (run 43).
+Releases 1.1.1 and 1.2.1, the hand-off parts, are signed off (run 42, ``SIGNOFF PASS`` with ``--record``, and run 44, ``SIGNOFF PASS`` under the release bars from a clean checkout of commit ``f0f6ff5`` with the same figures and routed DEFs). Their views pass every item of the views check. Release 1.2.1's placement check leaves one item of the project's own open, the core's use with its spare cells at 55.2% (``tb/pending``), and its hold at FF is +6.9 ps on a scan input's path, so flat timing at the top may read a few ps less. Every DRC window of both has been checked by the sign-off's DRC with no marker in a judged rule (run 45, ``make r111_drc_die`` and ``make r121_drc_die``).
 
 The second low-power layout of release 1.1 is signed off (run 33, ``SIGNOFF PASS`` with ``--record``, and the release run 34 from a clean checkout) and was the 800 MHz hand-off part until release 1.1.1. Its views read back and their check passes every item. Its setup at SS is +54.2 ps and hold at FF +9.2 ps inside the block. The notes below on release 1.1 hold for it too, except the setup figure and the scan outputs' polarity.
 

@@ -114,9 +114,9 @@ These limits hold for every release. The verdicts are those of every release tha
    * - DRC
      - no class beyond a stock block's
      - met
-   * - DRC, whole die (releases 1.1 and 1.2, the low-power layout)
+   * - DRC, whole die (releases 1.1, 1.2, 1.1.1 and 1.2.1, the low-power layouts)
      - every one of the 294 windows checked, no marker in a judged rule
-     - met (1.1, run 25), met (1.2, run 26), met (low-power, run 30), met (second low-power, run 35); not run on 1.1.1 and 1.2.1
+     - met (1.1, run 25), met (1.2, run 26), met (low-power, run 30), met (second low-power, run 35), met (1.1.1 and 1.2.1, run 45)
    * - LVS, routing, antennas
      - clean
      - met
@@ -1024,6 +1024,8 @@ Release 1.1.1 is the 800 MHz hand-off part: the second low-power layout's source
 
 Release 1.1.1 is commit ``f0f6ff5``. Run 42, ``make r111_signoff SIGNOFF_FLAGS=--record`` on the development build with the layout inputs of ``f0f6ff5``, ended ``SIGNOFF PASS`` with 29 checks, and every project check, the feed check and the idle power check passed. Run 44, ``make r111_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``f0f6ff5`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 42's 23 recorded figures compared), every project check, the feed check and the idle check passed, and its routed DEF has run 42's SHA-256. The commits after ``f0f6ff5`` change documents, run records and the committed DRC tables, none of which enters the layout.
 
+The whole-die DRC of release 1.1.1 is run 45. ``make r111_drc_draws`` draws the sign-off's DRC on the routed DEF below with the 11 seeds of ``R111_DRC_SEEDS`` in ``flow/r111.mk``, each in its own folder, and ``make r111_drc_die`` reads those draws and the whole sign-off's own and writes the whole-die window table, which equals the committed ``runs/43_r111_drc_windows.tsv``. The 12 draws checked all 294 windows, 82 of them by one draw only, with 0 markers in judged rules and 288,570 markers in the 16 rules that stock blocks break too, and ``make r111_drc_die`` ended ``PASS drc whole die: 294 of 294 windows checked by 12 draws, 0 with judged markers``. The seeds were chosen from the sign-off's window ranking reckoned outside the project, as run 43 describes.
+
 ``make r111_signoff`` rebuilds the layout from a clean checkout into ``build/r111/``: the patched sources, ``build/r111/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the picture and the hand-off report. ``make r111_views`` writes its views into ``build/r111/views/``.
 
 .. code-block:: text
@@ -1090,7 +1092,7 @@ Release 1.1.1 is commit ``f0f6ff5``. Run 42, ``make r111_signoff SIGNOFF_FLAGS=-
      - 100% and 98.2%; 30 of 30, 18 of 20
    * - DRC
      - 294 of 294 windows, 15 draws (run 35)
-     - 294 of 294 windows drawn by 12 draws, none judged; open, since 11 draws record no input (run 43)
+     - 294 of 294 windows, 12 draws, 0 judged, 288,570 stock markers (run 45)
    * - Views check
      - 15 of 15
      - 15 of 15, 148 ``clk`` outputs within 0.16 ps
@@ -1102,7 +1104,6 @@ Release 1.1.1 is commit ``f0f6ff5``. Run 42, ``make r111_signoff SIGNOFF_FLAGS=-
 
 Weak or unchecked in release 1.1.1:
 
-- The whole-die DRC is open: the draws of run 43 took in all 294 windows with no judged marker, but were given the build folder by its absolute path and record no input, so ``make r111_drc_die`` fails until ``make r111_drc_draws`` draws them again.
 - Power in the workload run is 33.93 mW against the goal of 34.0 mW, a margin of 0.07 mW.
 - The equivalence proofs of the low-power RTL against release 1.1's (``make lp2_rtl_equivalence``) cover the second low-power layout's RTL, not release 1.1.1's, whose input unit and register block differ. Release 1.1.1 rests on its bench, coverage and mutants, and on the sign-off's proofs of its netlists against its own RTL.
 - The bench run ``held_start`` holds the output from the third-to-last beat of the job's packet, so that the last two beats wait in the output register and its spare, and runs at the workload's bound. Held from the cycle after the last input beat, the block still has three words due and one of them in the packer, which keeps the lane active, so that case passes without the mend too.
@@ -1115,6 +1116,8 @@ Release 1.2.1
 Release 1.2.1 is the 1 GHz hand-off part: release 1.2's sources with the same mends as release 1.1.1, synthesized at 1.0 ns and laid out anew as revision B was, with its 96 groups of spare cells through the core, on the wider M9 mesh. It is a new layout, not a change in the metal layers of release 1.2, so the chip makes every mask again. Its function, registers, ``ID`` (0x5046_0122), outline, ports, pins and pin order are release 1.2's. Its sources are the frozen 1.0 sources with release 1.1's and 1.2's patches and its own (``eco/r121_rtl.patch``, ``eco/r121_bench.patch``, ``eco/r121_input_rtl.patch``, ``eco/r121_start_rtl.patch``, ``eco/r121_start_bench.patch``), which make applies in ``build/r121/src/``. The mends and the feed are release 1.1.1's, listed above.
 
 Release 1.2.1 is commit ``f0f6ff5``. Run 42, ``make r121_signoff SIGNOFF_FLAGS=--record`` on the development build with the layout inputs of ``f0f6ff5``, ended ``SIGNOFF PASS`` with 29 checks. The project's checks and the feed check passed, with one item of the placement check open: with its 2,112 spare cells the core is 55.2% used, 0.7 points over the project's own bound of 53 +/- 1.5%. The specification's 53% at the start of placement is met at 54.3%; the pool takes about one point more than the twelve-beat FIFOs. The item is listed as ``utilization_with_spares`` in ``tb/pending``. Run 44, ``make r121_signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``f0f6ff5`` with the locked files beside it, ended ``SIGNOFF PASS`` under the release bars (30 checks, the lock and run 42's 23 recorded figures compared), the project's checks and the feed check passed with the same item open, and its routed DEF has run 42's SHA-256.
+
+The whole-die DRC of release 1.2.1 is run 45. ``make r121_drc_draws`` draws the sign-off's DRC with the 12 seeds of ``R121_DRC_SEEDS`` in ``flow/r121.mk``, and ``make r121_drc_die`` reads those draws and the whole sign-off's own; its table equals the committed ``runs/43_r121_drc_windows.tsv``. The 13 draws checked all 294 windows, 67 of them by one draw only, with 0 markers in judged rules and 302,768 markers in the 15 rules that stock blocks break too, and ``make r121_drc_die`` ended ``PASS drc whole die: 294 of 294 windows checked by 13 draws, 0 with judged markers``.
 
 ``make r121_signoff`` rebuilds the layout from a clean checkout into ``build/r121/``: the patched sources, ``build/r121/pershore_fpc.gds``, the routed database ``10_eco.odb`` with its DEF, the spare picture and the hand-off report. ``make r121_views`` writes its views into ``build/r121/views/``, with ``pershore_fpc_spares.tsv``, every spare cell.
 
@@ -1179,7 +1182,7 @@ Release 1.2.1 is commit ``f0f6ff5``. Run 42, ``make r121_signoff SIGNOFF_FLAGS=-
      - 100% and 99.6%; 30 of 30, 18 of 20
    * - DRC
      - 294 of 294 windows, 45 draws (run 26)
-     - 294 of 294 windows drawn by 13 draws, none judged; open, since 12 draws record no input (run 43)
+     - 294 of 294 windows, 13 draws, 0 judged, 302,768 stock markers (run 45)
    * - Views check
      - 15 of 15
      - 15 of 15, setup and hold read back as at sign-off
@@ -1193,7 +1196,6 @@ Weak or unchecked in release 1.2.1:
 
 - Hold at FF is +6.9 ps, on a scan input's path. Flat timing at the top may read a few ps less.
 - The core is 55.2% used with its spares, over the project's own bound (``tb/pending``).
-- The whole-die DRC is open: the draws of run 43 took in all 294 windows with no judged marker, but record no input, so ``make r121_drc_die`` fails until ``make r121_drc_draws`` draws them again.
 - The bench holds twelve runs, the most that the sign-off's bench check allows, so a further run must take the place of one.
 - Its 2,112 spares carry no timing path, so a later fix must be timed on its own.
 - A new job can still lose a few cycles once at its start, as in release 1.1.1.

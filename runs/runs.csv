@@ -52,3 +52,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 43_r111_drc,drc,,,,,0,14196
 44_r121_release,release,92.4,0.0,6.9,0,0,14825
 44_r111_release,release,76.2,0.0,7.7,0,0,14196
+45_r111_drc,drc,,,,,0,14196
+45_r121_drc,drc,,,,,0,14825

@@ -28,7 +28,7 @@ SS is 0.63 V and 100 C with 5% OCV. The SRAM timing views are typical only, so p
 | Layers | signals M1 to M7, power M8 and M9 | 0 signal nets above M7 | 0 signal nets above M7 | met |
 | Static IR drop on the chip's bump feed | 2% a rail in all; the block's share at most 1.7% | VDD 1.286%, VSS 1.249% | VDD 1.601%, VSS 1.550% | met |
 | DRC | no class beyond a stock block's | none judged, 59 of 294 windows | none judged, 59 of 294 windows | met |
-| DRC, whole die | all 294 windows checked, none judged | all 294 drawn, none judged, but 11 of the 12 draws record no input, so the table fails (run 43) | all 294 drawn, none judged, but 12 of the 13 draws record no input, so the table fails (run 43) | open |
+| DRC, whole die | all 294 windows checked, none judged | 294 of 294 by 12 draws, none judged (run 45) | 294 of 294 by 13 draws, none judged (run 45) | met |
 | LVS, routing, antennas | clean | clean | clean | met |
 | Spare reach | every cell within 20 um of a spare of every kind | no spares | 16.7 um, 2,112 spares unused | met |
 | Throughput, chunk-end stall | at least 1996 values per kcycle, at most 47 cycles | 1999, 39 | 1999, 39 | met |
@@ -47,7 +47,7 @@ Five faults were found in the earlier hand-off layouts, the second low-power lay
 
 Both parts are **signed off**. `make r111_signoff SIGNOFF_FLAGS=--record` and `make r121_signoff SIGNOFF_FLAGS=--record` each ended `SIGNOFF PASS` with 29 checks on the development build (run 42). `make r111_signoff SIGNOFF_FLAGS=--release` and `make r121_signoff SIGNOFF_FLAGS=--release` each ended `SIGNOFF PASS` with 30 checks, the lock and the 23 recorded figures among them, from a clean checkout of commit `f0f6ff5` (run 44). The project's checks, the feed check and, for release 1.1.1, the idle power check passed. Release 1.2.1's placement check leaves one item open: with its 2,112 spare cells the core is 55.2% used, 0.7 points over the project's own bound of 53 +/- 1.5%, because the pool adds about one point; the specification's 53% at the start of placement is met at 54.3%. The item is listed as `utilization_with_spares` in `tb/pending`.
 
-The whole-die DRC is **open** on both parts. Draws of the sign-off's DRC with seeds chosen to cover the die (11 and 12 seeds beside the whole sign-off's own draw) took in all 294 windows of each layout, and no drawn window holds a marker of a judged rule. But those draws were given the build folder by its absolute path, so their reports record no input, and the whole-die table (`make r111_drc_die`, `make r121_drc_die`) fails because nothing ties them to the routed DEF and the GDS (run 43). Drawing them again by `make r111_drc_draws` and `make r121_drc_draws` closes the row.
+The whole-die DRC is **met** on both parts (run 45). Draws of the sign-off's DRC with 11 and 12 seeds chosen to cover the die, run by the command of `make r111_drc_draws` and `make r121_drc_draws` on the routed DEFs and GDS files of commit `f0f6ff5`, and the whole sign-off's own draw of run 42 checked all 294 windows of each layout; `make r111_drc_die` and `make r121_drc_die` ended `PASS drc whole die: 294 of 294 windows checked` by 12 and 13 draws, with no marker in a judged rule, and their tables equal the committed ones.
 
 Not done on the new layouts: the equivalence proofs of the low-power RTL against release 1.1's, which covered the second low-power layout's RTL and were not run again on release 1.1.1's. The earlier layouts stay buildable and signed off with their faults named in the release notes; the chip no longer takes them.
 
@@ -59,11 +59,11 @@ The project's sign-off is the installed `signoff` command (`signoff run` on a co
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | what CI runs | 48 min (`.ci/run` on a clean clone of `c34bd17` with an empty HOME, beside DRC draws) |
+| `make test` | what CI runs | 91 min (CI's run of `.ci/run` on commit `41f1774`, 5,438 s) |
 | `make r111_signoff`, `make r111_views` | release 1.1.1, the 800 MHz hand-off part, in `build/r111/` with its whole sign-off, the project's checks, the feed check and the idle power check, then its views | 50 min, 8 min |
 | `make r121_signoff`, `make r121_views` | release 1.2.1, the 1 GHz hand-off part, in `build/r121/` with its whole sign-off, the project's checks, the spare check and the feed check, then its views and spare table | 50 min, 8 min |
 | `make r111_test`, `make r121_test`, `make r111_early`, `make r121_early` | the bench of each with the runs of the mends, and each layout through stitched global placement with its early sign-off | |
-| `make r111_drc_draws`, `make r111_drc_die`, `make r121_drc_draws`, `make r121_drc_die` | by hand: each part's DRC draws with the seeds of `R111_DRC_SEEDS` or `R121_DRC_SEEDS`, then its whole-die window table of those draws and the whole sign-off's own, compared with run 43's; it fails while a window is unchecked | 19 to 45 min a draw at `CORES=2`, by the load beside it, 1 min |
+| `make r111_drc_draws`, `make r111_drc_die`, `make r121_drc_draws`, `make r121_drc_die` | by hand: each part's DRC draws with the seeds of `R111_DRC_SEEDS` or `R121_DRC_SEEDS`, then its whole-die window table of those draws and the whole sign-off's own, compared with run 43's; it fails while a window is unchecked | 34 to 46 min a draw at `CORES=2`, seven side by side (run 45), 2 min |
 | `make lp2_signoff`, `make lp2_views` | the second low-power layout of release 1.1, the earlier 800 MHz part, in `build/lp2/` with its whole sign-off, the project's checks and the idle power check, then its views | 33 min, 2 min |
 | `make lp2_power_levers`, `make lp2_power_tree`, `make lp2_idle_check` | the project's own power runs of the lever trials at placement and after the clock tree, and the idle check of the routed layout | 9 min, 10 min, 4 min |
 | `make lp2_rtl_equivalence` | the second low-power RTL proved equal to release 1.1's at every level, `test_mode` free and held at 0 | 9 min |
@@ -98,7 +98,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 ## Weak or unchecked
 
 - Paths through the SRAMs, the power and the IR drop are estimates, since the SRAM timing views are typical only and the SRAM power is estimated. The IR figures of releases 1.1.1 and 1.2.1 rest on the chip's bump feed as the integration notes give it.
-- The whole-die DRC is open on both parts: the draws of run 43 took in every window with no judged marker, but record no input, so the table fails until `make r111_drc_draws` and `make r121_drc_draws` draw them again. The seeds were chosen by reckoning the sign-off's window draw outside the project (run 43).
+- The whole-die DRC seeds of both parts were chosen by reckoning the sign-off's window draw outside the project (run 43), and 82 and 67 windows were checked by one draw only (run 45).
 - Release 1.2.1's core is 55.2% used with its spares, over the project's own bound (`tb/pending`), and its hold at FF is +6.9 ps, on a scan input's path. Flat timing at the top may read a few ps less.
 - Release 1.1.1 draws 33.93 mW in the workload run against the goal of 34.0 mW, a margin of 0.07 mW, and its hold at FF is +7.7 ps.
 - The equivalence proofs of the low-power RTL against release 1.1's cover the second low-power layout's RTL, not release 1.1.1's; release 1.1.1 rests on its bench, coverage and mutants and on the sign-off's proofs of its netlists against its own RTL.
