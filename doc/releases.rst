@@ -1106,7 +1106,7 @@ Weak or unchecked in release 1.1.1:
 
 - Power in the workload run is 33.93 mW against the goal of 34.0 mW, a margin of 0.07 mW.
 - The equivalence proofs of the low-power RTL against release 1.1's (``make lp2_rtl_equivalence``) cover the second low-power layout's RTL, not release 1.1.1's, whose input unit and register block differ. Release 1.1.1 rests on its bench, coverage and mutants, and on the sign-off's proofs of its netlists against its own RTL.
-- The bench run ``held_start`` holds the output from the third-to-last beat of the job's packet, so that the last two beats wait in the output register and its spare, and runs at the workload's bound. Held from the cycle after the last input beat, the block still has three words due and one of them in the packer, which keeps the lane active, so that case passes without the mend too.
+- The bench run ``held_start`` holds the output from the third-to-last beat of the job's packet, so that the last two beats wait in the output register and its spare, and runs at the workload's bound. Whether the packer is empty while the job's last two words wait there depends on the packet and on the cycle the hold starts, so a hold from the cycle after the last input beat meets the case for some jobs only, and only for those would a run built that way fail without the mend.
 - A new job can still lose a few cycles once at its start, when the source gives it one beat and then a whole run of the other lane (interface note, section Input stream).
 - The IR figure rests on the chip's feed as the integration notes give it, and the SRAM currents are estimates.
 

@@ -107,7 +107,7 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 - Idle power is measured by the project's own power run, whose encoder units read 13 to 20% above the sign-off's on the workload (run 27).
 - Each die carries 55,000 to 66,000 markers a draw (runs 42 and 43) in the rules that stock blocks break too, which the sign-off counts and does not judge.
 - Release 1.2.1's 2,112 spares carry no timing path, so a later fix must be timed on its own.
-- The bench run `held_start` holds the output from the third-to-last beat of the job's packet, so that the last two beats wait in the output register and its spare, and runs at the workload's bound. Held from the cycle after the last input beat, as a software hold would start, the block still has three words due and one of them in the packer, which keeps the lane active, so that case passes without the mend too.
+- The bench run `held_start` holds the output from the third-to-last beat of the job's packet, so that the last two beats wait in the output register and its spare, and runs at the workload's bound. Whether the packer is empty while the job's last two words wait there depends on the packet and on the cycle the hold starts, so a hold from the cycle after the last input beat meets the case for some jobs only, and only for those would a run built that way fail without the mend.
 - Release 1.2.1's bench holds twelve runs, the most that the sign-off's bench check allows, so a further run must take the place of one.
 
 Each release's full list is in [Pershore-FPC releases](doc/releases.rst).
