@@ -25,7 +25,7 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
      - Time
    * - ``make test``
      - what CI runs (``.ci/run``): the model's tests, the committed vectors against their generator, the bench with coverage and mutants, the flow through stitched global placement with the floorplan and scan check, equivalence of that netlist with the RTL, the early sign-off of the placed layout, ``make outliers_test``, ``make grade_1g_early``, ``make grade_1g_spares_early``, ``make drop_clear_test``, ``make drop_clear_mutants``, ``make lp_test``, ``make lp_early``, ``make lp_gate_check``, ``make lp_mutants``, ``make lp2_test``, ``make lp2_early``, ``make lp2_gate_structure``, ``make lp2_gate_check``, ``make lp2_mutants``, ``make r111_test``, ``make r111_early``, ``make r111_gate_check``, ``make r121_test`` and ``make r121_early``
-     - 91 min (CI's run of ``.ci/run`` on commit ``41f1774``, 5,438 s)
+     - 96 min (CI's run of ``.ci/run`` on commit ``1dc42a0``, 5,780 s)
    * - ``make route``
      - synthesis, floorplan, taps, power grid, scan swap, global placement, scan stitching, detailed placement, clock tree with repair, routing and fill; each stage keeps a checkpoint in ``build/`` and reruns only when its inputs' content changes
      - 5 min

@@ -59,7 +59,7 @@ The project's sign-off is the installed `signoff` command (`signoff run` on a co
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | what CI runs | 91 min (CI's run of `.ci/run` on commit `41f1774`, 5,438 s) |
+| `make test` | what CI runs | 96 min (CI's run of `.ci/run` on commit `1dc42a0`, 5,780 s) |
 | `make r111_signoff`, `make r111_views` | release 1.1.1, the 800 MHz hand-off part, in `build/r111/` with its whole sign-off, the project's checks, the feed check and the idle power check, then its views | 50 min, 8 min |
 | `make r121_signoff`, `make r121_views` | release 1.2.1, the 1 GHz hand-off part, in `build/r121/` with its whole sign-off, the project's checks, the spare check and the feed check, then its views and spare table | 50 min, 8 min |
 | `make r111_test`, `make r121_test`, `make r111_early`, `make r121_early` | the bench of each with the runs of the mends, and each layout through stitched global placement with its early sign-off | |
