@@ -212,5 +212,6 @@ include flow/drop_clear.mk
 include flow/drop_clear_mutants.mk
 include flow/r111.mk
 include tools/r111_gate_check.mk
+include tools/r111_equivalence.mk
 include flow/r121.mk
 include flow/spares_picture.mk
