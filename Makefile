@@ -213,6 +213,6 @@ include flow/drop_clear_mutants.mk
 include flow/r111.mk
 include tools/r111_gate_check.mk
 include tools/r111_equivalence.mk
-include tools/survivor_equivalence.mk
 include flow/r121.mk
+include tools/survivor_equivalence.mk
 include flow/spares_picture.mk
