@@ -107,6 +107,12 @@ The routed layouts that these targets rebuild, with their commits and the SHA-25
    * - ``make r111_test``, ``make r121_test``, ``make r111_early``, ``make r121_early``, ``make r111_gate_check``
      - the bench of each part with the runs of the mends (``neighbour_stall``, ``short_resets``, ``held_drop``, ``held_start``), each layout through stitched global placement with its floorplan and scan check and its early sign-off, and release 1.1.1's gate check
      - 2 to 10 min each
+   * - ``make r111_rtl_equivalence``, ``make r111_rtl_equivalence_broken``
+     - the equivalence checker on release 1.1.1's RTL against a copy with its nine fine and port gate enables tied to ``1'b1``, unit by unit (beat pool, stream units, packer, predictor, lane) with ``test_mode`` free and held at 0, and on a copy whose predictor row words load without ``sum_valid``, where it must find the difference; the first fails while the beat pool's proofs end without an answer (run 46)
+     - 50 min, 1 min
+   * - ``make survivor_equivalence``, ``make survivor_equivalence_record``, ``make survivor_equivalence_broken``
+     - run by hand: the two control mutants that the sign-off leaves alive on both parts against each part's unmodified unit, the code builder's by ABC on cycle models after the equivalence checker gave no answer, the predictor's on the lane with its word pins masked; the checker's own verdicts on both as the record; and broken copies that must not pass. The first fails while the predictor's mutant is undecided (run 46)
+     - 60 min, 100 min, 52 min
    * - ``make r111_views``, ``make r121_views``
      - the views of each part in ``build/r111/views/`` and ``build/r121/views/`` with their check, and for release 1.2.1 the spare table
      - 8 min

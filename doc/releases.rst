@@ -1105,9 +1105,10 @@ The whole-die DRC of release 1.1.1 is run 45. ``make r111_drc_draws`` draws the 
 Weak or unchecked in release 1.1.1:
 
 - Power in the workload run is 33.93 mW against the goal of 34.0 mW, a margin of 0.07 mW.
-- The equivalence proofs of the low-power RTL against release 1.1's (``make lp2_rtl_equivalence``) cover the second low-power layout's RTL, not release 1.1.1's, whose input unit and register block differ. Release 1.1.1 rests on its bench, coverage and mutants, and on the sign-off's proofs of its netlists against its own RTL.
+- The equivalence proofs of the low-power RTL against release 1.1's (``make lp2_rtl_equivalence``) cover the second low-power layout's RTL, not release 1.1.1's. ``make r111_rtl_equivalence`` proves release 1.1.1's fine and port gates transparent on its own RTL for the stream units, the packer, the predictor and the lane, with ``test_mode`` free and held at 0. The beat pool's proofs end without an answer, and the register block and the top are not proved (run 46). The pool rests on the bench, the gate check and the mutants.
 - The bench run ``held_start`` holds the output from the third-to-last beat of the job's packet, so that the last two beats wait in the output register and its spare, and runs at the workload's bound. Whether the packer is empty while the job's last two words wait there depends on the packet and on the cycle the hold starts, so a hold from the cycle after the last input beat meets the case for some jobs only, and only for those would a run built that way fail without the mend.
 - A new job can still lose a few cycles once at its start, when the source gives it one beat and then a whole run of the other lane (interface note, section Input stream).
+- Of the two control mutants that the sign-off leaves alive, the code builder's is proved equivalent on cycle models of the RTL, and the predictor's (``fetch_valid`` reset to 1 in lane 1) is argued equivalent, not proved. At the lane's own pins it changes values in cycles where they are not read, which the argument does not cover (run 46).
 - The IR figure rests on the chip's feed as the integration notes give it, and the SRAM currents are estimates.
 
 Release 1.2.1
@@ -1199,6 +1200,7 @@ Weak or unchecked in release 1.2.1:
 - The bench holds twelve runs, the most that the sign-off's bench check allows, so a further run must take the place of one.
 - Its 2,112 spares carry no timing path, so a later fix must be timed on its own.
 - A new job can still lose a few cycles once at its start, as in release 1.1.1.
+- The same two control mutants survive as in release 1.1.1, with the same results (run 46).
 
 Sources since releases 1.0 and 1.1
 ----------------------------------

@@ -49,7 +49,7 @@ Both parts are **signed off**. `make r111_signoff SIGNOFF_FLAGS=--record` and `m
 
 The whole-die DRC is **met** on both parts (run 45). Draws of the sign-off's DRC with 11 and 12 seeds chosen to cover the die, run by the command of `make r111_drc_draws` and `make r121_drc_draws` on the routed DEFs and GDS files of commit `f0f6ff5`, and the whole sign-off's own draw of run 42 checked all 294 windows of each layout; `make r111_drc_die` and `make r121_drc_die` ended `PASS drc whole die: 294 of 294 windows checked` by 12 and 13 draws, with no marker in a judged rule, and their tables equal the committed ones.
 
-Not done on the new layouts: the equivalence proofs of the low-power RTL against release 1.1's, which covered the second low-power layout's RTL and were not run again on release 1.1.1's. The earlier layouts stay buildable and signed off with their faults named in the release notes; the chip no longer takes them.
+Release 1.1.1's clock gates are proved transparent on its own RTL for the stream units, the packer, the predictor and the lane, with `test_mode` free and held at 0 (`make r111_rtl_equivalence`, run 46). The beat pool's two proofs end without an answer, so that target fails and is listed as open; the register block and the top are not proved. Of the two control mutants that the sign-off leaves alive on both parts, the code builder's is proved equivalent and the predictor's is not decided (run 46). The earlier layouts stay buildable and signed off with their faults named in the release notes; the chip no longer takes them.
 
 ## Sign-off and tools
 
@@ -66,6 +66,8 @@ The project's sign-off is the installed `signoff` command (`signoff run` on a co
 | `make r111_drc_draws`, `make r111_drc_die`, `make r121_drc_draws`, `make r121_drc_die` | by hand: each part's DRC draws with the seeds of `R111_DRC_SEEDS` or `R121_DRC_SEEDS`, then its whole-die window table of those draws and the whole sign-off's own, compared with run 43's; it fails while a window is unchecked | 34 to 46 min a draw at `CORES=2`, seven side by side (run 45), 2 min |
 | `make lp2_signoff`, `make lp2_views` | the second low-power layout of release 1.1, the earlier 800 MHz part, in `build/lp2/` with its whole sign-off, the project's checks and the idle power check, then its views | 33 min, 2 min |
 | `make lp2_power_levers`, `make lp2_power_tree`, `make lp2_idle_check` | the project's own power runs of the lever trials at placement and after the clock tree, and the idle check of the routed layout | 9 min, 10 min, 4 min |
+| `make r111_rtl_equivalence`, `make r111_rtl_equivalence_broken` | release 1.1.1's RTL proved equal to itself with its fine and port gates tied open, unit by unit, `test_mode` free and held at 0, and a broken copy that must differ; fails while the beat pool's proofs end without an answer (run 46) | 50 min, 1 min |
+| `make survivor_equivalence`, `make survivor_equivalence_broken` | by hand: the two surviving control mutants of both parts checked against the unmodified units; fails while the predictor's mutant is undecided (run 46) | 60 min, 52 min |
 | `make lp2_rtl_equivalence` | the second low-power RTL proved equal to release 1.1's at every level, `test_mode` free and held at 0 | 9 min |
 | `make lp2_drc_draws`, `make lp2_drc_die` | by hand: the second low-power layout's DRC draws (`LP2_DRC_SEEDS`), then its whole-die window table | 35 min a draw, 2 min |
 | `make lp_signoff`, `make lp_views` | the first low-power layout of release 1.1 in `build/lp/` with its whole sign-off and the project's checks, then its views | 41 min, 2 min |
@@ -101,7 +103,8 @@ The models' setup and hold arcs include the block's 5% derates and leave out clo
 - The whole-die DRC seeds of both parts were chosen by reckoning the sign-off's window draw outside the project (run 43), and 82 and 67 windows were checked by one draw only (run 45).
 - Release 1.2.1's core is 55.2% used with its spares, over the project's own bound (`tb/pending`), and its hold at FF is +6.9 ps, on a scan input's path. Flat timing at the top may read a few ps less.
 - Release 1.1.1 draws 33.93 mW in the workload run against the goal of 34.0 mW, a margin of 0.07 mW, and its hold at FF is +7.7 ps.
-- The equivalence proofs of the low-power RTL against release 1.1's cover the second low-power layout's RTL, not release 1.1.1's; release 1.1.1 rests on its bench, coverage and mutants and on the sign-off's proofs of its netlists against its own RTL.
+- Release 1.1.1's beat pool is not proved with its entry and link gates tied open, since the checker gives no answer, and its own gate is left in both copies because the pool relies on the lanes to keep that gate safe. The register block and the top are not proved either (run 46). The pool rests on the bench, the gate check and the mutants.
+- The predictor's surviving mutant (`fetch_valid` reset to 1 in lane 1) is argued equivalent, not proved. At the lane's own pins it changes the packer's word data while `word_valid` is low and the histogram SRAM's address pins while it neither reads nor writes, which the argument does not cover. The code builder's survivor is proved on cycle models of the RTL, not on a netlist (run 46).
 - A new job can still lose a few cycles once at its start, when the source gives it one beat and then a whole run of the other lane (*Pershore-FPC interface*, section Input stream).
 - No views have been tried in a top, and shift mode is not read back from the models. Their clock-to-output arcs carry no derate, so the top must derate the block's delay arcs as any cell's (run 08).
 - Idle power is measured by the project's own power run, whose encoder units read 13 to 20% above the sign-off's on the workload (run 27).

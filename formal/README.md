@@ -146,3 +146,13 @@ Every pass is in replace mode with registers free, so the golden may power up in
 - The composition above is an argument, not a proof that the checker ran. It rests on the stand-ins having the units' pins and connections, on the top reading `beat_data` only through the lanes' masks (which the top proof checks with `idle_data`), and on the reset start described under Composition.
 - The code builder is taken as unchanged because its files are the same, not by a proof.
 - The stream wrappers and the top are proved with `LANES` at 2 only.
+
+## Release 1.1.1
+
+Release 1.1.1 changes the stream units, the lane, the register block and the top, and replaces the lane FIFOs with a shared beat pool, so the proofs above do not cover it. `make r111_rtl_equivalence` proves its fine and port gates transparent on its own RTL instead. The golden is a copy of release 1.1.1's RTL with nine gate enables tied to `1'b1` (the head, skid, output and spare gates, the pool's entry and link gates, the packer's entry gate and the predictor's two row word loops), and the candidate is the unmodified RTL after synthesis. The lane gate, the builder, snapshot and bank gates and the pool's own gate are the same in both. The input stream unit is proved in `r111_axis_in_check`, which passes `beat_data` only under a push, because the pool writes an entry only then.
+
+The stream units, the packer, the predictor and the lane are equivalent with `test_mode` free and held at 0. The beat pool's two proofs end without an answer, so the target fails. The register block, the reset synchronizer and the top are not proved. The figures are in run 46.
+
+## Surviving mutants
+
+`make survivor_equivalence` checks the two control mutants that the sign-off leaves alive on releases 1.1.1 and 1.2.1. The code builder's mutant loads `deepest` on every edge. The checker gives no answer on it, so ABC's signal correspondence stands in on a miter of the two copies' cycle models (`formal/survivor_gate_stub.sv` passes the clock, and each gated block takes its gate's enable), and proves it from the all-zero power-up. The predictor's mutant resets `fetch_valid` to 1. On the lane it differs at pins that nobody reads in those cycles, and behind `survivor_masked_lane` with the register file's model the checker gives no answer, so it is not proved. Run 46 has the verdicts.
